@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed before any design work by three reviewers who had only
+the requirements and the plan. Each hunted one kind of failure across the
+whole design (ordinary operation, then limits, errors and mode changes, then
+the budgets), worked concrete cases through it step by step and reported only
+faults that they could show with a failing case. The plan was then fixed.
+Rows S1 to S4 come from a second review of the fixed plan. A serious finding
+breaks a requirement, and a minor one a budget or margin. Testbench runs are
+named as test=NAME. A later change to the architecture is reviewed the same
+way and added to this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 35 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - serious
+     - The shadow table became active at the last beat of a tile. A
+       configuration packet followed by tile 0 after reset ran on the reset
+       table, so tile 0's 256 fused beats never appeared, and every later
+       configuration applied one tile late.
+     - The swap happens when the first pixel beat of the next tile is
+       accepted, if the shadow was written since the last swap. That beat
+       reads the new values.
+     - test=config
+   * - R2
+     - serious
+     - Only gain, offset and integration time travelled with a beat. About
+       six beats of tile N at ``LANES`` = 2 voted with the tolerance of tile
+       N+1, and the last beat was gated with the new threshold.
+     - Every table and global field used after ingress travels with the beat.
+     - test=config
+   * - R3
+     - serious
+     - A saturated first subframe set the reference. A bright pixel with the
+       long integration first took octant 0, its three good subframes at
+       octant 4 were all rejected, and its confidence was zero.
+     - A saturated subframe adds nothing, does not vote and only sets the
+       saturated flag. The first unsaturated subframe sets the reference and
+       the valid flag.
+     - test=vote
+   * - R4
+     - serious
+     - ``m_axis_tready`` was registered before use. With tready 0 then 1, the
+       output register held beat A one cycle too long, and A was transferred
+       twice.
+     - ``m_axis_tready`` advances the output register and the FIFO read in
+       the same cycle, through its own buffer tree, with about 470 ps.
+     - test=backpressure, and the placed timing of the ``m_axis_tready``
+       paths
+   * - R5
+     - serious
+     - The TAP was reset through a two-flop synchronizer on ``tck``. The first
+       ``tck`` edges after release were lost, so a Shift-IR sequence loaded
+       nothing, and with ``tck`` stopped ``trst_n`` had no effect.
+     - ``trst_n`` clears the TAP flip-flops asynchronously and is released
+       without a synchronizer.
+     - test=tap
+   * - R6
+     - serious
+     - A test request held through a ``rst_n`` pulse was seen again after
+       release, so the memory test restarted while the init sweep and then
+       pixel beats used the banks.
+     - The test starts only on a rising edge of the synchronized request,
+       whose previous value resets to one. ``rst_n`` aborts a test and
+       MBIST_STATUS reports it. ``s_axis_tready`` stays low while the test
+       owns the banks.
+     - test=bist
+   * - R7
+     - serious
+     - ``s_axis_tready`` was cleared only with the rest of the core, so a beat
+       offered when ``rst_n`` fell was accepted at the next edge and lost.
+     - No port accepts a transfer while the logic behind it is in reset. The
+       asynchronous clear first chosen for ``s_axis_tready`` and
+       ``m_axis_tvalid`` was replaced by the synchronous clear of S3.
+     - test=resets
+   * - R8
+     - serious
+     - The 16-beat output FIFO (3,248 flip-flops) sat in a 15 um south band
+       with the 421 port registers. The band was about 70% full and needed
+       more than four clock buffers in each 10 x 10 um window.
+     - The south band holds only the port registers. The FIFO moved to the
+       middle band beside finalize and egress.
+     - The placement run (utilization and clock-buffer density by region)
+   * - R9
+     - serious
+     - Each VDD bump fed only its own M9 strap at one point. Scaled from the
+       kit's measured case, the drop was about 10% against 2.4%. The SRAM
+       view's placeholder clock energy (about 6 mW) was also added to the
+       2.0 mW of each SRAM.
+     - M8 and M9 are filled with interleaved VDD and VSS straps. Each bump
+       joins every strap of its own net under its pad, and those joins are
+       the feed points. Power analysis reads a copy of the SRAM view without
+       internal power.
+     - The IR run with the virus activity and the bump feed points
+   * - R10
+     - minor
+     - An output FIFO of 16 beats gave 0.89 beats a cycle at ``LANES`` = 4,
+       because fewer credits than beats in flight were available.
+     - The FIFO holds 12 beats at ``LANES`` = 2 and 20 at ``LANES`` = 4.
+     - The throughput figure of test=pixel_major
+   * - R11
+     - minor
+     - The SRAM clock-to-output was planned at 240 ps. The kit's flip-flops
+       are 1.4 times slower at SS than at TT, so about 305 ps is realistic.
+     - The combine stage is planned with 305 ps, and figures that rest on
+       the typical-only SRAM view are marked as estimates.
+     - Placed timing of the combine stage at SS
+   * - R12
+     - minor
+     - The SRAM clock, 30 ps early, is only about 17 ps early at FF, short of
+       the SRAM's 50 ps hold plus 8 ps uncertainty.
+     - Each channel keeps room for up to five hold buffers on each SRAM
+       input.
+     - Hold at FF after the clock tree
+   * - R13
+     - minor
+     - The north band used 146.9 of 150 um, and an SRAM origin at
+       y = 60.4 um put every M4 pin 16 nm off its track.
+     - Channel width, halos and origins are derived from the frozen outline,
+       with origins on a 0.048 um grid in y.
+     - The floorplan check in CI
+   * - R14
+     - minor
+     - ``tdo`` changes on the falling edge of ``tck``, so a 10 ns output delay
+       against the rising edge left no time.
+     - The chip-level TAP retimes ``tdo`` on the next falling edge, so the
+       output delay is referenced to the falling edge.
+     - Timing of ``tdo`` in every mode
+   * - S1
+     - serious
+     - The power virus drives full-scale samples, which could be gated as
+       saturated. The accumulate logic would then idle, and the IR run would
+       see too little activity.
+     - A tap is saturated only when it is above the threshold. The virus
+       programs a threshold of 4095 and fails if any output pixel is flagged
+       saturated.
+     - test=virus
+   * - S2
+     - serious
+     - The memory test could take the banks in the middle of a tile, because
+       the plan gave no drain. Beats in flight would then write into banks
+       under test, and the tile's entries would be lost.
+     - A tile is one packet that holds every subframe. On a request the core
+       finishes the open tile through ``tlast``, holds ``s_axis_tready`` low,
+       waits until no accepted beat still has to reach a bank, and only then
+       runs March C-.
+     - test=bist (request in mid-tile, case bist_traffic)
+   * - S3
+     - serious
+     - The asynchronous clear of ``s_axis_tready`` and ``m_axis_tvalid`` was
+       untimed against the fabric, which could see them fall anywhere in its
+       cycle.
+     - ``rst_n`` is synchronized on both edges. Stage 2 clears
+       ``s_axis_tready`` and ``m_axis_tvalid`` synchronously, and the rest of
+       the core is reset one cycle later. This replaces the asynchronous
+       clear of R7 and keeps its rule that no port accepts a transfer while
+       the logic behind it is in reset.
+     - test=resets, and the timing of those outputs in every mode
+   * - S4
+     - serious
+     - The sideband group was placed at the center for the block's own
+       timing, not in the order of the neighboring fabric port, which the
+       requirements make binding.
+     - Open. The neighbor's hardened abstract is not available to this
+       project. The south order stays the plan's, held in one table of the
+       pin script so that it can change in one place, and the reach of
+       ``m_axis_tready`` is budgeted again if it moves.
+     - Open item for chip integration (Integration notes, Open items)

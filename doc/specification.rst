@@ -1,0 +1,657 @@
+Guillemot-DFU specification
+===========================
+
+Guillemot-DFU is the burst HDR depth-fusion block of a phone depth processor.
+A fetch engine replays each iToF burst from DRAM one 32 x 16 pixel tile at a
+time, as AXI4-Stream beats of four pixels. For every pixel and subframe the
+block forms the I/Q phasor from four 12-bit phase samples, estimates the noise
+variance, weights the phasor by integration time over variance and adds it
+into a 64-bit entry per pixel and modulation frequency. The entries are held
+in eight 128 x 64 two-port SRAMs. A subframe whose phase sector strays too far
+from the reference is rejected and counted. On the last subframe of a
+frequency the entry is normalized to 16-bit mantissas with a shared exponent
+and an 8-bit confidence, sent out and cleared. The block is one flat level,
+``guillemot_dfu``, built in ASAP7 for 1.125 GHz at the slow corner
+(SS, 0.63 V, 100 C).
+
+Everything that can be seen at the ports (stream formats, configuration
+registers, arithmetic, status packet, TAP instructions and reset behaviour) is
+specified in Guillemot-DFU interface, which is binding. This page gives the
+design behind it and the physical plan, and derives the main sizes and
+margins. The targets come from Guillemot-DFU requirements, Targets.
+Findings of the plan's review are cited by their IDs (R1 to R14 and S1 to
+S4), which are listed in Design review.
+
+Data flow and pipeline
+----------------------
+
+An input beat is registered at the south edge, decoded and split over the
+lanes. Each lane runs the phasor front end, variance weighting, accumulate and
+vote, and finalize for its pixel positions. Egress collects the finalized
+pixels of a beat into one output beat, queues it in the output FIFO and
+drives the output register. The pipeline never stalls. Every multiplier wider
+than 8 x 8 is split over two stages.
+
+.. list-table:: Pipeline stages
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Unit
+     - Work
+     - Cycles
+   * - Ingress and configuration parser
+     - input register, beat decode, table lookup, lane split
+     - 2
+   * - Phasor front end
+     - I, Q, tap sum, saturation gate, phase sector
+     - 1
+   * - Variance weighting
+     - variance, reciprocal, weight, weighted I and Q
+     - 8
+   * - Accumulate and vote
+     - SRAM read, forwarding, sector vote, three 19-bit adds, write back
+     - 2
+   * - Finalize
+     - shared exponent, 16-bit mantissas, confidence
+     - 2
+   * - Egress
+     - beat assembly, output FIFO, output register
+     - 2
+   * - Second position pair (``LANES`` = 2)
+     - the lane's second position enters one cycle after the first
+     - 1
+   * - Total
+     - last-subframe beat in to fused beat out
+     - 18
+
+The requirement is 22 cycles, which leaves 4 cycles of margin. A lane token
+takes 13 cycles from the lane input register to the lane output register
+(phasor, variance weighting, accumulate and finalize).
+
+At one beat every two cycles, a 1.2 megapixel burst of eight subframes is
+2.4 million beats, 4.8 million cycles or 4.3 ms at 889 ps.
+
+Lanes
+-----
+
+The parameter ``LANES`` sets the number of pixel lanes. It is 2 by default
+and may be 4. The eight SRAMs and the ports stay the same, and throughput
+scales with the lanes.
+
+.. list-table:: Lane configurations
+   :header-rows: 1
+
+   * - ``LANES``
+     - Positions per lane
+     - Banks per lane
+     - Input rate
+     - Output FIFO
+   * - 2
+     - 2 (lane l takes positions 2l and 2l+1 on consecutive cycles)
+     - 4
+     - one beat every two cycles
+     - 12 beats
+   * - 4
+     - 1 (lane l takes position l)
+     - 2
+     - one beat every cycle
+     - 20 beats
+
+At ``LANES`` = 2, ``s_axis_tready`` is low in the cycle after each transfer.
+Two lanes are planned. Four are accepted if trial synthesis shows that their
+area fits, and the outline is fixed at RTL freeze for the chosen value.
+
+Accumulator memories
+--------------------
+
+Bank (F, p) holds frequency F of pixel position p, and entry g of the tile
+(the pixel group) is stored at address g. The instance of bank (F, p) is
+``u_bank_f<F>_p<P>``, a ``fakeregfile_128x64`` with one read and one write
+port on the core clock. A lane owns the banks of its own positions, so lanes
+never share a bank. The entry layout and the update rules are given in
+Guillemot-DFU interface, Accumulator entry.
+
+Read-modify-write and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An update takes two cycles from read to result, and the same entry can be
+updated every second cycle when one pixel group's subframes arrive on
+consecutive beats. The table follows update A of one entry and the next
+update B of the same entry at ``LANES`` = 2.
+
+.. list-table:: Read-modify-write of one entry at ``LANES`` = 2
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Update A
+     - Update B
+   * - k
+     - read address launched
+     -
+   * - k+1
+     - SRAM samples the address, read data valid about 305 ps later
+       (estimate)
+     -
+   * - k+2
+     - result register loads the combined entry
+     - read address launched
+   * - k+3
+     - SRAM samples the write of A
+     - SRAM samples the address on the same edge as the write of A, so it
+       returns the old entry
+   * - k+4
+     -
+     - result register loads, using the word written at k+3 instead of the
+       read data
+
+To cover B, each lane keeps a copy of the word that the SRAM writes on each
+edge, with its bank and address. The combine stage compares bank and address
+and takes that copy in place of the read data when they match.
+
+At ``LANES`` = 4 the same entry can recur on consecutive cycles. An update
+read at k+1 is combined while A is in the result register, so the combine
+stage also forwards from the result register. The result register is newer
+than the written word and takes priority. At ``LANES`` = 2 the result register
+always holds the other position of the lane when B is combined, so only the
+written word can match.
+
+The combine stage holds the SRAM read, the forward mux, the sector compare
+and the 19-bit adds in one cycle. Its budget is derived under Timing budgets.
+
+Gating and vote order
+~~~~~~~~~~~~~~~~~~~~~
+
+A saturated subframe adds nothing, does not vote and only sets the saturated
+flag. The first unsaturated subframe of a frequency sets the reference sector
+and the valid flag. A long integration of a bright pixel is normally
+saturated, so a gated subframe must never set the reference (R3).
+Saturation is a tap strictly above the threshold, so the power virus can
+drive full-scale samples of 4095 with the threshold at 4095 without any of
+them being gated (S1).
+
+Init sweep
+~~~~~~~~~~
+
+After ``rst_n`` is released, the memory test controller writes zero to all
+1,024 entries, 128 addresses in eight banks at once, in 128 cycles.
+``s_axis_tready`` stays low until the sweep ends.
+
+Flow control and the output FIFO
+--------------------------------
+
+Only last-subframe pixel beats and status requests make output. Ingress
+admits them against credits, one for each FIFO entry, and counts every such
+beat already in flight. A credit is taken when the beat is admitted and
+returns when the beat leaves the FIFO, about 20 cycles later (18 cycles of
+pipeline, then the FIFO read and the credit update). To run at full rate with
+the sink ready, the FIFO must hold every output beat admitted in that time.
+
+.. list-table:: Output FIFO depth
+   :header-rows: 1
+
+   * - ``LANES``
+     - Output beats admitted per cycle at most
+     - Admitted in 20 cycles
+     - FIFO depth
+   * - 2
+     - 0.5
+     - 10
+     - 12
+   * - 4
+     - 1
+     - 20
+     - 20
+
+A status request takes two credits, one for each beat of its packet. An
+entry holds 203 bits (192 data bits, the 10 meaningful ``tuser`` bits and
+``tlast``), so the FIFO is about 2,400 flip-flops at ``LANES`` = 2 and about
+4,100 at ``LANES`` = 4. With 16 credits, an earlier plan gave only 0.89 beats
+a cycle at ``LANES`` = 4 (R10).
+
+``m_axis_tready`` advances the output register and the FIFO read in the cycle
+it arrives, through its own buffer tree (R4). A registered copy would hold a
+taken beat for one more cycle and send it twice.
+
+Configuration
+-------------
+
+Configuration beats write a shadow copy of the 16-entry subframe table and of
+the global registers. The pixel beats read the active copy. The shadow
+replaces the active copy when the first pixel beat of a tile is accepted, if
+the shadow was written since the last swap, and that beat already reads the
+new values (R1). A swap at the end of a tile instead would leave tile 0 after
+reset on the reset table, and no entry of it would ever be finalized.
+
+Every field that a later stage uses is read at ingress and travels with the
+beat: gain, offset, integration weight, frequency, first and last flags, vote
+tolerance and saturation threshold (R2). A swap therefore never changes a
+beat that is already inside. If the tolerance were read at the vote stage
+instead, about six beats of one tile would vote with the next tile's
+tolerance at ``LANES`` = 2.
+
+Memory test and TAP
+-------------------
+
+The memory test runs March C- at speed on the core clock over all eight banks
+in parallel, each read through the read port and each write through the
+write port. You start it and read its result through the TAP instructions
+MBIST_RUN and MBIST_STATUS (Guillemot-DFU interface, Memory test and TAP).
+
+A tile is one packet that holds every subframe, so the banks are only
+consistent between packets. On a request the core therefore drains the stream
+before it takes the banks (S2):
+
+1. Ingress keeps accepting beats until it accepts a pixel beat with
+   ``tlast``, or stops at once if no tile is open.
+2. Ingress holds ``s_axis_tready`` low.
+3. The controller waits until no accepted beat still has to reach a bank.
+4. March C- runs. It leaves every entry zero, and the banks return to the
+   stream.
+
+Fused beats already in the output FIFO are not affected and leave as the
+sink takes them.
+
+The test starts only on a rising edge of the synchronized request, and the
+previous value of the request resets to one. A request that the TAP holds
+through a ``rst_n`` pulse therefore does not restart the test (R6). A
+``rst_n`` pulse during the test stops it and marks it aborted, and the init
+sweep then clears the banks.
+
+The TAP follows IEEE 1149.1, so ``tdo`` changes on the falling edge of
+``tck``.
+
+Clocks and resets
+-----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Modes
+     - Domain
+   * - ``core_clk``
+     - ``clk``
+     - 889 ps
+     - func, bist
+     - every register but the TAP
+   * - ``shift_clk``
+     - ``clk``
+     - 10 ns
+     - shift
+     - every scan flip-flop
+   * - ``tck``
+     - ``tck``
+     - 20 ns
+     - every mode
+     - TAP controller and its data registers
+
+``core_clk`` and ``tck`` are asynchronous.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` enters a synchronizer of three flip-flops on ``clk`` without an
+asynchronous clear, so both its assertion and its release are synchronous.
+No ASAP7 scan flip-flop has an asynchronous reset, and core registers have a
+synchronous reset or none. Stage 2 clears the ``s_axis_tready`` and
+``m_axis_tvalid`` registers, and stage 3 resets the rest of the core one cycle
+later. No port therefore accepts or offers a transfer while the logic behind
+it is in reset (S3). This replaces the asynchronous clear of those two
+registers that the first review chose for R7, which was untimed against the
+fabric's clock.
+
+The minimum length is 4 cycles of ``clk``, and ``clk`` must run during reset.
+The first stage can lose one edge to metastability, so a 4-cycle pulse still
+holds stages 2 and 3 for at least three cycles. A register with a synchronous
+reset needs only one edge of it, since the pipeline never stalls and has no
+handshake to drain. A register behind a clock gate either has no reset or has
+its gate enabled while reset is asserted.
+
+``rst_n`` alone clears the pipeline, the output FIFO, both configuration copies
+and the counters, stops a memory test and marks it aborted, then starts the
+init sweep. It leaves the TAP and its request untouched. With ``test_mode``
+high the synchronizer is bypassed.
+
+TAP reset
+~~~~~~~~~
+
+``trst_n`` clears the TAP asynchronously, which puts it in Test-Logic-Reset
+with IDCODE selected and the test request low. Its minimum length is 5 ns.
+That is far above the minimum pulse width of the asynchronous clear and the
+spread of the ``trst_n`` net over the TAP, which are a few hundred picoseconds
+at most.
+
+``trst_n`` is released without a synchronizer (R5). The TAP must answer from
+the first ``tck`` edge after release, and ``tck`` may be stopped while
+``trst_n`` is low, so a synchronizer on ``tck`` would lose those edges or
+never clear. The release is safe in any ``tck`` cycle because
+Test-Logic-Reset stays in Test-Logic-Reset with TMS high.
+
+``trst_n`` alone has no effect on the core or the streams. A memory test that
+has started runs to its end and leaves the banks cleared, because the core
+reacts only to a rising edge of the request.
+
+Both resets may be applied together, in any order.
+
+Clock-domain crossings
+----------------------
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Signal
+     - Direction
+     - Structure
+   * - test request
+     - TAP to core
+     - two-flop synchronizer, then a rising-edge detect whose previous value
+       resets to one
+   * - busy, done, aborted
+     - core to TAP
+     - one two-flop synchronizer each
+   * - passed, fail mask
+     - core to TAP
+     - data held stable, used only while the synchronized done is high
+   * - ``rst_n``
+     - port to core
+     - three-flop reset synchronizer
+   * - ``trst_n``
+     - port to TAP
+     - asynchronous clear, released without a synchronizer
+
+The passed bit and the fail mask are qualified by done, so they must not
+change while done is high. The core sets them no later than the cycle in
+which done rises, and clears them together with done when a test starts or
+``rst_n`` is asserted. For up to three ``tck`` cycles after done falls, the TAP
+can still see it high while the mask clears. A status read in that window can
+show done with a partly cleared mask, so use the mask only from a read that
+agrees with the next one.
+
+Every crossing between ``core_clk`` and ``tck`` is bounded by a maximum delay
+of one ``core_clk`` period (889 ps) in the constraints, not cut. That places a
+request inside one sampling cycle and keeps the qualified status far inside
+the two ``tck`` cycles of its qualifier. ``rst_n`` is bounded the same way,
+and ``trst_n`` to half a ``tck`` period.
+
+Scan and clock gating
+---------------------
+
+Scan uses 16 chains of mux-D flip-flops (``scan_in[15:0]`` to
+``scan_out[15:0]``), shifted at 100 MHz on ``shift_clk``. The flip-flops are
+swapped for scan flip-flops after the floorplan, and the chains are stitched
+by location after global placement, so their wires stay short. The following
+stay off the chains:
+
+* the TAP, which has its own clock and reset
+* the reset synchronizer
+* the first stage of every synchronizer
+
+Clock gates are instantiated through a wrapper around the ASAP7 integrated
+clock gate. ``test_mode`` drives the gate's test enable, so it opens every
+gate. In scan shift both
+``scan_en`` and ``test_mode`` are high. In func and bist both are low.
+
+Physical plan
+-------------
+
+Outline
+~~~~~~~
+
+.. list-table:: Outline derivation
+   :header-rows: 1
+
+   * - Item
+     - Basis
+     - Area
+   * - Standard cells
+     - 47,000 cells at about 0.11 um2
+     - 5,170 um2
+   * - SRAMs
+     - 8 x 8.36 x 33.6 um
+     - 2,250 um2
+   * - Placed area
+     -
+     - 7,420 um2
+   * - Outline
+     - placed area at 52% utilization
+     - about 14,300 um2
+
+A 1.6:1 rectangle of 14,300 um2 is about 151 x 94.5 um, which the plan rounds
+to 150 x 94 um with the long edge south. The outline is fixed at RTL freeze
+from the measured area of the chosen ``LANES``.
+
+Floorplan bands
+~~~~~~~~~~~~~~~
+
+.. list-table:: Floorplan
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Region
+     - Height
+     - Contents
+   * - South band
+     - about 12 um
+     - the port registers only, each above its own pins (R8)
+   * - Middle band
+     - about 48 um
+     - the lanes, each above the pins of its positions (phasor, variance,
+       reciprocal and weighting multipliers), with finalize, egress and the
+       output FIFO at the center
+   * - North band
+     - 33.6 um
+     - eight SRAMs flush with the north edge, one pair per position, with
+       that position's accumulate logic, memory test compare and SRAM hold
+       buffers in the channel between the pair
+   * - West edge
+     - full height
+     - clock, reset, TAP and test pins, with the TAP and the memory test
+       controller beside them
+
+The south band holds 421 port registers of about 0.36 um2 each, some
+150 um2 in 1,800 um2. The rest is kept for the wires that fan north from
+422 pins and for the ``m_axis_tready`` buffer tree. An earlier plan also put
+the output FIFO there, which filled the band to about 70% and needed more than
+four clock buffers in each 10 x 10 um window (R8).
+
+Outside the south band, about 5,000 um2 of cells go into the middle band
+(7,260 um2) and the four channels (4 x 18 x 33.6 um, 2,420 um2), which is the
+planned 52%.
+
+South pins
+~~~~~~~~~~
+
+Every stream pin is on the south edge, on M5, in the order below from the
+west end. Each bus runs from its lowest bit. The order interleaves input and
+output pixel by pixel, and the sideband sits at the center so that the
+handshake signals reach both ends of the edge within 75 um.
+
+.. list-table:: South pin order, west to east
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Count
+   * - Position 0
+     - ``s_axis_tdata[47:0]``, ``m_axis_tdata[47:0]``
+     - 96
+   * - Position 1
+     - ``s_axis_tdata[95:48]``, ``m_axis_tdata[95:48]``
+     - 96
+   * - Sideband
+     - ``s_axis_tuser``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``s_axis_tready``, ``m_axis_tuser``, ``m_axis_tvalid``,
+       ``m_axis_tlast``, ``m_axis_tready``
+     - 38
+   * - Position 2
+     - ``s_axis_tdata[143:96]``, ``m_axis_tdata[143:96]``
+     - 96
+   * - Position 3
+     - ``s_axis_tdata[191:144]``, ``m_axis_tdata[191:144]``
+     - 96
+
+The 422 pins over 150 um leave about 0.35 um a pin, seven M5 tracks. The
+neighboring fabric port is already hardened, and its order could not be
+checked against this one (S4). The order is held in one table of the pin
+script so that it can change in one place.
+
+SRAM placement
+~~~~~~~~~~~~~~
+
+Each pair holds banks (0, p) and (1, p). The SRAM pins are all on one edge
+(M4), so bank (0, p) is mirrored and both banks face the channel between
+them. A pair is 2 x 8.36 + 18 = 34.7 um wide, and four pairs take 138.9 um of
+the 150 um edge. The remaining 11 um gives the halos of at least 1 um and the
+gaps between pairs. Each pair sits above its own position's pins.
+
+Each SRAM origin lies on a multiple of 0.048 um in y, the M4 pitch, so that
+its pins are on tracks. The SRAM height (33.6 um) is itself a multiple of
+0.048 um, so a flush SRAM is on the grid when the die height is. An origin at
+y = 60.4 um put every M4 pin 16 nm off its track (R13). Channel width, halos
+and origins are derived from the frozen outline, and the floorplan check in
+CI holds them.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on M1 to M7. M1 and M2 carry the cell rails, power straps run
+on M5 to M7, and M8 and M9 carry power only.
+
+Power grid
+~~~~~~~~~~
+
+The package bumps land on M9 at a 40 um pitch, centered on the die, with VDD
+and VSS alternating in both directions. A 150 x 94 um die holds a grid of
+4 x 2 bumps at x = 15, 55, 95 and 135 um and y = 27 and 67 um, four of each
+net. The bumps are the only feed points.
+
+M8 and M9 carry nothing else, so both are filled with interleaved VDD and VSS
+straps a few um wide at a few um pitch. Each bump joins every strap of its own
+net under its landing pad (taken as 16 um square), and those joins are the
+feed points given to sign-off. With each bump feeding only its own M9 strap
+at one point, the drop was estimated at about 10% against the 2.4% budget
+(R9).
+
+Straps on M5 and M6 are sparser over the south band, where the pin wires need
+the tracks, and denser over the SRAMs and multipliers. An SRAM dissipates
+2.0 mW over 281 um2, about 7 W/mm2 and twice the block's average.
+
+.. list-table:: Power virus estimate
+   :header-rows: 1
+
+   * - Part
+     - Basis
+     - Power
+   * - SRAMs
+     - 8 x 2.0 mW, counted exactly
+     - 16 mW
+   * - Flip-flop clock pins
+     - estimate
+     - about 10 mW
+   * - Clock tree and logic
+     - estimate
+     - 20 to 25 mW
+   * - Total
+     -
+     - about 50 mW
+
+The limit is 3% of VDD per rail at 1.25 times the virus power. Static drop is
+linear in current, so that is 2.4% at the virus power, the figure that
+sign-off measures. At the typical supply of 0.7 V it is 16.8 mV per rail.
+
+.. list-table:: Power per bump
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Density
+     - Per VDD bump
+     - Current per VDD bump at 0.7 V
+   * - Virus
+     - 50 mW
+     - 3.5 W/mm2
+     - 12.5 mW
+     - 18 mA
+   * - 1.25 x virus
+     - 62.5 mW
+     - 4.4 W/mm2
+     - 15.6 mW
+     - 22 mA
+
+The SRAM view carries placeholder internal power (about 6 mW of clock energy
+on its own), which sign-off would add to the 2.0 mW. Power analysis therefore
+reads a run-time copy of the view with its internal power removed. The drop
+is checked on the placed design from the first trial netlist on.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the west edge. A trunk with double width and
+spacing runs to the center of the die and then to a tap at the center of each
+quadrant, and the tree builder adds the leaves from there.
+
+The SRAM clock pins are taken from the tree about 30 ps ahead of the
+registers (estimate, from the typical SRAM view). That is inside the 80 ps
+skew limit and leaves 50 ps for the registers among themselves. At FF the
+offset shrinks to about 17 ps, short of the SRAM's 50 ps hold plus the 8 ps
+hold uncertainty. Each channel therefore keeps room for up to five hold
+buffers on each SRAM input (R12). That is 2 x 80 inputs x 5 buffers of about
+0.07 um2, under 60 um2 of a 600 um2 channel.
+
+No 10 x 10 um window may hold more than four clock buffers, clock gates
+included. At 52% utilization a window full of scan flip-flops (0.36 um2) holds
+about 140 of them, so leaf clusters of about 40 sinks need at most four
+drivers there. The placement run reports the density by region (R8).
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+.. list-table:: Timing budgets at SS
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Path
+     - Derivation
+     - Left for logic and wire
+   * - Register to register
+     - 889 ps less 25 ps setup uncertainty and about 35 ps of 5% OCV
+     - about 830 ps
+   * - Combine stage, SRAM read to result register
+     - 830 ps less 305 ps SRAM clock-to-output (estimate) and setup
+     - about 500 ps for the forward mux, sector compare and 19-bit add
+   * - Stream inputs to input registers
+     - 889 ps less 355 ps input delay, uncertainty, setup and OCV
+     - about 470 ps
+   * - ``m_axis_tready`` to its enables
+     - as for stream inputs
+     - about 470 ps to reach some 210 enables over 75 um each way (R4)
+   * - Output registers to stream outputs
+     - 889 ps less 400 ps output delay, uncertainty and OCV
+     - about 440 ps
+   * - ``tms``, ``tdi``
+     - 20 ns less 10 ns input delay, against the rising edge of ``tck``
+     - 10 ns
+   * - ``tdo``
+     - launched on the falling edge, retimed outside on the next falling edge,
+       less 10 ns output delay
+     - 10 ns (R14)
+
+The SRAM view is typical only. Sign-off applies its 218 ps clock-to-output with
+a 10% derate, 240 ps, but the kit's flip-flops are 1.4 times slower at SS than
+at TT, so the plan takes 305 ps (R11). The early SRAM clock gives the combine
+stage about 30 ps more. Stream port budgets count from the mean clock arrival
+at the registers, because the fabric abuts and shares the balanced core clock.
+``tdo`` against the rising edge would leave no time, which is why its output
+delay is referenced to the falling edge.
+
+Vt plan
+~~~~~~~
+
+Synthesis maps to LVT and RVT, with LVT first so that flip-flops and clock
+buffers are LVT. SLVT is allowed only in timing repair. Its share is counted
+after every stage against the limit of 32% of cells, with a working ceiling of
+25% so that repair after routing still has room.
