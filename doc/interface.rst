@@ -67,7 +67,7 @@ with ``tlast`` on the packet's last beat. The order inside the packet is free:
 subframe-major, pixel-major (one pixel group's subframes on consecutive beats)
 or anything between. Pixel group g and position p name one pixel of the tile.
 
-``tlast`` on a pixel beat ends a tile. It sets the tile boundary at which the
+``tlast`` on a pixel beat ends a tile. On other beat types it has no effect. It sets the tile boundary at which the
 configuration swap happens, and it is copied to the fused beat that the pixel
 beat produces, if any. A beat of type 3 is accepted and has no effect.
 
@@ -88,7 +88,8 @@ Address   Bits     Field
 0 to 15   [66]     last subframe of its frequency
 16        [18:16]  vote tolerance, in octants, 0 to 7
 16        [43:32]  saturation threshold, 12 bits
-17 to 31  none     ignored; the beat is accepted and has no effect
+17 to 31  none     ignored; the beat is accepted, writes nothing and
+                   does not mark the shadow written
 ========= ======== ====================================================
 
 All other bits are ignored. ``tlast`` on a configuration beat has no effect.
@@ -120,7 +121,7 @@ Phasor front end::
     saturated = any ak > threshold
 
 The phase sector is the octant of (I, Q), taken from the signs and from
-m = (|Q| > |I|):
+m = (abs(Q) > abs(I)), where a tie gives m = no:
 
 ====== ====== ====== ======
 Q < 0  I < 0  m      sector
@@ -260,11 +261,12 @@ Beat    Bits     Field
 1       [32]     memory test busy
 1       [33]     memory test done
 1       [34]     memory test passed
-1       [35]     memory test aborted by rst_n
 1       [47:40]  memory test fail mask, bit 4F + p for bank (F, p)
 ======= ======== ===================================================
 
-All other bits are zero. Beat 1's fields describe the state when the request
+All other bits are zero. The rejected and gated counts add one for each
+pixel, so one beat can add up to four. A configuration beat to an ignored
+address counts as accepted. Beats of type 3 are not counted. Beat 1's fields describe the state when the request
 passes ingress (tolerance, threshold, shadow, swaps) or leaves the pipeline
 (memory test).
 
@@ -294,14 +296,14 @@ Memory test and TAP
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
 loads 0001. Test-Logic-Reset selects IDCODE.
 
-=========== ====== ======== ===============================================
-Instruction Code   DR width Data register
-=========== ====== ======== ===============================================
-IDCODE      0001   32       0x1DF00001
-MBIST_RUN   0100   1        the test request; Update-DR writes it
-MBIST_STATUS 0101  12       see below; read only
-BYPASS      1111   1        bypass; every unused code selects it too
-=========== ====== ======== ===============================================
+============ ====== ======== ===============================================
+Instruction  Code   DR width Data register
+============ ====== ======== ===============================================
+IDCODE       0001   32       0x1DF00001
+MBIST_RUN    0100   1        the test request; Update-DR writes it
+MBIST_STATUS 0101   12       see below; read only
+BYPASS       1111   1        bypass; every unused code selects it too
+============ ====== ======== ===============================================
 
 The MBIST_STATUS register, captured in Capture-DR:
 
@@ -310,12 +312,17 @@ Bit    Field
 ====== =============================================================
 0      busy (test requested and not finished)
 1      done (the last test finished)
-2      aborted (a test was stopped by rst_n)
+2      aborted (busy fell without done: a test was stopped by rst_n)
 3      passed (done and no bank failed)
 11:4   fail mask, bit 4F + p for bank (F, p); zero unless done
 ====== =============================================================
 
-Bits shift out least significant first. ``tdo`` is 0 outside Shift-IR and
+Bits shift out least significant first. The core holds busy, done, passed,
+the fail mask and the aborted mark, and they cross to ``tck`` through
+synchronizers, the fail mask and passed qualified by done. ``rst_n`` during a
+test sets the aborted mark if the request is still high. Aborted is cleared
+when the next test starts and whenever the request is low, so ``trst_n`` at
+power-up leaves it clear. ``tdo`` is 0 outside Shift-IR and
 Shift-DR.
 
 A test starts on a rising edge of the request as seen by the core. The core
@@ -333,15 +340,19 @@ another test.
 Resets
 ------
 
-``rst_n`` is synchronized to ``clk`` on both edges, so the core needs ``clk``
-running during reset. Keep ``rst_n`` low for at least 4 cycles of ``clk``. The
-second synchronizer stage clears ``s_axis_tready`` and ``m_axis_tvalid``, and
-the rest of the core is reset one cycle later, so no port accepts or offers a
-transfer while the logic behind it is in reset. Beats taken before
-``s_axis_tready`` falls are lost with everything else in flight. Reset clears
-the pipeline, the output FIFO, both configuration copies and the counters,
-stops a memory test and marks it aborted, and clears busy, done and the fail
-mask. The aborted mark stays until the next test starts. After release, the
+``rst_n`` is synchronized to ``clk`` on both edges by three flip-flops, so the
+core needs ``clk`` running during reset. Keep ``rst_n`` low for at least 4
+cycles of ``clk``. Count rising edges of ``clk`` from the first one at which
+``rst_n`` is sampled low (edge 1; a fall inside that edge's setup window can
+move everything one edge later). The second stage asserts after edge 2, and
+``s_axis_tready`` and ``m_axis_tvalid`` are low from edge 3 on. The third
+stage asserts after edge 3 and resets the rest of the core from edge 4 on. So
+no port accepts or offers a transfer while the logic behind it is in reset.
+Beats taken before ``s_axis_tready`` falls are lost with everything else in
+flight. Reset clears the pipeline, the output FIFO, both configuration copies
+and the counters, stops a memory test, and clears busy, done and the fail
+mask, so the TAP reports the test as aborted. The core leaves reset at the
+fourth edge after ``rst_n`` is sampled high. After release, the
 core writes zero to all 1,024 entries in 128 cycles and then raises
 ``s_axis_tready``. With ``test_mode`` high the synchronizer is bypassed.
 
@@ -349,6 +360,7 @@ core writes zero to all 1,024 entries in 128 cycles and then raises
 request low. ``tck`` may be stopped meanwhile. Keep ``trst_n`` low for at least
 5 ns. The TAP acts on the first rising edge of ``tck`` after release. A
 memory test that has started finishes normally. ``trst_n`` has no other
-effect on the core or the streams.
+effect on the core or the streams. Assert ``trst_n`` at power-up, since it
+also clears the aborted mark of MBIST_STATUS through the request.
 
 Both resets may be applied together, in any order.

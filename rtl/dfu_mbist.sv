@@ -225,7 +225,7 @@ module dfu_mbist
       status_done <= 1'b0;
       status_passed <= 1'b0;
       status_fail_mask <= '0;
-      status_aborted <= status_aborted || status_busy;
+      status_aborted <= request_sync && (status_aborted || status_busy);
     end else if (start) begin
       fail <= '0;
       status_busy <= 1'b1;
@@ -234,6 +234,11 @@ module dfu_mbist
       status_fail_mask <= '0;
       status_aborted <= 1'b0;
     end else begin
+      // lowering the request clears the aborted mark; trst_n lowers it at power-up
+      if (!request_sync) begin
+        status_aborted <= 1'b0;
+      end
+
       if (check_valid) begin
         fail <= fail | mismatch;
       end
