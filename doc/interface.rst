@@ -41,7 +41,7 @@ scan_out       out   16    scan chain outputs
 ============== ===== ===== ====================================================
 
 In functional use, ``scan_en`` and ``test_mode`` are held low. The parameter
-``LANES`` (2 or 4, default 2) sets the number of pixel lanes. Nothing at the
+``LANES`` (2 or 4, default 4) sets the number of pixel lanes. Nothing at the
 ports depends on it except the throughput and the output FIFO depth.
 
 Input stream
