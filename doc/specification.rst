@@ -74,9 +74,14 @@ At one beat every two cycles, a 1.2 megapixel burst of eight subframes is
 Lanes
 -----
 
-The parameter ``LANES`` sets the number of pixel lanes. It is 2 by default
-and may be 4. The eight SRAMs and the ports stay the same, and throughput
-scales with the lanes.
+The parameter ``LANES`` sets the number of pixel lanes, 2 or 4. The eight
+SRAMs and the ports stay the same, and throughput scales with the lanes. The
+plan started at 2. At the first synthesis ``LANES`` = 2 gave 29,216 cells and
+``LANES`` = 4 gave 43,798 (run 001 in the run table), and only 4 comes near
+the planned 47,000 placed cells, so 4 is the default and the design that is
+signed off. At 4 the block takes one beat every cycle. Egress then adds a
+collect register in place of the second position pair, so the latency stays
+18 cycles.
 
 .. list-table:: Lane configurations
    :header-rows: 1

@@ -11,6 +11,8 @@ module dfu_reset_sync (
   logic rst_sync_stage1;
   logic rst_sync_stage2;
   logic rst_sync_stage3;
+  logic rst_pin;
+  logic functional_mode;
 
   // Both edges of rst_n are synchronized, so these flops have no clear of their own.
   always_ff @(posedge clk) begin
@@ -20,7 +22,32 @@ module dfu_reset_sync (
   end
 
   // bypass in test mode
-  assign rst_early = test_mode ? !rst_n : rst_sync_stage2;
-  assign rst = test_mode ? !rst_n : rst_sync_stage3;
+  // Kit cells keep the bypass as AND-OR terms. A synthesized mux gained a consensus
+  // term that let rst_n reach the core with test_mode low.
+  INVx1_ASAP7_75t_R u_rst_pin_inv (
+    .A (rst_n),
+    .Y (rst_pin)
+  );
+
+  INVx1_ASAP7_75t_R u_test_mode_inv (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_rst_early_bypass (
+    .A1 (test_mode),
+    .A2 (rst_pin),
+    .B1 (functional_mode),
+    .B2 (rst_sync_stage2),
+    .Y  (rst_early)
+  );
+
+  AO22x1_ASAP7_75t_R u_rst_bypass (
+    .A1 (test_mode),
+    .A2 (rst_pin),
+    .B1 (functional_mode),
+    .B2 (rst_sync_stage3),
+    .Y  (rst)
+  );
 
 endmodule

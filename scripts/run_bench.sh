@@ -10,7 +10,9 @@ build="build/tb/verilator"
 threads=1
 jobs=4
 period_ns=0.889
-cell_models="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+cell_dir="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"
+cell_models=("$cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cell_dir/asap7sc7p5t_AO_RVT_TT_201020.v"
+  "$cell_dir/asap7sc7p5t_INVBUF_RVT_TT_201020.v")
 
 runs=(
   "+test=subframe_major"
@@ -51,10 +53,12 @@ for file in rtl/*.sv; do
 done
 sources+=(tb/*.sv)
 
-if [ ! -f "$cell_models" ]; then
-  echo "run_bench: clock-gate cell model $cell_models not found" >&2
-  exit 1
-fi
+for model in "${cell_models[@]}"; do
+  if [ ! -f "$model" ]; then
+    echo "run_bench: kit cell model $model not found" >&2
+    exit 1
+  fi
+done
 
 # build
 echo "run_bench: building dfu_tb in $build"
@@ -63,7 +67,7 @@ start=$(date +%s.%N)
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     --timescale 1ns/1ps --threads "$threads" -j "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     --top-module dfu_tb -Mdir "$build" -o dfu_tb \
-    "${sources[@]}" "$cell_models" > "$build/build.log" 2>&1; then
+    "${sources[@]}" "${cell_models[@]}" > "$build/build.log" 2>&1; then
   tail -n 40 "$build/build.log"
   echo "run_bench: build failed"
   exit 1
