@@ -1,0 +1,91 @@
+#!/usr/bin/env bash
+# Equivalence check against the RTL
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd -P)
+netlist=$(realpath "${1:?usage: run.sh NETLIST [STAGES_DIR], with WORK_DIR, THREADS, BUDGET_S, LIB_FILES or RTL_FILES set to change them}")
+stages=${2:-}
+threads=${THREADS:-4}
+budget=${BUDGET_S:-1800}
+
+# Collect the slow-corner libraries, SRAM last
+if [[ -z "${LIB_FILES:-}" ]]; then
+  nldm=$FLOW_HOME/platforms/asap7/lib/NLDM
+  LIB_FILES=""
+  for vt in LVT RVT; do
+    for group in INVBUF SIMPLE AO OA; do
+      LIB_FILES+=" $(ls "$nldm"/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz | head -n 1)"
+    done
+    LIB_FILES+=" $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib"
+  done
+  LIB_FILES+=" $nldm/fakeregfile_128x64.lib"
+fi
+
+# Set up the work folder without links
+# The checker refuses a path through a link and inputs in its own folder, so the inputs go into in/.
+mkdir -p "${WORK_DIR:-$root/build/eqcheck}"
+work=$(cd "${WORK_DIR:-$root/build/eqcheck}" && pwd -P)
+rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
+mkdir -p "$work/in"
+echo "eqcheck: work folder $work"
+
+# Write the reference without the scan outputs
+# The SRAM comes from its Liberty view and is compared at its pins, so its simulation model stays out.
+if [[ -n "${RTL_FILES:-}" ]]; then
+  read -r -a rtl <<< "$RTL_FILES"
+else
+  rtl=("$root/rtl/dfu_pkg.sv")
+  for file in "$root"/rtl/*.sv; do
+    [[ "$file" == "$root/rtl/dfu_pkg.sv" ]] || rtl+=("$file")
+  done
+fi
+lib_args=()
+for lib in $LIB_FILES; do lib_args+=(--lib "$lib"); done
+echo "eqcheck: writing the reference from ${#rtl[@]} RTL files"
+gatesyn ref --top guillemot_dfu "${lib_args[@]}" --blackbox fakeregfile_128x64 \
+  --remove-port scan_out --threads "$threads" \
+  --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${rtl[@]}"
+if grep -Eq '^(x|z|undriven|full_case|parallel_case)\b' "$work/in/ref.findings"; then
+  echo "eqcheck: the reference has x, z or undriven findings; read $work/in/ref.findings"
+fi
+
+# Copy the netlist without the scan outputs
+echo "eqcheck: copying $netlist without scan_out"
+python3 - "$netlist" "$work/in/net.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+header_end = text.index(';', text.index('module guillemot_dfu'))
+header, in_header = re.subn(r',\s*scan_out\b', '', text[:header_end])
+body, in_body = re.subn(r'\boutput(\s+\[\d+:\d+\])?\s+scan_out\s*;', r'wire\1 scan_out;', text[header_end:], count=1)
+if in_header != 1 or in_body != 1:
+    sys.exit('eqcheck: scan_out is not an output of the netlist as expected')
+open(sys.argv[2], 'w').write(header + body)
+PY
+
+# Bring the synthesis stages as hints
+hints=""
+if [[ -n "$stages" ]]; then
+  cp -r "$(realpath "$stages")" "$work/in/st"
+  hints="'in/st'"
+fi
+
+# Fill in the job
+libs=$(for lib in $LIB_FILES; do printf "'%s', " "$lib"; done)
+sed -e "s|@LIBERTY_FILES@|${libs%, }|" -e "s|@HINTS@|$hints|" \
+  -e "s|@THREADS@|$threads|" -e "s|@BUDGET_S@|$budget|" \
+  "$root/tools/eqcheck/job.yaml.in" > "$work/job.yaml"
+
+# Run the check
+echo "eqcheck: proving in/net.v against in/ref.v, at most $budget s on $threads threads"
+cd "$work"
+start=$(date +%s)
+status=0
+eqcheck --config job.yaml || status=$?
+echo "eqcheck: exit $status after $(( $(date +%s) - start )) s"
+if [[ $status -eq 0 ]]; then
+  echo "eqcheck: PASS"
+else
+  echo "eqcheck: FAIL (only exit 0 passes)"
+fi
+exit $status

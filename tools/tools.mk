@@ -1,0 +1,23 @@
+# Tool names and commands, included by the top-level Makefile
+
+SYNTH_EXE ?= gatesyn
+OPENROAD_EXE ?= /usr/local/bin/laypnr
+
+# Synthesis runs the script with its inputs in the environment
+SYNTH_RUN = $(SYNTH_EXE) $(CURDIR)/tools/synth.tcl
+
+export OPENROAD_EXE
+
+# Check that the tools are installed
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTH_EXE) $(OPENROAD_EXE) openroad signoff; do \
+	  command -v $$tool >/dev/null || { echo "check-tools: $$tool missing"; exit 1; }; \
+	  echo "check-tools: $$tool found"; \
+	done
+
+# Equivalence of the placed netlist with the RTL, with scan_en low
+.PHONY: equiv
+equiv:
+	WORK_DIR=$(BUILD)/equiv THREADS=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
+	tools/eqcheck/run.sh $(RESULTS)/3_place.v $(BUILD)/synth/stages
