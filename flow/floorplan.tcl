@@ -1,0 +1,60 @@
+# North band SRAM placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Find the banks by master type and read bank (f, p) from the instance name
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  if {![regexp {u_bank_f([01])_p([0-3])} [$inst getName] -> freq position]} {
+    utl::error FLW 1 "macro [$inst getName] is not a bank u_bank_f<F>_p<P>"
+  }
+  dict set banks $freq,$position $inst
+}
+if {[dict size $banks] != 8} {
+  utl::error FLW 2 "expected 8 banks, found [dict size $banks]"
+}
+
+set master [[dict get $banks 0,0] getMaster]
+set macro_width [$master getWidth]
+set macro_height [$master getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# Keep 1 um between every SRAM and the nearest cell or SRAM
+set halo [expr {round(1.0 * $dbu)}]
+set back_gap [expr {2 * $halo}]
+
+# Put the band flush with the north core edge, with origins on the M4 pitch
+set m4_pitch [expr {round(0.048 * $dbu)}]
+set band_bottom [expr {[$core yMax] - $macro_height}]
+if {$band_bottom % $m4_pitch != 0} {
+  utl::error FLW 3 "core top [expr {[$core yMax] / double($dbu)}] puts the SRAM origins off the 0.048 um grid"
+}
+
+# Share the rest of the core width out to the four accumulate channels
+set core_width [expr {[$core xMax] - [$core xMin]}]
+set channel [expr {($core_width - 8 * $macro_width - 3 * $back_gap) / 4}]
+set channel [expr {$channel / $site_width * $site_width}]
+set pair_pitch [expr {2 * $macro_width + $channel + $back_gap}]
+puts "floorplan: channel [expr {$channel / double($dbu)}] um, pair pitch [expr {$pair_pitch / double($dbu)}] um"
+
+# Place the pairs west to east, bank (0, p) mirrored so that its pins face the channel
+for {set position 0} {$position < 4} {incr position} {
+  set pair_left [expr {[$core xMin] + $position * $pair_pitch}]
+  set mirrored [dict get $banks 0,$position]
+  set plain [dict get $banks 1,$position]
+
+  $mirrored setOrient MY
+  $mirrored setLocation $pair_left $band_bottom
+  $mirrored setPlacementStatus FIRM
+
+  $plain setOrient R0
+  $plain setLocation [expr {$pair_left + $macro_width + $channel}] $band_bottom
+  $plain setPlacementStatus FIRM
+
+  puts "floorplan: position $position banks at x [expr {$pair_left / double($dbu)}] and [expr {($pair_left + $macro_width + $channel) / double($dbu)}] um"
+}
