@@ -21,3 +21,6 @@ check-tools:
 equiv:
 	WORK_DIR=$(BUILD)/equiv THREADS=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
 	tools/eqcheck/run.sh $(RESULTS)/3_place.v $(BUILD)/synth/stages
+
+# Simulator commands of the own sign-off checks
+-include $(dir $(lastword $(MAKEFILE_LIST)))sim.mk
