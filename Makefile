@@ -1,6 +1,7 @@
 # Guillemot-DFU build
 
 include tools/tools.mk
+-include scripts/signoff/checks.mk
 
 .DEFAULT_GOAL := place
 
@@ -42,7 +43,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT = $(OPENROAD_EXE) -exit -no_init
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -gui
 
-.PHONY: synth floorplan place check_floorplan early cts route final gds ci clean
+.PHONY: synth floorplan place check_floorplan check_floorplan_faults early cts route final gds ci clean
 
 synth: $(RESULTS)/1_2_yosys.v
 
@@ -92,7 +93,7 @@ check_floorplan:
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk --pins flow/pins.tcl
 
 early:
-	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def --out build/signoff/early -j $(NUM_CORES)
 
 cts route: place
 	$(ORFS) $@
@@ -102,13 +103,27 @@ final: route
 
 gds: final
 
-# Continuous integration: the bench, the flow through placement and its checks
+# Continuous integration: model, bench, coverage and mutants, then the flow
+# through placement with its checks, equivalence and the early sign-off run
 ci: check-tools
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	python3 -m pytest -q model/test_model.py
+	python3 model/gen_cases.py --check
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(NUM_CORES)
 	$(MAKE) place
 	$(MAKE) check_floorplan
+	$(MAKE) check_floorplan_faults
 	$(MAKE) equiv
 	$(MAKE) early
+
+# Each deliberate defect must make the floorplan check fail
+check_floorplan_faults:
+	@for defect in pin_order orientation grid halo chain layer; do \
+	  if python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk \
+	      --pins flow/pins.tcl --mutate $$defect > $(LOGS)/check_floorplan_$$defect.log 2>&1; then \
+	    echo "check_floorplan_faults: $$defect was not caught"; exit 1; \
+	  fi; \
+	  echo "check_floorplan_faults: $$defect caught"; \
+	done
 
 clean:
 	rm -rf $(BUILD)
