@@ -44,22 +44,25 @@ module dfu_config_table (
   assign write_table = write && write_address[4] == 1'b0;
   assign write_globals = write && write_address == dfu_pkg::CFG_GLOBALS;
 
-  // shadow entries, one gate each
+  // shadow entries
+  // One gate serves the whole shadow table. A gate for each entry put sixteen gates
+  // into one 10 x 10 um window, against the limit of four clock cells.
+  logic shadow_clk;
+
+  dfu_clock_gate u_shadow_gate (
+    .clk       (clk),
+    .enable    (write_table || rst),
+    .test_mode (test_mode),
+    .gated_clk (shadow_clk)
+  );
+
   for (genvar i = 0; i < 16; i++) begin : g_shadow
     logic               load;
-    logic               entry_clk;
     logic [ENTRY_W-1:0] entry_value;
 
     assign load = write_table && write_address[3:0] == 4'(i);
 
-    dfu_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (load || rst),
-      .test_mode (test_mode),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
+    always_ff @(posedge shadow_clk) begin
       if (rst) begin
         entry_value <= '0;
       end else if (load) begin
