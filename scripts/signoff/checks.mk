@@ -1,0 +1,67 @@
+# Own sign-off checks, included by the top-level Makefile
+
+OWN_DEF ?= $(RESULTS)/6_final.def
+OWN_ODB ?= $(RESULTS)/6_final.odb
+OWN_NETLIST ?= $(RESULTS)/6_final.v
+OWN_SYNTH ?= $(RESULTS)/1_synth.v
+OWN_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+OWN_SPEF ?= $(RESULTS)/6_final.spef
+OWN_WORK ?= build/own
+OWN_MODES ?= constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
+OWN_CHECKS := own_scan_shift own_reset_x own_clock_skew own_clock_window own_vt_share \
+	own_utilization own_pins own_clock_slew
+
+OWN = python3 scripts/signoff
+
+.PHONY: own_checks own_checks_faults $(OWN_CHECKS)
+
+# Run every check, and fail at the end if one failed
+own_checks:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+own_scan_shift:
+	$(OWN)/scan_shift.py --netlist $(OWN_NETLIST) --work $(OWN_WORK)/scan_shift --simulator "$(SIM_FOUR_STATE)"
+
+own_reset_x:
+	$(OWN)/reset_x.py --netlist $(OWN_NETLIST) --work $(OWN_WORK)/reset_x --simulator "$(SIM_FOUR_STATE)"
+
+own_clock_skew:
+	$(OWN)/clock_skew.py --def $(OWN_DEF) --sdc constraints/func.sdc --spef-dir $(OWN_SPEF_DIR) \
+	  --spef $(OWN_SPEF) --work $(OWN_WORK)/clock_skew
+
+# The layout's own window check serves here too
+own_clock_window:
+	CLOCK_WINDOW_DB=$(OWN_ODB) $(OPENROAD_EXE) -exit -no_init -threads 4 flow/clock_window.tcl
+
+own_vt_share:
+	$(OWN)/vt_share.py --def $(OWN_DEF)
+
+own_utilization:
+	$(OWN)/utilization.py --def $(OWN_DEF) --synth $(OWN_SYNTH) --config flow/config.mk
+
+own_pins:
+	python3 scripts/check_floorplan.py --def $(OWN_DEF) --config flow/config.mk --pins flow/pins.tcl
+
+own_clock_slew:
+	$(OWN)/clock_slew.py --def $(OWN_DEF) $(addprefix --sdc ,$(OWN_MODES)) --spef-dir $(OWN_SPEF_DIR) \
+	  --spef $(OWN_SPEF) --work $(OWN_WORK)/clock_slew
+
+# Show each check failing on a broken input: only a FAIL with exit 1 counts
+OWN_FAULT = status=0; $(1) || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "fault shown: $(2)"; else echo "fault NOT shown: $(2) (exit $$status)"; exit 1; fi
+
+own_checks_faults:
+	@$(call OWN_FAULT,$(OWN)/scan_shift.py --netlist $(OWN_NETLIST) --work $(OWN_WORK)/faults/scan_shift \
+	  --simulator "$(SIM_FOUR_STATE)" --mutate scan-enable,scan_shift with one scan enable tied low)
+	@$(call OWN_FAULT,$(OWN)/reset_x.py --netlist $(OWN_NETLIST) --work $(OWN_WORK)/faults/reset_x \
+	  --simulator "$(SIM_FOUR_STATE)" --mutate open-tdo,reset_x with tdo cut from its driver)
+	@$(call OWN_FAULT,$(OWN)/clock_skew.py --def $(OWN_DEF) --sdc constraints/func.sdc --spef-dir $(OWN_SPEF_DIR) \
+	  --spef $(OWN_SPEF) --work $(OWN_WORK)/faults/clock_skew --mutate late-sram,clock_skew with 200 fF on one SRAM clock net)
+	@$(call OWN_FAULT,CLOCK_WINDOW_DB=$(OWN_ODB) CLOCK_WINDOW_FAULT=1 $(OPENROAD_EXE) -exit -no_init -threads 4 flow/clock_window.tcl,clock_window with five clock cells in one window)
+	@$(call OWN_FAULT,$(OWN)/vt_share.py --def $(OWN_DEF) --mutate slvt,vt_share with a third more SLVT cells)
+	@$(call OWN_FAULT,$(OWN)/utilization.py --def $(OWN_DEF) --synth $(OWN_SYNTH) --config flow/config.mk \
+	  --mutate grow,utilization with a quarter of the core added)
+	@$(call OWN_FAULT,python3 scripts/check_floorplan.py --def $(OWN_DEF) --config flow/config.mk \
+	  --pins flow/pins.tcl --mutate pin_order,check_floorplan with two stream pins swapped)
+	@$(call OWN_FAULT,$(OWN)/clock_slew.py --def $(OWN_DEF) --sdc tests/cases/own_checks/tight_clock_slew.sdc \
+	  --spef-dir $(OWN_SPEF_DIR) --spef $(OWN_SPEF) --work $(OWN_WORK)/faults/clock_slew,clock_slew with a 5 ps clock-path limit)
