@@ -31,3 +31,10 @@ if {$core_clock eq "core_clk"} {
 if {$stitched} {
   set_max_delay -ignore_clock_latency -to [get_ports scan_out*] 6000
 }
+
+# Bound the scan inputs outside shift
+# scan_in is held static in functional use and reaches only the scan input of each chain's first flop, which scan_en low deselects. The limits give it no budget outside shift, so it is bounded like scan_out, with no hold check.
+if {$stitched} {
+  set_max_delay -ignore_clock_latency -from [get_ports scan_in*] 6000
+  set_false_path -hold -from [get_ports scan_in*]
+}

@@ -40,7 +40,7 @@ if {$core_clock eq "shift_clk"} {
 
 # Time the stream pins against the mean clock arrival
 # The fabric abuts and shares the balanced core clock, so its 355 ps and 400 ps count from the mean register latency.
-# The scan outputs get a zero delay at the pin and a bound in exceptions.tcl. The scan inputs reach nothing while scan_en is low.
+# The scan outputs get a zero delay at the pin, and both scan buses a bound in exceptions.tcl.
 if {$core_clock eq "core_clk"} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $scan_inputs
   set_load -pin_load 4 $stream_outputs
