@@ -208,8 +208,11 @@ the sink ready, the FIFO must hold every output beat admitted in that time.
      - 20
      - 20
 
-A status request takes two credits, one for each beat of its packet. An
-entry holds 203 bits (192 data bits, the 10 meaningful ``tuser`` bits and
+A status packet is stored as one FIFO entry, since its two beats carry 152
+meaningful bits, and a holding register sends its second beat after the
+first. A status request therefore takes one credit like a fused beat. Ingress
+reserves one credit for each beat it accepts, before the beat's type is known,
+and gives it back at decode when the beat makes no output. An entry holds 203 bits (192 data bits, the 10 meaningful ``tuser`` bits and
 ``tlast``), so the FIFO is about 2,400 flip-flops at ``LANES`` = 2 and about
 4,100 at ``LANES`` = 4. With 16 credits, an earlier plan gave only 0.89 beats
 a cycle at ``LANES`` = 4 (R10).
@@ -260,8 +263,11 @@ sink takes them.
 The test starts only on a rising edge of the synchronized request, and the
 previous value of the request resets to one. A request that the TAP holds
 through a ``rst_n`` pulse therefore does not restart the test (R6). A
-``rst_n`` pulse during the test stops it and marks it aborted, and the init
-sweep then clears the banks.
+``rst_n`` pulse during the test stops it and clears busy, done and the fail
+mask, and the init sweep then clears the banks. The aborted mark is set when
+the pulse comes while the request is still high, and it clears when the next
+test starts or whenever the request is low. ``trst_n`` at power-up lowers the
+request, so the mark has a known value from then on.
 
 The TAP follows IEEE 1149.1, so ``tdo`` changes on the falling edge of
 ``tck``.
@@ -301,9 +307,11 @@ Core reset
 ``rst_n`` enters a synchronizer of three flip-flops on ``clk`` without an
 asynchronous clear, so both its assertion and its release are synchronous.
 No ASAP7 scan flip-flop has an asynchronous reset, and core registers have a
-synchronous reset or none. Stage 2 clears the ``s_axis_tready`` and
-``m_axis_tvalid`` registers, and stage 3 resets the rest of the core one cycle
-later. No port therefore accepts or offers a transfer while the logic behind
+synchronous reset or none. Stage 2 asserts after the second ``clk`` edge at which ``rst_n`` is low,
+and ``s_axis_tready`` and ``m_axis_tvalid`` are low from the third edge. Stage
+3 resets the rest of the core from the fourth edge. The test-mode bypass is
+built from kit AND-OR cells, so that case analysis on ``test_mode`` cuts
+``rst_n`` from the core in functional mode. No port therefore accepts or offers a transfer while the logic behind
 it is in reset (S3). This replaces the asynchronous clear of those two
 registers that the first review chose for R7, which was untimed against the
 fabric's clock.
@@ -316,8 +324,8 @@ handshake to drain. A register behind a clock gate either has no reset or has
 its gate enabled while reset is asserted.
 
 ``rst_n`` alone clears the pipeline, the output FIFO, both configuration copies
-and the counters, stops a memory test and marks it aborted, then starts the
-init sweep. It leaves the TAP and its request untouched. With ``test_mode``
+and the counters, stops a memory test and marks it aborted if the request is
+still high, then starts the init sweep. It leaves the TAP and its request untouched. With ``test_mode``
 high the synchronizer is bypassed.
 
 TAP reset

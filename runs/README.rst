@@ -1,0 +1,56 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too, with a
+short record of its cause and fix. Figures are at the slow corner (SS,
+0.63 V, 100 C) unless a column says otherwise. WNS and TNS are setup slack of
+``core_clk`` in ps. Hold is the worst hold slack at the fast corner in ps.
+Overflow is global-route overflow. Area is standard-cell area without the
+SRAMs, in um2.
+
+.. list-table:: Run table
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - 001
+     - 67d0a22
+     - synthesis, LANES = 2
+     - 29,216
+     - +3 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,675
+   * - 001
+     - 67d0a22
+     - synthesis, LANES = 4
+     - 43,798
+     - 0 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 9,079
+   * - 002
+     - 8af054b
+     - detailed placement
+     - 46,037 synthesized
+     - +5.8
+     - 0
+     - -9.7 (ideal clocks)
+     - 0 (trial route)
+     - not run
+     - 6,919 synthesized
+
+The cell counts of run 001 come from synthesis of the whole top with a
+clocks-and-ports constraint file and include the clock gates and SRAM wrappers.
