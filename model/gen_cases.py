@@ -69,6 +69,7 @@ class Stream:
     def __init__(self, idle=None):
         self.beats = []
         self.idle = idle or (lambda: 0)
+        self.memory_tests = []
 
     def add(self, tdata, tuser, tlast=0, idle=None):
         self.beats.append((self.idle() if idle is None else idle, InBeat(tdata, tuser, tlast)))
@@ -86,6 +87,10 @@ class Stream:
 
     def status(self, tlast=1, idle=None):
         self.add(0, BEAT_STATUS, tlast, idle)
+
+    def memory_test(self):
+        # the testbench runs the memory test here, so the model clears every entry
+        self.memory_tests.append(len(self.beats))
 
     def tile(self, beats, reserved=None):
         for n, (index, group, pixels) in enumerate(beats):
@@ -205,6 +210,62 @@ def saturate(rng, taps, threshold):
     return taps
 
 
+# Directed carries
+
+# With G = 0 and N = 512 the variance is 512, so w equals T.
+CARRY_WEIGHTS = (8191, 4779, 2731, 6553)
+CARRY_PATTERNS = [(part, bit, kind, sign) for part in ("low", "high") for bit in (7, 8, 9)
+                  for kind in ("carry", "borrow") for sign in (1, -1)]
+
+
+def carry_holds(value, w, pattern):
+    """Whether value x w has the pattern at the final add of the two partial products.
+
+    The product is summed from v x w[6:0] and (v x w[12:7]) << 7, and only bits 10 and up are kept.
+    A carry pattern has product bits [9:bit] all one and the operand's bit clear, so a bit forced
+    to one there carries into bit 10. A borrow pattern has them all zero and the bit set.
+    """
+    part, bit, kind, sign = pattern
+    if value * sign <= 0:
+        return False
+    field = (1 << (10 - bit)) - 1
+    operand = value * (w & 127) if part == "low" else (value * (w >> 7)) << 7
+    run = (value * w >> bit) & field
+    if kind == "carry":
+        return run == field and not operand >> bit & 1
+    return run == 0 and bool(operand >> bit & 1)
+
+
+def carry_value(rng, w, pattern):
+    sign = pattern[3]
+    return rng.choice([sign * m for m in range(1, 4096) if carry_holds(sign * m, w, pattern)])
+
+
+def carry_taps(i, q):
+    return [max(i, 0), max(q, 0), max(-i, 0), max(-q, 0)]
+
+
+def carry_tile(stream, rng, first_index):
+    """Every carry pattern on I and on Q at every position, each pixel finalized on its own."""
+    table = []
+    for n, w in enumerate(CARRY_WEIGHTS):
+        table.append(TableEntry(0, 512, w, n % 2, True, True))
+    stream.config([entry.word(first_index + n) for n, entry in enumerate(table)]
+                  + [global_word(7, 4095)])
+
+    count = len(CARRY_PATTERNS)
+    beats = []
+    for n, w in enumerate(CARRY_WEIGHTS):
+        for step in range(count):
+            pixels = []
+            for p in range(4):
+                i = carry_value(rng, w, CARRY_PATTERNS[(step + p) % count])
+                q = carry_value(rng, w, CARRY_PATTERNS[(step + p + count // 2) % count])
+                pixels.append(carry_taps(i, q))
+            beats.append((first_index + n, (n * count + step) % 128, pixels))
+    stream.tile(beats)
+
+
 # Cases
 
 def case_subframe_major():
@@ -278,6 +339,25 @@ def case_config_swap():
     stream.idle = small_idle(rng)
     tile(subframe_major)
     stream.status()
+
+    # carries into the kept bits of I x w and Q x w, from spare entries 8 to 11
+    stream.idle = lambda: 0
+    carry_tile(stream, rng, 8)
+
+    # Every entry is used once with random G, N and T, and once with N and T inverted, so that
+    # each bit of N and T is one in some beat. A small G keeps N's bits in the reciprocal.
+    sweep = [TableEntry(rng.between(1, 255), rng.below(1 << 16), rng.below(1 << 16), rng.below(2), True, True)
+             for _ in range(16)]
+    for table in (sweep, [TableEntry(e.gain, e.offset ^ 0xFFFF, e.integration ^ 0xFFFF, e.frequency, True, True)
+                          for e in sweep]):
+        stream.configure(table, 7, 4095)
+        beats = []
+        for index in range(16):
+            for step in range(4):
+                pixels = [sector_taps(rng, rng.below(8), rng.between(200, 1800), rng.between(1900, 2100))
+                          for _ in range(4)]
+                beats.append((index, (4 * index + step) % 128, pixels))
+        stream.tile(beats)
     return stream
 
 
@@ -507,6 +587,85 @@ def short_case(seed, tiles, orders):
     return stream
 
 
+def case_short_b():
+    stream = short_case(0x5B0008, 2, [subframe_major, "mixed"])
+
+    # this case follows a reset, so the counters cover it alone
+    stream.status()
+    return stream
+
+
+def case_bist_traffic():
+    rng = Rng(0x5B0009)
+    stream = Stream(small_idle(rng))
+    stream.configure(hdr_table(rng), rng.between(1, 3), rng.between(3800, 4080))
+    sequences = [(0, 1, 2, 3), (4, 5, 6, 7)]
+    orders = ["mixed", pixel_major, subframe_major, "mixed"]
+    remainder = []
+    for tile in range(4):
+        start = rng.between(0, 112)
+        streams = scene_streams(rng, range(start, start + 16), sequences, outlier=8, bright=10)
+
+        # Tile 2 also opens 16 other groups and leaves them without their last subframes, so
+        # every bank holds such words when the memory test starts after it. Tile 3 sends the
+        # rest, which must find the entries cleared.
+        if tile == 2:
+            held = (start + 16 + rng.below(96)) % 128
+            groups = [(held + n) % 128 for n in range(16)]
+            opened = scene_streams(rng, groups, sequences, outlier=8, bright=10)
+            streams += [stream_beats[:2] for stream_beats in opened]
+            remainder = [stream_beats[2:] for stream_beats in opened]
+        if tile == 3:
+            streams = [beats for beats in streams if beats[0][1] not in groups] + remainder
+
+        order = orders[tile]
+        stream.tile(mixed(rng, streams) if order == "mixed" else order(streams))
+        if tile == 2:
+            stream.memory_test()
+    return stream
+
+
+def case_reset_saturated():
+    rng = Rng(0x5B000A)
+    stream = Stream()
+    threshold = 2000
+    stream.configure(hdr_table(rng), 7, threshold)
+
+    # every pixel saturated, at full rate, so that each lane has gated subframes in flight at a reset
+    streams = scene_streams(rng, range(0, 24), [(0, 1, 2, 3), (4, 5, 6, 7)], outlier=8, bright=10)
+    beats = [(index, group, [saturate(rng, taps, threshold) for taps in pixels])
+             for index, group, pixels in pixel_major(streams)]
+    stream.tile(beats)
+    return stream
+
+
+def case_counters():
+    rng = Rng(0x5B000B)
+    stream = Stream()
+    threshold = 3000
+    table = hdr_table(rng)
+    table[8] = TableEntry(300, 40, 4096, 1, True, True)
+    stream.configure(table, 0, threshold)
+
+    # Each beat adds four to one counter, so 16,400 beats of each kind pass 65,535. References are
+    # set first, then every later subframe lies four octants away and is rejected. The saturated
+    # beats are whole frequencies of one subframe, so they also take the fused count past 16,383.
+    targets = [[rng.below(8) for _ in range(4)] for _ in range(128)]
+    beats = [(0, group, [sector_taps(rng, t, 800, 1600) for t in targets[group]]) for group in range(128)]
+    rejected = [[sector_taps(rng, (t + 4) % 8, 800, 1600) for t in targets[group]] for group in range(128)]
+    beats += [(1, n % 128, rejected[n % 128]) for n in range(16400)]
+    beats += [(8, n % 128, [[4095] * 4] * 4) for n in range(16400)]
+    stream.tile(beats)
+    stream.status()
+    return stream
+
+
+def case_one_status():
+    stream = Stream()
+    stream.status()
+    return stream
+
+
 CASES_BUILT = {
     "subframe_major": case_subframe_major,
     "pixel_major": case_pixel_major,
@@ -515,16 +674,28 @@ CASES_BUILT = {
     "status": case_status,
     "virus": case_virus,
     "short_a": lambda: short_case(0x5B0007, 2, ["mixed", pixel_major]),
-    "short_b": lambda: short_case(0x5B0008, 2, [subframe_major, "mixed"]),
-    "bist_traffic": lambda: short_case(0x5B0009, 4, ["mixed", pixel_major, subframe_major, "mixed"]),
+    "short_b": case_short_b,
+    "bist_traffic": case_bist_traffic,
+    "reset_saturated": case_reset_saturated,
+    "one_status": case_one_status,
+    "counters": case_counters,
 }
 
 
 # Case files
 
-def write_case(folder, stream):
+def expected_output(stream):
     model = DfuModel()
-    expected = model.run([beat for _, beat in stream.beats])
+    expected = []
+    for number, (_, beat) in enumerate(stream.beats):
+        if number in stream.memory_tests:
+            model.run_memory_test()
+        expected.extend(model.accept(beat))
+    return expected
+
+
+def write_case(folder, stream):
+    expected = expected_output(stream)
     os.makedirs(folder, exist_ok=True)
 
     with open(os.path.join(folder, "stimulus.hex"), "w") as out:
@@ -550,8 +721,15 @@ def generate(target):
         print(f"{name}: {beats_in} beats in, {beats_out} beats out")
 
 
+def case_folders(folder):
+    """Folders that hold case files; other test inputs may share the folder."""
+    return {name for name in os.listdir(folder)
+            if any(os.path.exists(os.path.join(folder, name, file))
+                   for file in ("stimulus.hex", "expected.hex", "count.hex"))}
+
+
 def first_difference(committed, generated):
-    names = sorted(set(os.listdir(committed)) | set(os.listdir(generated)))
+    names = sorted(case_folders(committed) | case_folders(generated))
     for name in names:
         for file in ("stimulus.hex", "expected.hex", "count.hex"):
             old_path = os.path.join(committed, name, file)

@@ -275,11 +275,14 @@ def test_case_reproduced(name):
     expected = read_hex(os.path.join(folder, "expected.hex"))
     assert read_hex(os.path.join(folder, "count.hex")) == [len(stimulus), len(expected)]
 
-    beats = []
-    for word in stimulus:
+    memory_tests = gen_cases.CASES_BUILT[name]().memory_tests
+    model = DfuModel()
+    out = []
+    for number, word in enumerate(stimulus):
         assert bits(word, 209, 7) == 0
-        beats.append(InBeat(bits(word, 0, 192), bits(word, 192, 16), bits(word, 208, 1)))
-    out = DfuModel().run(beats)
+        if number in memory_tests:
+            model.run_memory_test()
+        out.extend(model.accept(InBeat(bits(word, 0, 192), bits(word, 192, 16), bits(word, 208, 1))))
     assert [beat.tlast << 208 | beat.tuser << 192 | beat.tdata for beat in out] == expected
 
 
@@ -288,13 +291,36 @@ def test_generator_matches_committed(tmp_path):
     assert gen_cases.first_difference(gen_cases.CASES, str(tmp_path)) is None
 
 
-@pytest.mark.parametrize("name", ["short_a", "short_b", "bist_traffic"])
+def all_clear(model):
+    return all(entry == Entry() for bank in model.entries for position in bank for entry in position)
+
+
+@pytest.mark.parametrize("name", ["short_a", "short_b"])
 def test_entries_clear_at_tile_ends(name):
     model = DfuModel()
     for _, beat in gen_cases.CASES_BUILT[name]().beats:
         model.accept(beat)
         if beat.tuser & 3 == 0 and beat.tlast:
-            assert all(entry == Entry() for bank in model.entries for position in bank for entry in position)
+            assert all_clear(model)
+
+
+def test_memory_test_finds_every_bank_written():
+    stream = gen_cases.CASES_BUILT["bist_traffic"]()
+    assert len(stream.memory_tests) == 1
+    model = DfuModel()
+    for number, (_, beat) in enumerate(stream.beats):
+        if number == stream.memory_tests[0]:
+            assert all(any(entry != Entry() for entry in model.entries[f][p]) for f in range(2) for p in range(4))
+            model.run_memory_test()
+        model.accept(beat)
+        if beat.tuser & 3 == 0 and beat.tlast and number + 1 != stream.memory_tests[0]:
+            assert all_clear(model)
+
+
+def test_memory_test_changes_later_output():
+    stream = gen_cases.CASES_BUILT["bist_traffic"]()
+    kept = DfuModel().run([beat for _, beat in stream.beats])
+    assert kept != gen_cases.expected_output(stream)
 
 
 def test_short_cases_follow_each_other():
@@ -302,4 +328,57 @@ def test_short_cases_follow_each_other():
     second = [beat for _, beat in gen_cases.CASES_BUILT["short_b"]().beats]
     model = DfuModel()
     model.run(first)
-    assert model.run(second) == DfuModel().run(second)
+    fused = [beat for beat in model.run(second) if beat.tuser & 3 == 0]
+    assert fused == [beat for beat in DfuModel().run(second) if beat.tuser & 3 == 0]
+
+
+def test_reset_case_saturates_every_pixel():
+    model = DfuModel()
+    out = model.run([beat for _, beat in gen_cases.CASES_BUILT["reset_saturated"]().beats])
+    assert out and all(bits(beat.tdata, 48 * p + 46, 1) and not bits(beat.tdata, 48 * p + 47, 1)
+                       for beat in out for p in range(4))
+
+
+@pytest.mark.parametrize("w", gen_cases.CARRY_WEIGHTS)
+def test_carry_patterns(w):
+    for pattern in gen_cases.CARRY_PATTERNS:
+        part, bit, kind, sign = pattern
+        value = gen_cases.carry_value(gen_cases.Rng(w), w, pattern)
+        product = value * w
+        operand = value * (w & 127) if part == "low" else (value * (w >> 7)) << 7
+        forced = operand | 1 << bit if kind == "carry" else operand & ~(1 << bit)
+        assert (product - operand + forced) >> 10 != product >> 10
+        assert sign * value > 0 and abs(value) <= 4095
+
+
+def test_carry_weight_is_integration():
+    for w in gen_cases.CARRY_WEIGHTS:
+        assert weight(w, variance(0, 16380, 512)) == w
+        assert weight(w, variance(0, 0, 512)) == w
+
+
+def test_carry_tile_reaches_every_position():
+    stream = gen_cases.CASES_BUILT["config_swap"]()
+    seen = set()
+    for _, beat in stream.beats:
+        index = bits(beat.tuser, 2, 4)
+        if beat.tuser & 3 != 0 or not 8 <= index < 12:
+            continue
+        w = gen_cases.CARRY_WEIGHTS[index - 8]
+        for p in range(4):
+            taps = [bits(beat.tdata, 48 * p + 12 * k, 12) for k in range(4)]
+            for channel, value in (("I", taps[0] - taps[2]), ("Q", taps[1] - taps[3])):
+                for pattern in gen_cases.CARRY_PATTERNS:
+                    if gen_cases.carry_holds(value, w, pattern):
+                        seen.add((p, channel, pattern))
+    assert len(seen) == 4 * 2 * len(gen_cases.CARRY_PATTERNS)
+
+
+def test_counters_case_reaches_both_limits():
+    stream = gen_cases.CASES_BUILT["counters"]()
+    model = DfuModel()
+    out = model.run([beat for _, beat in stream.beats])
+    status = out[-2].tdata
+    assert bits(status, 64, 16) == 0xFFFF and bits(status, 80, 16) == 0xFFFF
+    assert bits(status, 32, 32) == len(out) - 2 > 0x3FFF
+    assert model.rejected == 0xFFFF and model.saturated == 0xFFFF
