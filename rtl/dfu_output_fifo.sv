@@ -41,22 +41,35 @@ module dfu_output_fifo #(
 
   // Write every pushed entry, even one that bypasses to the output register,
   // so the write enables never wait for m_axis_tready.
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic               load;
-    logic               entry_clk;
-    logic [ENTRY_W-1:0] entry_value;
+  // One clock gate serves five entries. A gate for each entry stacked twenty gates
+  // and their trees over the FIFO, beyond four clock cells in a 10 x 10 um window.
+  localparam int ENTRIES_PER_GATE = 5;
+  localparam int GATES = (DEPTH + ENTRIES_PER_GATE - 1) / ENTRIES_PER_GATE;
 
-    assign load = push && write_pointer == POINTER_W'(i);
+  logic [DEPTH-1:0] load;
+  logic [GATES-1:0] group_clk;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_load
+    assign load[i] = push && write_pointer == POINTER_W'(i);
+  end
+
+  for (genvar g = 0; g < GATES; g++) begin : g_group
+    localparam int FIRST = g * ENTRIES_PER_GATE;
+    localparam int LAST = (FIRST + ENTRIES_PER_GATE < DEPTH) ? FIRST + ENTRIES_PER_GATE - 1 : DEPTH - 1;
 
     dfu_clock_gate u_gate (
       .clk       (clk),
-      .enable    (load),
+      .enable    (load[LAST:FIRST] != '0),
       .test_mode (test_mode),
-      .gated_clk (entry_clk)
+      .gated_clk (group_clk[g])
     );
+  end
 
-    always_ff @(posedge entry_clk) begin
-      if (load) begin
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic [ENTRY_W-1:0] entry_value;
+
+    always_ff @(posedge group_clk[i / ENTRIES_PER_GATE]) begin
+      if (load[i]) begin
         entry_value <= push_entry;
       end
     end
