@@ -2,14 +2,15 @@
 include = ["signoff/guillemot_dfu.limits.toml", "signoff/guillemot_dfu.bumps.toml"]
 design = "design.json"
 
-# the layout stage that sign-off reads; -D stage=3_place judges the placed design
+# the layout that sign-off reads; -D stage=3_place judges the placed design, -D results=DIR a saved copy
 [vars]
 stage = "6_final"
+results = "build/flow/results"
 
 [files]
-synth = "build/flow/results/1_synth.v"
-def = "build/flow/results/$stage.def"
-gds = "build/flow/results/6_final.gds"
+synth = "$results/1_synth.v"
+def = "$results/$stage.def"
+gds = "$results/6_final.gds"
 
 # own model: the kit's fakeregfile model has other pin names
 [[macro]]
