@@ -51,6 +51,26 @@ SRAMs, in um2.
      - 0 (trial route)
      - not run
      - 6,919 synthesized
+   * - 003
+     - 9ddaccc
+     - bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 004
+     - 8af054b (layout), 636fa2a (flow)
+     - routed GDS, whole sign-off
+     - 56,327 placed
+     - +25.8
+     - 0
+     - +6.6 (func); -178.6 (shift, SS)
+     - 0
+     - 0
+     - 8,785
 
 The cell counts of run 001 come from synthesis of the whole top with a
 clocks-and-ports constraint file and include the clock gates and SRAM wrappers.
