@@ -9,6 +9,7 @@ DESIGN := guillemot_dfu
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 NUM_CORES ?= 4
+ROUTE_CORES ?= 8
 
 BUILD ?= $(CURDIR)/build/flow
 RESULTS := $(BUILD)/results
@@ -20,8 +21,9 @@ SDC ?= $(CURDIR)/constraints/flow.sdc
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
-# DFFHQx4 has no scan twin.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# DFFHQx4 has no scan twin. RVT flip-flops are barred so that the repair at the end
+# of the floorplan step keeps them LVT (flow/vt_plan.tcl), as synthesis mapped them.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF*_ASAP7_75t_R
 
 # The project's synthesis writes the netlist, so the flow's own synthesis step
 # is held off with -o on the files that it would make.
@@ -40,10 +42,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(DONT_USE)' \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-LAYOUT = $(OPENROAD_EXE) -exit -no_init
+LAYOUT = $(OPENROAD_EXE) -threads $(NUM_CORES) -exit -no_init
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -gui
 
-.PHONY: synth floorplan place check_floorplan check_floorplan_faults early cts route final gds ci clean
+.PHONY: synth floorplan place check_floorplan check_floorplan_faults early cts grt route final gds views check_clock_window_fault ci clean
 
 synth: $(RESULTS)/1_2_yosys.v
 
@@ -66,10 +68,17 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) $(SDC)
 	cp $(NETLIST) $@
 
 # Start again from the floorplan when a layout setting or hook changes,
-# because the flow's own rules do not follow most of them
-$(BUILD)/layout_scripts.stamp: $(wildcard flow/*.tcl) flow/config.mk
+# and from the clock tree when a later hook changes, because the flow's own
+# rules do not follow most of them
+LATE_HOOKS := flow/cts.tcl flow/post_cts.tcl flow/clock_window.tcl flow/vt_mix.tcl flow/route_report.tcl flow/layer_rc.tcl
+$(BUILD)/layout_scripts.stamp: $(filter-out $(LATE_HOOKS) flow/views.tcl flow/picture.tcl,$(wildcard flow/*.tcl)) flow/config.mk
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	touch $@
+
+$(BUILD)/late_scripts.stamp: $(LATE_HOOKS)
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	touch $@
 
 floorplan: synth $(BUILD)/layout_scripts.stamp
@@ -92,22 +101,88 @@ place: floorplan
 check_floorplan:
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --config flow/config.mk --pins flow/pins.tcl
 
-early:
+# Power-free copy of the SRAM view, read by sign-off's power analysis
+MACRO_VIEW := build/views/fakeregfile_128x64.lib
+
+$(MACRO_VIEW): scripts/macro_view.py
+	mkdir -p $(dir $@)
+	python3 scripts/macro_view.py $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $@
+
+early: $(MACRO_VIEW)
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def --out build/signoff/early -j $(NUM_CORES)
 
-cts route: place
-	$(ORFS) $@
+# Write a DEF of each stage for the other tools, and check the clock cell density
+cts: place $(BUILD)/late_scripts.stamp
+	$(ORFS) cts
+	LAYOUT_DB=$(RESULTS)/4_cts.odb LAYOUT_DEF=$(RESULTS)/4_cts.def \
+	$(LAYOUT) flow/write_views.tcl > $(LOGS)/4_views.log 2>&1
+	grep -h -E "^(clock tree|post cts|vt mix|clock window):" $(LOGS)/4_1_cts.log
+	-CLOCK_WINDOW_DB=$(RESULTS)/4_cts.odb $(LAYOUT) flow/clock_window.tcl > $(LOGS)/4_clock_window.log 2>&1; \
+	  status=$$?; grep "^clock window:" $(LOGS)/4_clock_window.log; exit $$status
 
+grt: cts
+	$(ORFS) grt
+	LAYOUT_DB=$(RESULTS)/5_1_grt.odb LAYOUT_DEF=$(RESULTS)/5_1_grt.def \
+	$(LAYOUT) flow/write_views.tcl > $(LOGS)/5_views.log 2>&1
+	grep -h -E "^(vt mix|worst slack|tns|Total  )" $(LOGS)/5_1_grt.log
+
+route: grt
+	$(ORFS) route NUM_CORES=$(ROUTE_CORES)
+	LAYOUT_DB=$(RESULTS)/5_route.odb LAYOUT_DEF=$(RESULTS)/5_route.def \
+	$(LAYOUT) flow/write_views.tcl > $(LOGS)/5_route_views.log 2>&1
+	grep -h "^vt mix" $(LOGS)/5_2_route.log
+	grep -h "Number of violations" $(LOGS)/5_2_route.log | tail -1
+
+# The final stage fills the rows, writes the GDS, and the DEF that sign-off reads
 final: route
 	$(ORFS) finish
+	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_DEF=$(RESULTS)/6_final.def \
+	$(LAYOUT) flow/write_views.tcl > $(LOGS)/6_views.log 2>&1
+	-CLOCK_WINDOW_DB=$(RESULTS)/6_final.odb $(LAYOUT) flow/clock_window.tcl > $(LOGS)/6_clock_window.log 2>&1; \
+	  status=$$?; grep "^clock window:" $(LOGS)/6_clock_window.log; exit $$status
+	LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PICTURE=$(BUILD)/6_final.png LAYOUT_PICTURE_WIDTH=800 \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PICTURE) flow/picture.tcl > $(LOGS)/6_picture.log 2>&1
 
 gds: final
+
+# Hand-off views, each corner in a session of its own
+VIEWS := $(BUILD)/views
+MODES := func shift bist
+CORNER_NAMES := slow typical fast
+
+views: final
+	mkdir -p $(VIEWS)
+	for corner in $(CORNER_NAMES); do \
+	  VIEW_CORNER=$$corner VIEWS=$(VIEWS) LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_SDC=$(RESULTS)/6_final.sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT) flow/views.tcl > $(LOGS)/7_views_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/7_views_$$corner.log; exit 1; }; \
+	  grep "^views:" $(LOGS)/7_views_$$corner.log; \
+	done
+	for mode in $(MODES); do \
+	  VIEW_MODE=$$mode VIEW_CORNER=slow VIEWS=$(VIEWS) LAYOUT_DB=$(RESULTS)/6_final.odb CONSTRAINTS=$(CURDIR)/constraints \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT) flow/views.tcl > $(LOGS)/7_views_$$mode.log 2>&1 \
+	    || { tail -20 $(LOGS)/7_views_$$mode.log; exit 1; }; \
+	  grep "^views:" $(LOGS)/7_views_$$mode.log; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+
+# The clock cell check must pass the layout at a loose limit and fail it once
+# a window is stacked over that limit
+check_clock_window_fault:
+	CLOCK_WINDOW_DB=$(RESULTS)/4_cts.odb CLOCK_WINDOW_LIMIT=60 $(LAYOUT) flow/clock_window.tcl > $(LOGS)/clock_window_loose.log 2>&1 \
+	  || { grep "^clock window:" $(LOGS)/clock_window_loose.log; echo "check_clock_window_fault: the layout fails the loose limit"; exit 1; }
+	@if CLOCK_WINDOW_DB=$(RESULTS)/4_cts.odb CLOCK_WINDOW_LIMIT=60 CLOCK_WINDOW_FAULT=1 $(LAYOUT) flow/clock_window.tcl > $(LOGS)/clock_window_fault.log 2>&1; then \
+	  echo "check_clock_window_fault: stacked window was not caught"; exit 1; \
+	fi
+	@grep "^clock window:" $(LOGS)/clock_window_fault.log
+	@echo "check_clock_window_fault: stacked window caught"
 
 # Continuous integration: model, bench, coverage and mutants, then the flow
 # through placement with its checks, equivalence and the early sign-off run
 ci: check-tools
 	python3 -m pytest -q model/test_model.py
 	python3 model/gen_cases.py --check
+	$(MAKE) $(MACRO_VIEW)
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(NUM_CORES)
 	$(MAKE) place
 	$(MAKE) check_floorplan
@@ -127,3 +202,12 @@ check_floorplan_faults:
 
 clean:
 	rm -rf $(BUILD)
+
+# Sign-off: rebuild to GDS and the views, run the whole sign-off, then the own
+# checks; the target fails if either does
+.PHONY: signoff
+signoff: views $(MACRO_VIEW)
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory own_checks || status=1; \
+	exit $$status

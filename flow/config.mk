@@ -37,6 +37,7 @@ export CORE_HEIGHT_UM = 103.68
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH_UM) + 2 * $(CORE_MARGIN_UM)" | bc) $(shell echo "$(CORE_HEIGHT_UM) + 2 * $(CORE_MARGIN_UM)" | bc)
 export CORE_AREA = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) $(shell echo "$(CORE_WIDTH_UM) + $(CORE_MARGIN_UM)" | bc) $(shell echo "$(CORE_HEIGHT_UM) + $(CORE_MARGIN_UM)" | bc)
 export IO_CONSTRAINTS = $(FLOW_DIR)pins.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)vt_plan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)floorplan.tcl
 
@@ -63,3 +64,27 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)layer_rc.tcl
+
+# Clock tree
+# The clock gates split the registers into domains that overlap in place, so
+# leaf clusters rarely fill. The largest clusters (64 sinks) with no bound on
+# their span gave the fewest clock cells (564, against 1,465 at 40 sinks within
+# 20 um, with 57 gates) and the best slack. The skew bound leaves 20 ps of the
+# 80 ps limit to routing.
+export PRE_CTS_TCL = $(FLOW_DIR)cts.tcl
+export CTS_CLUSTER_SIZE = 64
+export CTS_CLUSTER_DIAMETER = 200
+export CLOCK_MAX_SKEW = 60
+
+# Repair after the tree
+# The port budgets follow the tree, so flow/post_cts.tcl reads the
+# constraints again before it repairs.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl
+export FLOW_SCRIPTS = $(FLOW_DIR)
+export FLOW_SDC ?= $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)route_report.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)route_report.tcl

@@ -42,6 +42,10 @@ set channel [expr {$channel / $site_width * $site_width}]
 set pair_pitch [expr {2 * $macro_width + $channel + $back_gap}]
 puts "floorplan: channel [expr {$channel / double($dbu)}] um, pair pitch [expr {$pair_pitch / double($dbu)}] um"
 
+# Find the M5 tracks, which the plain banks' pin edges are aligned to below
+set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set pin_track_offset [expr {round(0.020 * $dbu)}]
+
 # Place the pairs west to east, bank (0, p) mirrored so that its pins face the channel
 for {set position 0} {$position < 4} {incr position} {
   set pair_left [expr {[$core xMin] + $position * $pair_pitch}]
@@ -52,9 +56,18 @@ for {set position 0} {$position < 4} {incr position} {
   $mirrored setLocation $pair_left $band_bottom
   $mirrored setPlacementStatus FIRM
 
+  # Put the plain bank's west edge 20 nm east of an M5 track
+  # With 32 nm or more to the track, the vias down to its 24 nm pins broke M4 spacing to the supply rails beside them.
+  set plain_left [expr {$pair_left + $macro_width + $channel}]
+  foreach x $m5_tracks {
+    if {$x <= $plain_left} {
+      set track $x
+    }
+  }
+  set plain_left [expr {$track + $pin_track_offset}]
   $plain setOrient R0
-  $plain setLocation [expr {$pair_left + $macro_width + $channel}] $band_bottom
+  $plain setLocation $plain_left $band_bottom
   $plain setPlacementStatus FIRM
 
-  puts "floorplan: position $position banks at x [expr {$pair_left / double($dbu)}] and [expr {($pair_left + $macro_width + $channel) / double($dbu)}] um"
+  puts "floorplan: position $position banks at x [expr {$pair_left / double($dbu)}] and [expr {$plain_left / double($dbu)}] um"
 }

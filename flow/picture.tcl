@@ -17,9 +17,15 @@ set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / doub
 # Hide the supply grid so that the cells and SRAMs show
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -width 1200 -area $area $::env(LAYOUT_PICTURE)
+set width 1200
+if {[info exists ::env(LAYOUT_PICTURE_WIDTH)]} {
+  set width $::env(LAYOUT_PICTURE_WIDTH)
+}
+save_image -width $width -area $area $::env(LAYOUT_PICTURE)
 
 # Estimate routing demand from the placed pins
-gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
-save_image -width 1200 -area $area $::env(LAYOUT_CONGESTION)
+if {[info exists ::env(LAYOUT_CONGESTION)]} {
+  gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+  save_image -width $width -area $area $::env(LAYOUT_CONGESTION)
+}
 exit
