@@ -154,17 +154,19 @@ def mutate(design, settings, kind):
     print(f"mutation: {kind}")
 
 
-def check_utilization(design, settings, sizes, check):
+def check_utilization(design, settings, sizes, check, high):
     core = core_box(settings)
     margin = float(settings["CORE_MARGIN_UM"])
     die = design["die"]
     check(abs(die[2] - core[2] - margin) < 1e-3 and abs(die[3] - core[3] - margin) < 1e-3,
           f"die {die[2]:.3f} x {die[3]:.3f} um matches the flow settings")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+    # filler and decap cells of a finished layout are not logic
     cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1]
-                    for c in design["components"].values() if c["master"] in sizes)
+                    for c in design["components"].values()
+                    if c["master"] in sizes and not c["master"].startswith(("FILLER", "DECAP")))
     utilization = cell_area / core_area
-    low, high = UTILIZATION_RANGE
+    low = UTILIZATION_RANGE[0]
     check(low <= utilization <= high,
           f"utilization {utilization:.3f} of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core "
           f"(allowed {low} to {high})")
@@ -314,6 +316,10 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--pins", required=True)
     parser.add_argument("--mutate", choices=MUTATIONS, help="break one rule on purpose to see the check fail")
+    # the finished layout adds the clock tree and hold buffers: 65% is the limit that
+    # scripts/signoff/utilization.py derives for it
+    parser.add_argument("--max-utilization", type=float, default=UTILIZATION_RANGE[1],
+                        help="upper bound on the cell share of the core")
     args = parser.parse_args()
 
     print(f"check_floorplan: reading {args.def_path}")
@@ -326,7 +332,7 @@ def main():
         mutate(design, settings, args.mutate)
 
     failures, check = fail_list()
-    check_utilization(design, settings, sizes, check)
+    check_utilization(design, settings, sizes, check, args.max_utilization)
     check_macros(design, settings, sizes, check)
     check_pins(design, south_order, west_order, check)
     check_layers(design, settings, check)

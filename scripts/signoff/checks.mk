@@ -40,7 +40,7 @@ own_utilization:
 	$(OWN)/utilization.py --def $(OWN_DEF) --synth $(OWN_SYNTH) --config flow/config.mk
 
 own_pins:
-	python3 scripts/check_floorplan.py --def $(OWN_DEF) --config flow/config.mk --pins flow/pins.tcl
+	python3 scripts/check_floorplan.py --def $(OWN_DEF) --config flow/config.mk --pins flow/pins.tcl --max-utilization 0.65
 
 own_clock_slew:
 	$(OWN)/clock_slew.py --def $(OWN_DEF) $(addprefix --sdc ,$(OWN_MODES)) --spef-dir $(OWN_SPEF_DIR) \
