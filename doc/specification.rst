@@ -668,3 +668,32 @@ Synthesis maps to LVT and RVT, with LVT first so that flip-flops and clock
 buffers are LVT. SLVT is allowed only in timing repair. Its share is counted
 after every stage against the limit of 32% of cells, with a working ceiling of
 25% so that repair after routing still has room.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section. From here on an RTL
+change needs a reason from a report, a review or a failing test. The outline
+follows from the frozen netlist's synthesized area at 52% utilization and
+about 1.6:1.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Synthesized area
+     - 9,110.9 um2 (44,768 cells, 12,235 registers; SRAMs at their Liberty area)
+   * - Core
+     - 169.452 x 103.68 um, 17,568.8 um2, 1.63:1, 51.9% utilization
+   * - Die
+     - 173.772 x 108.0 um, 18,767.4 um2, with a 2.16 um margin
+   * - VDD bumps
+     - (26.89, 34.00), (106.89, 34.00), (66.89, 74.00), (146.89, 74.00) um
+   * - VSS bumps
+     - (66.89, 34.00), (146.89, 34.00), (26.89, 74.00), (106.89, 74.00) um
+
+The bumps sit at a 40 um pitch centred on the die. Each one joins the three
+M9 straps of its net under its 16 um pad, and those 24 joins are the feed
+points that sign-off uses (the generated bump file beside the sign-off
+configuration).

@@ -71,6 +71,16 @@ SRAMs, in um2.
      - 0
      - 0
      - 8,785
+   * - 005
+     - d5ab00b (RTL), 9192438 (flow)
+     - routed GDS and views, whole sign-off
+     - 57,610 placed
+     - +4.7
+     - 0
+     - +7.2 (func); -61.0 (shift, SS)
+     - 0
+     - 0
+     - 8,911
 
 The cell counts of run 001 come from synthesis of the whole top with a
 clocks-and-ports constraint file and include the clock gates and SRAM wrappers.
