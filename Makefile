@@ -209,5 +209,7 @@ clean:
 signoff: views $(MACRO_VIEW)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(NUM_CORES) || status=1; \
+	python3 scripts/ir_map.py --ir-dir build/signoff/$(DESIGN)/ir --picture build/signoff/ir_map.png \
+	  --worst build/signoff/ir_worst_instances.csv || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status

@@ -36,6 +36,14 @@ a whole `signoff run` on the routed GDS, plus the own checks in
 | Coverage, lines and branches | 90% | 99.7%, 99.7% | yes |
 | Placed cells | about 47,000 | 57,610 at `LANES` = 4 | see below |
 
+The static IR drop map of run 005 at the virus power, the worse of the two rails
+in 2 um bins from blue (no drop) to red (15.3 mV), with the bumps at y = 34 and
+74 um; the worst 20 logic instances of each rail are in
+[doc/ir/worst_instances.csv](doc/ir/worst_instances.csv). Both are written by
+`scripts/ir_map.py` from the sign-off run, as part of `make signoff`.
+
+![IR drop map](doc/images/ir_map.png)
+
 ## Status
 
 The design is **not signed off**: the whole sign-off run ends in SIGNOFF FAIL on
