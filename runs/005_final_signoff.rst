@@ -55,6 +55,10 @@ hold repair stops (RSZ-0064). A balanced tree for that one net, or a
 shorter count update, is the next step. The miss is listed in the pending
 file.
 
+The IR map (``doc/images/ir_map.png``) puts the worst drop, 15.3 mV on VSS
+and 15.1 mV on VDD, in the south band of port registers, the part of the die
+farthest from the bumps at y = 34 um, and over the SRAMs at the north edge.
+
 The own checks passed on this layout, except the clock-buffer windows:
 the 16 scan chains shift 96 bits intact, no control output is unknown after
 reset, core clock skew is 43.7 ps at SS and 32.5 ps at FF with the SRAM
