@@ -620,6 +620,17 @@ included. At 52% utilization a window full of scan flip-flops (0.36 um2) holds
 about 140 of them, so leaf clusters of about 40 sinks need at most four
 drivers there. The placement run reports the density by region (R8).
 
+As built, the tree differs from this plan in three ways (runs 005 and its
+predecessors). The trunk to four quadrant taps was built, but the tree
+builder then left the branches behind the clock gates 215 ps apart, so the
+layout uses the tree builder's own tree with a 60 ps skew bound and its
+non-default rule on the root nets. The SRAM clock pins hang on buffers of
+their own, fed from measured tree nets, and arrive 5 ps late to 30 ps early
+against the registers. Leaf clusters of up to 64 sinks gave the fewest clock
+cells (455 against 1,465 at 40 sinks), but registers behind different gates
+sit mixed, so the clusters stay small and the worst window holds 13 clock
+cells, above the limit of four.
+
 Timing budgets
 ~~~~~~~~~~~~~~
 
