@@ -52,8 +52,12 @@ from ``m_axis_tready``: its buffer tree reaches the output register and
 FIFO count between about 200 and 430 ps, so the early enables miss hold in
 shift while the late ones have only 12.7 ps of functional setup, and the
 hold repair stops (RSZ-0064). A balanced tree for that one net, or a
-shorter count update, is the next step. The miss is listed in the pending
-file.
+shorter count update, is the next step. A clock gate opened by the advance
+signal on the output register's wide data was also tried, since its enable
+would be one short path to pad. It makes the stream change while
+``m_axis_tready`` is low whenever ``test_mode`` opens the gate, and the
+bench's test-mode reset segment caught that (run resets failed), so it was
+dropped. The miss is listed in the pending file.
 
 The IR map (``doc/images/ir_map.png``) puts the worst drop, 15.3 mV on VSS
 and 15.1 mV on VDD, in the south band of port registers, the part of the die
