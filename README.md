@@ -46,9 +46,10 @@ in 2 um bins from blue (no drop) to red (15.3 mV), with the bumps at y = 34 and
 
 ## Status
 
-The design is **not signed off**: the whole sign-off run ends in SIGNOFF FAIL on
-one check, hold in mode shift, and one own check fails. Both stand in
-[signoff/pending](signoff/pending) with their figures and causes.
+The design is **not signed off**: the whole sign-off run of run 005 ended in
+SIGNOFF FAIL on one check, hold in mode shift, and one own check fails. Both now
+stand in [signoff/pending](signoff/pending) with their figures and causes, so the
+same run reads SIGNOFF OPEN, which is still not a sign-off.
 
 Closed: the specification and interface, the reference model, the RTL (frozen,
 see the specification's RTL freeze section), the testbench with all ten runs
@@ -67,7 +68,7 @@ Open:
   13, after three attempts. See runs/005.
 - The south pin order follows the plan, with the sideband at the centre. The
   neighbour's hardened abstract was not available to confirm it (review case
-  S4 in doc/design_review.rst).
+  S4 in the Design review).
 - Survivors of the mutation runs that no test can show are listed with their
   reasons in runs/003.
 
