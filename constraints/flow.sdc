@@ -55,11 +55,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 355 $stream_inputs
 
-# Repair input hold against the clock pin
-# In shift the tester drives the stream pins at the clock pin with no minimum delay, which needs more hold than the functional budget at the mean arrival. The flow times one mode, so it also checks hold from a virtual clock with no latency. A second delay on core_clk would replace the reference pin of the first.
-create_clock -name core_clk_pin -period 889
-set_clock_uncertainty -hold 8 [get_clocks core_clk_pin]
-set_input_delay -clock core_clk_pin -min 0 -add_delay $stream_inputs
+set_input_delay {*}$outside -min 0 $stream_inputs
 set_output_delay {*}$outside -max 400 $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 

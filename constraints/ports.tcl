@@ -26,29 +26,30 @@ set scan_outputs [get_ports scan_out*]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $stream_inputs
 set_load -pin_load 10 $scan_outputs
 
-# Time the stream and scan pins in shift
+# Time the scan pins in shift
 # The tester drives and strobes them at 40% of the 10 ns period, at the pin.
 if {$core_clock eq "shift_clk"} {
   set tester_delay [expr {0.4 * $core_period}]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $scan_inputs
-  set_load -pin_load 10 $stream_outputs
-  set_input_delay -clock shift_clk -max $tester_delay [concat $stream_inputs $scan_inputs]
-  set_input_delay -clock shift_clk -min 0 [concat $stream_inputs $scan_inputs]
-  set_output_delay -clock shift_clk -max $tester_delay [concat $stream_outputs $scan_outputs]
-  set_output_delay -clock shift_clk -min 0 [concat $stream_outputs $scan_outputs]
+  set_input_delay -clock shift_clk -max $tester_delay $scan_inputs
+  set_input_delay -clock shift_clk -min 0 $scan_inputs
+  set_output_delay -clock shift_clk -max $tester_delay $scan_outputs
+  set_output_delay -clock shift_clk -min 0 $scan_outputs
 }
 
 # Time the stream pins against the mean clock arrival
-# The fabric abuts and shares the balanced core clock, so its 355 ps and 400 ps count from the mean register latency.
-# The scan outputs get a zero delay at the pin, and both scan buses a bound in exceptions.tcl.
-if {$core_clock eq "core_clk"} {
+# The fabric abuts and shares the balanced core clock in every mode, so its budgets count from the mean register latency: 355 ps and 400 ps in func and bist, 40% of the period in shift.
+source /opt/signoff/sdc.tcl
+set_load -pin_load 4 $stream_outputs
+set outside [at_mean_arrival $core_clock]
+if {$core_clock eq "shift_clk"} {
+  set_input_delay {*}$outside -max $tester_delay $stream_inputs
+  set_output_delay {*}$outside -max $tester_delay $stream_outputs
+} else {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $scan_inputs
-  set_load -pin_load 4 $stream_outputs
   set_output_delay -clock core_clk 0 $scan_outputs
-  source /opt/signoff/sdc.tcl
-  set outside [at_mean_arrival core_clk]
   set_input_delay {*}$outside -max 355 $stream_inputs
-  set_input_delay {*}$outside -min 0 $stream_inputs
   set_output_delay {*}$outside -max 400 $stream_outputs
-  set_output_delay {*}$outside -min 0 $stream_outputs
 }
+set_input_delay {*}$outside -min 0 $stream_inputs
+set_output_delay {*}$outside -min 0 $stream_outputs

@@ -6,7 +6,7 @@ set core_period 10000
 source [file join $constraints_dir clocks.tcl]
 
 # Hold the test controls in shift
-# test_mode opens every clock gate and bypasses the reset synchronizer, and scan_en selects the scan inputs.
+# scan_en opens every clock gate and selects the scan inputs, and test_mode bypasses the reset synchronizer.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
