@@ -1,14 +1,15 @@
 # Stream, clock and test pin placement
 
-# South edge order from the west end, each bus from its lowest bit.
+# South edge order from the west end, each bus from its lowest bit
+# The four pixels lie contiguous from the west end, as on the neighbour's port, and the sideband follows east of position 3.
 # This table is the only place that fixes the neighbour's order.
 set south_order {
   s_axis_tdata[47:0]    m_axis_tdata[47:0]
   s_axis_tdata[95:48]   m_axis_tdata[95:48]
-  s_axis_tuser[15:0]    s_axis_tvalid  s_axis_tlast  s_axis_tready
-  m_axis_tuser[15:0]    m_axis_tvalid  m_axis_tlast  m_axis_tready
   s_axis_tdata[143:96]  m_axis_tdata[143:96]
   s_axis_tdata[191:144] m_axis_tdata[191:144]
+  s_axis_tuser[15:0]    s_axis_tvalid  s_axis_tlast  s_axis_tready
+  m_axis_tuser[15:0]    m_axis_tvalid  m_axis_tlast  m_axis_tready
 }
 
 # West edge from north to south, with clk at the middle of the list

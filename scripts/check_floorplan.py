@@ -224,6 +224,17 @@ def check_macros(design, settings, sizes, check):
     check(close == 0, f"{close} SRAM pairs closer than two halos")
 
 
+def neighbour_order():
+    """South order of the specification: pixels 0 to 3 from the west end, then the sideband."""
+    order = []
+    for position in range(4):
+        for bus in ("s_axis_tdata", "m_axis_tdata"):
+            order += [f"{bus}[{bit}]" for bit in range(48 * position, 48 * position + 48)]
+    order += [f"s_axis_tuser[{bit}]" for bit in range(16)] + ["s_axis_tvalid", "s_axis_tlast", "s_axis_tready"]
+    order += [f"m_axis_tuser[{bit}]" for bit in range(16)] + ["m_axis_tvalid", "m_axis_tlast", "m_axis_tready"]
+    return order
+
+
 def check_pins(design, south_order, west_order, check):
     pins = design["pins"]
     die = design["die"]
@@ -232,7 +243,11 @@ def check_pins(design, south_order, west_order, check):
     check(len(south) == len(south_order) and not off_south,
           f"{len(south)} stream pins, {len(off_south)} not on the south edge on M5")
     placed_order = sorted(south, key=lambda name: pins[name]["x"])
-    check(placed_order == south_order, "south pins in the neighbour's order from the west end")
+    expected = neighbour_order()
+    check(south_order == expected, "pin table in the specification's south order")
+    misplaced = sum(1 for placed, wanted in zip(placed_order, expected) if placed != wanted)
+    check(placed_order == expected,
+          f"south pins in the specification's order from the west end, {misplaced} on another position")
 
     missing = [name for name in west_order if name not in pins]
     off_west = [name for name in west_order if name in pins and abs(pins[name]["x"] - die[0]) > 0.5]
