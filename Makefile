@@ -70,7 +70,7 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) $(SDC)
 # Start again from the floorplan when a layout setting or hook changes,
 # and from the clock tree when a later hook changes, because the flow's own
 # rules do not follow most of them
-LATE_HOOKS := flow/cts.tcl flow/post_cts.tcl flow/clock_window.tcl flow/vt_mix.tcl flow/route_report.tcl flow/layer_rc.tcl
+LATE_HOOKS := flow/cts.tcl flow/clock_tree.tcl flow/clock_plan.py flow/post_cts.tcl flow/clock_window.tcl flow/vt_mix.tcl flow/route_report.tcl flow/layer_rc.tcl
 $(BUILD)/layout_scripts.stamp: $(filter-out $(LATE_HOOKS) flow/views.tcl flow/picture.tcl,$(wildcard flow/*.tcl)) flow/config.mk
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
@@ -117,7 +117,7 @@ cts: place $(BUILD)/late_scripts.stamp
 	LAYOUT_DB=$(RESULTS)/4_cts.odb LAYOUT_DEF=$(RESULTS)/4_cts.def \
 	$(LAYOUT) flow/write_views.tcl > $(LOGS)/4_views.log 2>&1
 	grep -h -E "^(clock tree|post cts|vt mix|clock window):" $(LOGS)/4_1_cts.log
-	-CLOCK_WINDOW_DB=$(RESULTS)/4_cts.odb $(LAYOUT) flow/clock_window.tcl > $(LOGS)/4_clock_window.log 2>&1; \
+	CLOCK_WINDOW_DB=$(RESULTS)/4_cts.odb $(LAYOUT) flow/clock_window.tcl > $(LOGS)/4_clock_window.log 2>&1; \
 	  status=$$?; grep "^clock window:" $(LOGS)/4_clock_window.log; exit $$status
 
 grt: cts
@@ -138,7 +138,7 @@ final: route
 	$(ORFS) finish
 	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_DEF=$(RESULTS)/6_final.def \
 	$(LAYOUT) flow/write_views.tcl > $(LOGS)/6_views.log 2>&1
-	-CLOCK_WINDOW_DB=$(RESULTS)/6_final.odb $(LAYOUT) flow/clock_window.tcl > $(LOGS)/6_clock_window.log 2>&1; \
+	CLOCK_WINDOW_DB=$(RESULTS)/6_final.odb $(LAYOUT) flow/clock_window.tcl > $(LOGS)/6_clock_window.log 2>&1; \
 	  status=$$?; grep "^clock window:" $(LOGS)/6_clock_window.log; exit $$status
 	LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PICTURE=$(BUILD)/6_final.png LAYOUT_PICTURE_WIDTH=800 \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PICTURE) flow/picture.tcl > $(LOGS)/6_picture.log 2>&1
@@ -166,12 +166,12 @@ views: final
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
 
-# The clock cell check must pass the layout at a loose limit and fail it once
-# a window is stacked over that limit
+# The clock cell check must pass the layout and fail it once a window is
+# stacked over the limit
 check_clock_window_fault:
-	CLOCK_WINDOW_DB=$(RESULTS)/4_cts.odb CLOCK_WINDOW_LIMIT=60 $(LAYOUT) flow/clock_window.tcl > $(LOGS)/clock_window_loose.log 2>&1 \
-	  || { grep "^clock window:" $(LOGS)/clock_window_loose.log; echo "check_clock_window_fault: the layout fails the loose limit"; exit 1; }
-	@if CLOCK_WINDOW_DB=$(RESULTS)/4_cts.odb CLOCK_WINDOW_LIMIT=60 CLOCK_WINDOW_FAULT=1 $(LAYOUT) flow/clock_window.tcl > $(LOGS)/clock_window_fault.log 2>&1; then \
+	CLOCK_WINDOW_DB=$(RESULTS)/4_cts.odb $(LAYOUT) flow/clock_window.tcl > $(LOGS)/clock_window_clean.log 2>&1 \
+	  || { grep "^clock window:" $(LOGS)/clock_window_clean.log; echo "check_clock_window_fault: the layout fails the limit"; exit 1; }
+	@if CLOCK_WINDOW_DB=$(RESULTS)/4_cts.odb CLOCK_WINDOW_FAULT=1 $(LAYOUT) flow/clock_window.tcl > $(LOGS)/clock_window_fault.log 2>&1; then \
 	  echo "check_clock_window_fault: stacked window was not caught"; exit 1; \
 	fi
 	@grep "^clock window:" $(LOGS)/clock_window_fault.log

@@ -66,15 +66,26 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)layer_rc.tcl
 
 # Clock tree
-# The clock gates split the registers into domains that overlap in place, so
-# leaf clusters rarely fill. The largest clusters (64 sinks) with no bound on
-# their span gave the fewest clock cells (564, against 1,465 at 40 sinks within
-# 20 um, with 57 gates) and the best slack. The skew bound leaves 20 ps of the
-# 80 ps limit to routing.
+# flow/clock_tree.tcl builds the tree on a lattice of sites 5.4 um apart in x
+# and y, so that no 10 x 10 um window holds more than four clock cells. About
+# 12,200 registers over 15,000 um2 of rows need some 340 leaves at the sinks
+# per driver below, and the lattice has about 500 free sites. A leaf of 48
+# register clock pins (24 fF) and its wires stays far inside the 60 ps clock
+# slew limit at TT. Gated leaves take 36, because the ICG is slower than a
+# buffer at the same load. Twelve leaves make a branch and four quadrants
+# split the branches. The balance passes size each leaf toward the 80th percentile
+# of the leaves' arrivals, slowing the early ones, but no leaf is downsized
+# past 60 ps of slew at SS, which keeps TT well inside its limit.
 export PRE_CTS_TCL = $(FLOW_DIR)cts.tcl
-export CTS_CLUSTER_SIZE = 64
-export CTS_CLUSTER_DIAMETER = 200
-export CLOCK_MAX_SKEW = 60
+export CLOCK_SINKS_PER_LEAF = 48
+export CLOCK_SINKS_PER_GATE = 36
+export CLOCK_LEAVES_PER_BRANCH = 12
+export CLOCK_LEAF_SPAN = 40
+export CLOCK_BRANCH_SPAN = 50
+export CLOCK_BALANCE_PASSES = 8
+export CLOCK_BALANCE_STEP = 6
+export CLOCK_BALANCE_TARGET = 0.8
+export CLOCK_SLEW_GUARD = 60
 
 # Repair after the tree
 # The port budgets follow the tree, so flow/post_cts.tcl reads the

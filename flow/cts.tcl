@@ -22,9 +22,12 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
 
-# Build both trees from the ports, with LVT buffers and a bound on skew
-# A trunk of our own with the leaves built under its taps left the clock gates' branches unbalanced (215 ps of skew), so the tree builder balances the whole tree.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set ::env(CTS_ARGS) [list -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -max_skew $::env(CLOCK_MAX_SKEW) -apply_ndr root_only]
+# Build both trees on the lattice
+# The tree builder left up to 13 clock cells in a 10 x 10 um window, because the registers of different gates sit mixed and its leaf clusters overlap. The project's own tree puts every clock cell on a reserved lattice site and clones each gate for every leaf of its registers.
+source $::env(FLOW_SCRIPTS)/clock_tree.tcl
+
+# Skip the tree builder, which the stage calls next
+rename ::clock_tree_synthesis ::clock_tree_builder
+proc ::clock_tree_synthesis {args} {
+  puts "clock tree: built on lattice sites by clock_tree.tcl, tree builder skipped"
+}

@@ -27,11 +27,12 @@ foreach pin $register_pins {
 }
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set sram_lead 30.0
-puts [format "post cts: mean register clock arrival %.1f ps over %d registers" $mean [llength $arrivals]]
+puts [format "post cts: mean register clock arrival %.1f ps over %d registers, %.1f to %.1f ps" $mean [llength $arrivals] \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
 # Give each SRAM a buffer of its own beside its clock pins
 # Each clock pin loads 25 fF, so the two on a tree net would slow every register behind it.
-set sram_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set sram_names [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 0}]]
 set sram_buffers {}
 foreach sram_name $sram_names {
@@ -42,8 +43,10 @@ foreach sram_name $sram_names {
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set outside [expr {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2 ? [$sram_box xMin] - round(3.0 * $dbu) : [$sram_box xMax] + round(2.0 * $dbu)}]
   set buffer [odb::dbInst_create $block $sram_buffer_master ${sram_name}_clock_buffer]
-  $buffer setLocation $outside $pin_y
-  $buffer setPlacementStatus PLACED
+  lassign [clock_site_near $outside $pin_y] left bottom orient
+  $buffer setOrient $orient
+  $buffer setLocation $left $bottom
+  $buffer setPlacementStatus FIRM
   set sram_net [odb::dbNet_create $block ${sram_name}_clock]
   $sram_net setSigType CLOCK
   [$buffer findITerm Y] connect $sram_net
@@ -171,4 +174,6 @@ report_worst_slack -min
 report_tns
 report_clock_skew -setup
 vt_mix "after repair at the clock tree"
-clock_window_check "after repair at the clock tree"
+if {[clock_window_check "after repair at the clock tree"] > 0} {
+  utl::error FLW 20 "more clock cells in a 10 x 10 um window than the limit"
+}
