@@ -34,13 +34,15 @@ trst_n         in    1     TAP reset, active low, asynchronous
 tms            in    1     TAP mode select, sampled on the rising edge of tck
 tdi            in    1     TAP data in, sampled on the rising edge of tck
 tdo            out   1     TAP data out, changes on the falling edge of tck
-scan_en        in    1     scan shift enable
-test_mode      in    1     opens every clock gate, bypasses the reset synchronizer
+scan_en        in    1     scan shift enable, and the test enable of every clock gate
+test_mode      in    1     bypasses the reset synchronizer
 scan_in        in    16    scan chain inputs
 scan_out       out   16    scan chain outputs
 ============== ===== ===== ====================================================
 
-In functional use, ``scan_en`` and ``test_mode`` are held low. The parameter
+In functional use, ``scan_en`` and ``test_mode`` are held low. With
+``test_mode`` high and ``scan_en`` low the block works as in functional use,
+apart from the reset (see Resets). The parameter
 ``LANES`` (2 or 4, default 4) sets the number of pixel lanes. Nothing at the
 ports depends on it except the throughput and the output FIFO depth.
 
@@ -88,11 +90,21 @@ Address   Bits     Field
 0 to 15   [66]     last subframe of its frequency
 16        [18:16]  vote tolerance, in octants, 0 to 7
 16        [43:32]  saturation threshold, 12 bits
-17 to 31  none     ignored; the beat is accepted, writes nothing and
+17        [16]     ``gates_open``: 1 holds the clock gates open
+18 to 31  none     ignored; the beat is accepted, writes nothing and
                    does not mark the shadow written
 ========= ======== ====================================================
 
 All other bits are ignored. ``tlast`` on a configuration beat has no effect.
+
+Address 17 is a control register outside the shadow and active copies. A beat
+to it writes ``gates_open`` directly, one cycle after the beat is accepted,
+and does not mark the shadow written. It counts as a configuration beat in the
+status packet. Reset clears ``gates_open``. While it is 1, every clock gate is
+held open except the two of the output slice (see Flow control and
+throughput), which hold the stream under backpressure. It changes no output
+other than bits 35 and 36 of the status packet, and it is meant for the power
+virus.
 
 The active copy is the one that pixel beats read. It is replaced by the shadow
 copy when a pixel beat is accepted at a tile start and the shadow has been
@@ -261,14 +273,27 @@ Beat    Bits     Field
 1       [32]     memory test busy
 1       [33]     memory test done
 1       [34]     memory test passed
+1       [35]     ``gates_open``
+1       [36]     every clock gate was open in the window below
 1       [47:40]  memory test fail mask, bit 4F + p for bank (F, p)
 ======= ======== ===================================================
 
 All other bits are zero. The rejected and gated counts add one for each
 pixel, so one beat can add up to four. A configuration beat to an ignored
-address counts as accepted. Beats of type 3 are not counted. Beat 1's fields describe the state when the request
-passes ingress (tolerance, threshold, shadow, swaps) or leaves the pipeline
-(memory test).
+address counts as accepted. Beats of type 3 are not counted. Beat 1's fields
+describe the state when the request passes ingress (tolerance, threshold,
+shadow, swaps) or when the packet is assembled (memory test, bits 35 and 36).
+
+A status packet is assembled 16 cycles after its request is accepted: if the
+request is transferred at edge t, the packet is assembled in the cycle after
+edge t+16. Bit 35 therefore shows every configuration beat to address 17
+accepted up to 15 cycles after the request. Bit 36 is 1 when the enable of
+every clock gate, held open by ``gates_open`` or not, was high in every cycle
+from the assembly of the previous status packet (or from the end of reset) to
+the cycle before this packet's assembly. With ``gates_open`` at 1 and
+``m_axis_tready`` held high through the window it reads 1. In normal use
+without ``gates_open`` it reads 0, because the configuration table's gates
+open only for configuration beats.
 
 Flow control and throughput
 ---------------------------
@@ -283,11 +308,16 @@ falls once the FIFO and the beats in flight fill it. ``tready`` is also low
 during the init sweep after reset and while the memory test owns the banks.
 
 ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast``
-come from registers. ``m_axis_tready`` advances the output register in the
-cycle it is seen: every beat is offered until taken, and taken exactly once.
+come from registers. The output stream ends in a slice of two registers, the
+output register and a skid register, behind the FIFO's head register. A beat
+offered while ``m_axis_tready`` is low moves to the skid register, and the
+FIFO stops one cycle later. Every beat is offered until taken and taken
+exactly once. With ``m_axis_tready`` high the block sends a beat every cycle
+that it has one, and it sends without a gap after backpressure ends. With the
+sink stalled the block holds the FIFO's entries and three more beats.
 
 The latency from the transfer of a last-subframe beat to the first cycle its
-fused beat is valid, with the sink ready and the FIFO empty, is 18 cycles.
+fused beat is valid, with the sink ready and the FIFO empty, is 19 cycles.
 The limit is 22.
 
 Memory test and TAP
@@ -354,7 +384,10 @@ and the counters, stops a memory test, and clears busy, done and the fail
 mask, so the TAP reports the test as aborted. The core leaves reset at the
 fourth edge after ``rst_n`` is sampled high. After release, the
 core writes zero to all 1,024 entries in 128 cycles and then raises
-``s_axis_tready``. With ``test_mode`` high the synchronizer is bypassed.
+``s_axis_tready``. With ``test_mode`` high the synchronizer is bypassed:
+``s_axis_tready`` and ``m_axis_tvalid`` are low from the first edge that
+samples ``rst_n`` low, and the core leaves reset at the first edge that
+samples it high.
 
 ``trst_n`` clears the TAP asynchronously: Test-Logic-Reset, IDCODE selected,
 request low. ``tck`` may be stopped meanwhile. Keep ``trst_n`` low for at least

@@ -29,8 +29,8 @@ An input beat is registered at the south edge, decoded and split over the
 lanes. Each lane runs the phasor front end, variance weighting, accumulate and
 vote, and finalize for its pixel positions. Egress collects the finalized
 pixels of a beat into one output beat, queues it in the output FIFO and
-drives the output register. The pipeline never stalls. Every multiplier wider
-than 8 x 8 is split over two stages.
+passes it through the output slice. The pipeline never stalls. Every
+multiplier wider than 8 x 8 is split over two stages.
 
 .. list-table:: Pipeline stages
    :header-rows: 1
@@ -55,16 +55,16 @@ than 8 x 8 is split over two stages.
      - shared exponent, 16-bit mantissas, confidence
      - 2
    * - Egress
-     - beat assembly, output FIFO, output register
-     - 2
+     - beat assembly, output FIFO and its head register, output slice
+     - 3
    * - Second position pair (``LANES`` = 2)
      - the lane's second position enters one cycle after the first
      - 1
    * - Total
      - last-subframe beat in to fused beat out
-     - 18
+     - 19
 
-The requirement is 22 cycles, which leaves 4 cycles of margin. A lane token
+The requirement is 22 cycles, which leaves 3 cycles of margin. A lane token
 takes 13 cycles from the lane input register to the lane output register
 (phasor, variance weighting, accumulate and finalize).
 
@@ -80,8 +80,8 @@ plan started at 2. At the first synthesis ``LANES`` = 2 gave 29,216 cells and
 ``LANES`` = 4 gave 43,798 (run 001 in the run table), and only 4 comes near
 the planned 47,000 placed cells, so 4 is the default and the design that is
 signed off. At 4 the block takes one beat every cycle. Egress then adds a
-collect register in place of the second position pair, so the latency stays
-18 cycles.
+collect register in place of the second position pair, so the latency is
+19 cycles at both.
 
 .. list-table:: Lane configurations
    :header-rows: 1
@@ -187,10 +187,12 @@ Flow control and the output FIFO
 
 Only last-subframe pixel beats and status requests make output. Ingress
 admits them against credits, one for each FIFO entry, and counts every such
-beat already in flight. A credit is taken when the beat is admitted and
-returns when the beat leaves the FIFO, about 20 cycles later (18 cycles of
-pipeline, then the FIFO read and the credit update). To run at full rate with
-the sink ready, the FIFO must hold every output beat admitted in that time.
+beat already in flight. A credit is taken one cycle before the beat's
+transfer and returns when the beat leaves the FIFO for its head register. With
+the sink ready that is 20 cycles: the beat reaches the head register 18 cycles
+after its transfer, and the credit update takes one more. To run at full rate
+with the sink ready, the FIFO must hold every output beat admitted in that
+time.
 
 .. list-table:: Output FIFO depth
    :header-rows: 1
@@ -217,9 +219,40 @@ and gives it back at decode when the beat makes no output. An entry holds 203 bi
 4,100 at ``LANES`` = 4. With 16 credits, an earlier plan gave only 0.89 beats
 a cycle at ``LANES`` = 4 (R10).
 
-``m_axis_tready`` advances the output register and the FIFO read in the cycle
-it arrives, through its own buffer tree (R4). A registered copy would hold a
-taken beat for one more cycle and send it twice.
+The credits count FIFO entries only. The FIFO pops only into a free head
+register, and the head register hands a beat on only while the skid register
+is empty, so the head register and the two registers of the output slice hold
+up to three beats that need no credit. The slice's extra cycle of latency lies
+after the head register, outside the credit loop, so the depths above stand.
+With the sink stalled the block holds the FIFO depth plus three beats (23 at
+``LANES`` = 4).
+
+Output slice
+~~~~~~~~~~~~
+
+The FIFO's head register is followed by an output slice of two registers of
+the same width (``tdata``, ``tuser`` and ``tlast``): the output register, which
+drives the ports, and a skid register. Each has a clock gate of its own and no
+load-enable multiplexer on its data flip-flops::
+
+    advance            = !m_axis_tvalid || m_axis_tready
+    output gate enable = advance        loads skid if skid_full, else head
+    skid gate enable   = !skid_full     samples head every cycle it is empty
+    m_axis_tvalid next = advance ? (skid_full || head_valid) : 1
+    skid_full next     = skid_full ? !advance : (head_valid && !advance)
+    head register      loads while !head_valid || !skid_full
+
+``m_axis_tready`` reaches only ``m_axis_tvalid``, ``skid_full`` and the enable
+of the output gate. The head register sees the registered ``skid_full`` as its
+ready, and the FIFO read and credit paths see no port at all. The slice still
+uses ``m_axis_tready`` in the cycle it arrives, so a taken beat is never sent
+twice (R4). With ``m_axis_tready`` high the slice passes a beat every cycle,
+and when backpressure ends it sends the skid register's beat and then the head
+register's without a gap.
+
+The head register may also load while it is empty and the skid register is
+full. It would otherwise stay empty behind a full skid register, and the
+output would lose a cycle when backpressure ends.
 
 Configuration
 -------------
@@ -403,10 +436,99 @@ stay off the chains:
 * the reset synchronizer
 * the first stage of every synchronizer
 
-Clock gates are instantiated through a wrapper around the ASAP7 integrated
-clock gate. ``test_mode`` drives the gate's test enable, so it opens every
-gate. In scan shift both
+Clock gates are instantiated through one wrapper, ``dfu_clock_gate``, around
+the ASAP7 integrated clock gate (``u_icg``). ``scan_en`` drives the cell's test
+enable, so every gate is open in scan shift. ``test_mode`` only bypasses the
+reset synchronizer. In a capture cycle ``scan_en`` is low and the gates work
+as in functional use, so capture tests their enables. In scan shift both
 ``scan_en`` and ``test_mode`` are high. In func and bist both are low.
+
+The wrapper's enable is the unit's own enable ORed with ``gates_open``, the
+control register at configuration address 17, and it passes that enable out
+to the open-gate monitor. The table lists the gates at ``LANES`` = 4, 28 in
+all.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+   :widths: 28 32 28 12
+
+   * - Gate
+     - Registers
+     - Enable
+     - Forced
+   * - ``u_ingress.u_dec_gate``
+     - decode register
+     - pixel or status beat decoded
+     - yes
+   * - ``u_ingress.u_lane_gate``
+     - lane input register
+     - a lane slot loaded
+     - yes
+   * - ``u_ingress.u_table.u_shadow_gate``
+     - shadow table
+     - table write or reset
+     - yes
+   * - ``u_ingress.u_table.u_active_gate``
+     - active table and globals
+     - swap or reset
+     - yes
+   * - ``u_lane.u_front_gate`` (each lane)
+     - stages 1 to 5
+     - a token entering or in stages 1 to 4
+     - yes
+   * - ``u_lane.u_back_gate`` (each lane)
+     - stages 6 to 9
+     - a token in stages 5 to 8
+     - yes
+   * - ``u_accumulate.u_data_gate`` (each lane)
+     - stage 10 and 11 data, written-word copy
+     - a token in stages 9 to 11
+     - yes
+   * - ``u_finalize.u_data_gate`` (each lane)
+     - stage 12 and 13 data
+     - a last-subframe token in stage 11 or 12
+     - yes
+   * - ``u_egress.g_single.u_collect_gate``
+     - collect register
+     - fused beat at the lane outputs
+     - yes
+   * - ``u_egress.g_single.u_assembly_gate``
+     - beat assembly register
+     - fused beat or status packet
+     - yes
+   * - ``u_egress.u_fifo.g_group[0..3].u_gate``
+     - five FIFO entries each
+     - a write to one of the five
+     - yes
+   * - ``u_egress.u_fifo.u_output_gate``
+     - output register
+     - ``advance``
+     - no
+   * - ``u_egress.u_fifo.u_skid_gate``
+     - skid register
+     - skid register empty
+     - no
+
+Forcing a gate open must change no output. The ingress, table, egress and
+FIFO registers keep their own load condition inside the gated clock, so they
+hold whatever their clock does. The lane, accumulate and finalize registers
+are pipeline stages that load on every edge of their gated clock. Each of their
+values is used only while the valid bit of its stage is set, and those valid
+bits run on the ungated clock. A gate of this kind is always enabled at the
+edge that loads a token, so when it is forced open only stages without a token
+take new values, and no output changes. The lane unit test and the control
+unit test check every output with the gates forced open. The two gates of the
+output slice are never forced, because they alone hold the stream under
+backpressure. With ``m_axis_tready`` held high they are open in every cycle
+anyway.
+
+The open-gate monitor in egress ANDs the enables of all gates each cycle and
+keeps a flag that any low enable clears until the next status packet is
+assembled (status bit 36). The output gate's enable is rebuilt one cycle late
+from ``m_axis_tvalid``, ``skid_full`` and the head register's valid bit, so
+the monitor adds no load to ``m_axis_tready``. All other enables are
+registered once for the same cycle, so each window is exactly the cycles from
+one packet's assembly to the cycle before the next one's.
 
 Physical plan
 -------------
@@ -467,7 +589,7 @@ Floorplan bands
 
 The south band holds 421 port registers of about 0.36 um2 each, some
 150 um2 in 1,800 um2. The rest is kept for the wires that fan north from
-422 pins and for the ``m_axis_tready`` buffer tree. An earlier plan also put
+422 pins. An earlier plan also put
 the output FIFO there, which filled the band to about 70% and needed more than
 four clock buffers in each 10 x 10 um window (R8).
 
@@ -480,8 +602,10 @@ South pins
 
 Every stream pin is on the south edge, on M5, in the order below from the
 west end. Each bus runs from its lowest bit. The order interleaves input and
-output pixel by pixel, and the sideband sits at the center so that the
-handshake signals reach both ends of the edge within 75 um.
+output pixel by pixel, so that the four pixels lie contiguous from the west
+end as on the neighbouring fabric's port, and the sideband follows east of
+position 3. The handshake signals therefore reach the centre of the block from
+the east end, about 85 um.
 
 .. list-table:: South pin order, west to east
    :header-rows: 1
@@ -495,17 +619,17 @@ handshake signals reach both ends of the edge within 75 um.
    * - Position 1
      - ``s_axis_tdata[95:48]``, ``m_axis_tdata[95:48]``
      - 96
-   * - Sideband
-     - ``s_axis_tuser``, ``s_axis_tvalid``, ``s_axis_tlast``,
-       ``s_axis_tready``, ``m_axis_tuser``, ``m_axis_tvalid``,
-       ``m_axis_tlast``, ``m_axis_tready``
-     - 38
    * - Position 2
      - ``s_axis_tdata[143:96]``, ``m_axis_tdata[143:96]``
      - 96
    * - Position 3
      - ``s_axis_tdata[191:144]``, ``m_axis_tdata[191:144]``
      - 96
+   * - Sideband
+     - ``s_axis_tuser``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``s_axis_tready``, ``m_axis_tuser``, ``m_axis_tvalid``,
+       ``m_axis_tlast``, ``m_axis_tready``
+     - 38
 
 The 422 pins over 150 um leave about 0.35 um a pin, seven M5 tracks. The
 neighboring fabric port is already hardened, and its order could not be
@@ -650,9 +774,10 @@ Timing budgets
    * - Stream inputs to input registers
      - 889 ps less 355 ps input delay, uncertainty, setup and OCV
      - about 470 ps
-   * - ``m_axis_tready`` to its enables
+   * - ``m_axis_tready`` to the output slice
      - as for stream inputs
-     - about 470 ps to reach some 210 enables over 75 um each way (R4)
+     - about 470 ps to reach ``m_axis_tvalid``, ``skid_full`` and the
+       output gate's enable, about 85 um from the east end (R4)
    * - Output registers to stream outputs
      - 889 ps less 400 ps output delay, uncertainty and OCV
      - about 440 ps
@@ -708,3 +833,82 @@ The bumps sit at a 40 um pitch centred on the die. Each one joins the three
 M9 straps of its net under its 16 um pad, and those 24 joins are the feed
 points that sign-off uses (the generated bump file beside the sign-off
 configuration).
+
+Changes after the first full layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first full layout pass (run 005) gave the reasons for four RTL changes.
+The outline, the die and the bumps stay as frozen above.
+
+.. list-table:: RTL changes after the first full layout
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Reason
+   * - An output slice with a registered ready follows the FIFO, whose old
+       output register becomes its head register (Output slice). The latency
+       grows from 18 to 19 cycles, and the credits and FIFO depths stay as
+       they were.
+     - ``m_axis_tready`` arrives 355 ps into the cycle. In run 005 it fanned
+       out to about 230 enables of the output register and the FIFO, reached
+       between 200 and 430 ps, which left 12.7 ps of setup on the FIFO count
+       path and no room to pad the early enables for hold in scan shift. With
+       the sideband at the east end of the south edge the pin is also about
+       85 um further from the FIFO. It now reaches three endpoints.
+   * - Every clock gate takes its test enable from ``scan_en``, and
+       ``test_mode`` only bypasses the reset synchronizer (Scan and clock
+       gating).
+     - With ``test_mode`` on the test enable, every capture cycle ran with all
+       gates open, so no capture could test a gate enable (Guillemot-DFU
+       architecture, Test). In test mode with ``scan_en`` low the gates now
+       work as in functional use, and the output register holds under
+       backpressure only through its gate.
+   * - Configuration address 17, bit 16, is the control register
+       ``gates_open``, which holds every gate open but the two of the output
+       slice.
+     - The power virus of Guillemot-DFU requirements (Power virus) has every
+       clock gate open. Before this change the virus opened only the gates
+       that its traffic enabled.
+   * - Status bits 35 and 36 report ``gates_open`` and whether every gate
+       enable stayed high since the previous status packet.
+     - The virus run must fail unless every gate was open in every cycle of
+       its window, and the testbench reads only the ports.
+
+Synthesis of the changed RTL, by the same script and constraints as the frozen
+netlist, gives the figures below. The latest path is in the variance
+multipliers in both, which these changes do not touch, so the worst slack
+moves only with their mapping. The slice, the monitor and ``gates_open`` meet
+the clock with 200 ps or more by the synthesis estimate, and
+``m_axis_tready`` reaches ``m_axis_tvalid`` with 372 ps to spare.
+
+.. list-table:: Synthesis before and after the changes
+   :header-rows: 1
+
+   * - Figure
+     - Frozen
+     - Changed
+   * - Cells
+     - 44,768
+     - 46,174
+   * - Registers
+     - 12,235
+     - 12,661
+   * - Clock gates
+     - 26
+     - 28
+   * - Area
+     - 9,110.9 um2
+     - 9,267.5 um2
+   * - Utilization of the frozen core (17,568.8 um2)
+     - 51.9%
+     - 52.7%
+   * - Slack by the synthesis estimate of the layout
+     - +2 ps
+     - +2 ps
+   * - Worst slack, ideal clock and fan-out wires
+     - -150.1 ps
+     - -78.4 ps
+   * - Total negative slack, same estimate
+     - -8,908 ps
+     - -10,132 ps

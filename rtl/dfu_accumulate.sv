@@ -5,7 +5,9 @@ module dfu_accumulate #(
 ) (
   input  logic               clk,
   input  logic               rst,
-  input  logic               test_mode,
+  input  logic               scan_en,
+  input  logic               gates_open,
+  output logic               gate_enable,
 
   // stage 9 token, whose read is being launched
   input  logic               token_valid,
@@ -60,10 +62,12 @@ module dfu_accumulate #(
   logic data_clk;
 
   dfu_clock_gate u_data_gate (
-    .clk       (clk),
-    .enable    (token_valid || stage_valid || result_valid),
-    .test_mode (test_mode),
-    .gated_clk (data_clk)
+    .clk         (clk),
+    .enable      (token_valid || stage_valid || result_valid),
+    .force_open  (gates_open),
+    .scan_en     (scan_en),
+    .gated_clk   (data_clk),
+    .gate_enable (gate_enable)
   );
 
   // match the new token against the two writes still in flight

@@ -3,13 +3,14 @@
 module dfu_config_table (
   input  logic        clk,
   input  logic        rst,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   // configuration write to the shadow copy
   input  logic        write,
   input  logic [4:0]  write_address,
   input  logic [50:0] write_entry,
   input  logic [14:0] write_global,
+  input  logic        write_control,
 
   // lookup for the beat at decode
   input  logic        swap,
@@ -25,7 +26,13 @@ module dfu_config_table (
 
   // state for the status packet
   output logic        shadow_written,
-  output logic [7:0]  swap_count
+  output logic [7:0]  swap_count,
+
+  // control register, outside the shadow and active copies
+  output logic        gates_open,
+
+  // enables of the shadow and active gates
+  output logic [1:0]  gate_enables
 );
 
   localparam int ENTRY_W = 51;
@@ -40,9 +47,20 @@ module dfu_config_table (
   // decode the address
   logic write_table;
   logic write_globals;
+  logic write_gates_open;
 
   assign write_table = write && write_address[4] == 1'b0;
   assign write_globals = write && write_address == dfu_pkg::CFG_GLOBALS;
+  assign write_gates_open = write && write_address == dfu_pkg::CFG_CONTROL;
+
+  // Write the control register directly. It does not mark the shadow written.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gates_open <= 1'b0;
+    end else if (write_gates_open) begin
+      gates_open <= write_control;
+    end
+  end
 
   // shadow entries
   // One gate serves the whole shadow table. A gate for each entry put sixteen gates
@@ -50,10 +68,12 @@ module dfu_config_table (
   logic shadow_clk;
 
   dfu_clock_gate u_shadow_gate (
-    .clk       (clk),
-    .enable    (write_table || rst),
-    .test_mode (test_mode),
-    .gated_clk (shadow_clk)
+    .clk         (clk),
+    .enable      (write_table || rst),
+    .force_open  (gates_open),
+    .scan_en     (scan_en),
+    .gated_clk   (shadow_clk),
+    .gate_enable (gate_enables[0])
   );
 
   for (genvar i = 0; i < 16; i++) begin : g_shadow
@@ -86,10 +106,12 @@ module dfu_config_table (
   logic active_clk;
 
   dfu_clock_gate u_active_gate (
-    .clk       (clk),
-    .enable    (swap || rst),
-    .test_mode (test_mode),
-    .gated_clk (active_clk)
+    .clk         (clk),
+    .enable      (swap || rst),
+    .force_open  (gates_open),
+    .scan_en     (scan_en),
+    .gated_clk   (active_clk),
+    .gate_enable (gate_enables[1])
   );
 
   always_ff @(posedge active_clk) begin

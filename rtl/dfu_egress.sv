@@ -2,12 +2,17 @@
 
 module dfu_egress #(
   parameter int LANES = 2,
-  parameter int FIFO_DEPTH = dfu_pkg::fifo_depth(LANES)
+  parameter int FIFO_DEPTH = dfu_pkg::fifo_depth(LANES),
+  localparam int UNIT_GATES = 4 + 4 * LANES
 ) (
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   rst_early,
-  input  logic                   test_mode,
+  input  logic                   scan_en,
+
+  // clock gate control, and the enables of the gates in ingress and the lanes
+  input  logic                   gates_open,
+  input  logic [UNIT_GATES-1:0]  unit_gate_enables,
 
   // beat sideband, in step with slot 0 of the beat at the lane outputs
   input  logic                   beat_pixel,
@@ -39,6 +44,8 @@ module dfu_egress #(
 
   localparam int PPL = dfu_pkg::POSITIONS / LANES;
   localparam int COUNT_W = $clog2(LANES + 1);
+  localparam int EGRESS_GATES = (PPL == 2) ? 1 : 2;
+  localparam int FIFO_GATES = (FIFO_DEPTH + 4) / 5;
 
   // fused beat at the lane outputs
   logic beat_fused;
@@ -115,13 +122,46 @@ module dfu_egress #(
     end
   end
 
+  // open-gate monitor
+  // Every enable is judged one cycle late, because the output register's enable is
+  // rebuilt from the slice state rather than taken from m_axis_tready.
+  logic [EGRESS_GATES-1:0] egress_gate_enables;
+  logic [FIFO_GATES:0]     fifo_gate_enables;
+  logic                    output_gate_was_open;
+  logic                    enables_were_high;
+  logic                    cycle_open;
+  logic                    window_open;
+  logic                    gates_were_open;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enables_were_high <= 1'b1;
+    end else begin
+      enables_were_high <= &{unit_gate_enables, egress_gate_enables, fifo_gate_enables};
+    end
+  end
+
+  assign cycle_open = enables_were_high && output_gate_was_open;
+
+  // restart the window at each status packet
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_open <= 1'b1;
+    end else begin
+      window_open <= late_status || (window_open && cycle_open);
+    end
+  end
+
+  assign gates_were_open = window_open && cycle_open;
+
   // status packet, both beats in one entry
   logic [103:0] status_first;
   logic [47:0]  status_second;
   logic [191:0] status_word;
 
   assign status_first = {config_count, saturated_count, rejected_count, fused_count, pixel_count};
-  assign status_second = {mbist_fail_mask, 5'd0, mbist_passed, mbist_done, mbist_busy,
+  assign status_second = {mbist_fail_mask, 3'd0, gates_were_open, gates_open,
+                          mbist_passed, mbist_done, mbist_busy,
                           late_payload[23:16], 7'd0, late_payload[15], late_payload[14:3], 1'b0,
                           late_payload[2:0]};
   assign status_word = {40'd0, status_second, status_first};
@@ -139,10 +179,12 @@ module dfu_egress #(
     assign load_second = late_fused || late_status;
 
     dfu_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (load_first || load_second),
-      .test_mode (test_mode),
-      .gated_clk (assembly_clk)
+      .clk         (clk),
+      .enable      (load_first || load_second),
+      .force_open  (gates_open),
+      .scan_en     (scan_en),
+      .gated_clk   (assembly_clk),
+      .gate_enable (egress_gate_enables[0])
     );
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -164,10 +206,12 @@ module dfu_egress #(
     logic             assembly_clk;
 
     dfu_clock_gate u_collect_gate (
-      .clk       (clk),
-      .enable    (beat_fused),
-      .test_mode (test_mode),
-      .gated_clk (collect_clk)
+      .clk         (clk),
+      .enable      (beat_fused),
+      .force_open  (gates_open),
+      .scan_en     (scan_en),
+      .gated_clk   (collect_clk),
+      .gate_enable (egress_gate_enables[0])
     );
 
     always_ff @(posedge collect_clk) begin
@@ -179,10 +223,12 @@ module dfu_egress #(
     assign load_assembly = late_fused || late_status;
 
     dfu_clock_gate u_assembly_gate (
-      .clk       (clk),
-      .enable    (load_assembly),
-      .test_mode (test_mode),
-      .gated_clk (assembly_clk)
+      .clk         (clk),
+      .enable      (load_assembly),
+      .force_open  (gates_open),
+      .scan_en     (scan_en),
+      .gated_clk   (assembly_clk),
+      .gate_enable (egress_gate_enables[EGRESS_GATES-1])
     );
 
     always_ff @(posedge assembly_clk) begin
@@ -220,22 +266,25 @@ module dfu_egress #(
   dfu_output_fifo #(
     .DEPTH (FIFO_DEPTH)
   ) u_fifo (
-    .clk           (clk),
-    .rst           (rst),
-    .rst_early     (rst_early),
-    .test_mode     (test_mode),
-    .push          (assembly_push),
-    .push_status   (assembly_status),
-    .push_tlast    (assembly_tlast),
-    .push_freq     (assembly_freq),
-    .push_group    (assembly_group),
-    .push_data     (assembly_data),
-    .m_axis_tdata  (m_axis_tdata),
-    .m_axis_tuser  (m_axis_tuser),
-    .m_axis_tvalid (m_axis_tvalid),
-    .m_axis_tlast  (m_axis_tlast),
-    .m_axis_tready (m_axis_tready),
-    .credit_return (credit_return)
+    .clk                  (clk),
+    .rst                  (rst),
+    .rst_early            (rst_early),
+    .scan_en              (scan_en),
+    .gates_open           (gates_open),
+    .push                 (assembly_push),
+    .push_status          (assembly_status),
+    .push_tlast           (assembly_tlast),
+    .push_freq            (assembly_freq),
+    .push_group           (assembly_group),
+    .push_data            (assembly_data),
+    .m_axis_tdata         (m_axis_tdata),
+    .m_axis_tuser         (m_axis_tuser),
+    .m_axis_tvalid        (m_axis_tvalid),
+    .m_axis_tlast         (m_axis_tlast),
+    .m_axis_tready        (m_axis_tready),
+    .credit_return        (credit_return),
+    .gate_enables         (fifo_gate_enables),
+    .output_gate_was_open (output_gate_was_open)
   );
 
 endmodule

@@ -3,7 +3,9 @@
 module dfu_finalize (
   input  logic        clk,
   input  logic        rst,
-  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic        gates_open,
+  output logic        gate_enable,
 
   // stage 11
   input  logic        entry_valid,
@@ -52,10 +54,12 @@ module dfu_finalize (
   logic data_clk;
 
   dfu_clock_gate u_data_gate (
-    .clk       (clk),
-    .enable    ((entry_valid && entry_last) || (stage_valid && stage_last)),
-    .test_mode (test_mode),
-    .gated_clk (data_clk)
+    .clk         (clk),
+    .enable      ((entry_valid && entry_last) || (stage_valid && stage_last)),
+    .force_open  (gates_open),
+    .scan_en     (scan_en),
+    .gated_clk   (data_clk),
+    .gate_enable (gate_enable)
   );
 
   // find the common bit width B

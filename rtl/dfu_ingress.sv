@@ -9,7 +9,7 @@ module dfu_ingress #(
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   rst_early,
-  input  logic                   test_mode,
+  input  logic                   scan_en,
 
   // input stream
   input  logic [191:0]           s_axis_tdata,
@@ -44,7 +44,11 @@ module dfu_ingress #(
   output logic                   beat_pixel,
   output logic                   beat_config,
   output logic                   beat_status,
-  output logic [23:0]            beat_payload
+  output logic [23:0]            beat_payload,
+
+  // clock gate control and the enables of this unit's gates
+  output logic                   gates_open,
+  output logic [3:0]             gate_enables
 );
 
   localparam int CREDIT_W = $clog2(FIFO_DEPTH + 1);
@@ -118,11 +122,12 @@ module dfu_ingress #(
   dfu_config_table u_table (
     .clk            (clk),
     .rst            (rst),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .write          (is_config),
     .write_address  (in_data[4:0]),
     .write_entry    (in_data[66:16]),
     .write_global   ({in_data[43:32], in_data[18:16]}),
+    .write_control  (in_data[16]),
     .swap           (swap),
     .lookup_index   (in_user[5:2]),
     .entry_gain     (entry_gain),
@@ -134,7 +139,9 @@ module dfu_ingress #(
     .tolerance      (tolerance),
     .threshold      (threshold),
     .shadow_written (shadow_written),
-    .swap_count     (swap_count)
+    .swap_count     (swap_count),
+    .gates_open     (gates_open),
+    .gate_enables   (gate_enables[3:2])
   );
 
   // decode register, beat kind
@@ -174,10 +181,12 @@ module dfu_ingress #(
   assign dec_load = is_pixel || is_status;
 
   dfu_clock_gate u_dec_gate (
-    .clk       (clk),
-    .enable    (dec_load),
-    .test_mode (test_mode),
-    .gated_clk (dec_clk)
+    .clk         (clk),
+    .enable      (dec_load),
+    .force_open  (gates_open),
+    .scan_en     (scan_en),
+    .gated_clk   (dec_clk),
+    .gate_enable (gate_enables[0])
   );
 
   always_ff @(posedge dec_clk) begin
@@ -250,10 +259,12 @@ module dfu_ingress #(
   logic lane_clk;
 
   dfu_clock_gate u_lane_gate (
-    .clk       (clk),
-    .enable    (lane_load),
-    .test_mode (test_mode),
-    .gated_clk (lane_clk)
+    .clk         (clk),
+    .enable      (lane_load),
+    .force_open  (gates_open),
+    .scan_en     (scan_en),
+    .gated_clk   (lane_clk),
+    .gate_enable (gate_enables[1])
   );
 
   always_ff @(posedge lane_clk) begin

@@ -8,7 +8,8 @@ module dfu_lane #(
 ) (
   input  logic                clk,
   input  logic                rst,
-  input  logic                test_mode,
+  input  logic                scan_en,
+  input  logic                gates_open,
 
   // lane input register
   input  logic                in_valid,
@@ -37,7 +38,10 @@ module dfu_lane #(
   input  logic [NB-1:0][63:0] bank_rdata,
   output logic [NB-1:0]       bank_wen,
   output logic [6:0]          bank_waddr,
-  output logic [63:0]         bank_wdata
+  output logic [63:0]         bank_wdata,
+
+  // enables of the front, back, accumulate and finalize gates
+  output logic [3:0]          gate_enables
 );
 
   localparam int BANK_INDEX_W = $clog2(NB);
@@ -54,21 +58,27 @@ module dfu_lane #(
   end
 
   // gate the front stages 1 to 5 and the back stages 6 to 9
+  // These stages load on every edge of their gated clock. With the gates forced open,
+  // only stages whose valid bit is low take new values, so no output changes.
   logic front_clk;
   logic back_clk;
 
   dfu_clock_gate u_front_gate (
-    .clk       (clk),
-    .enable    (in_valid || (stage_valid[4:1] != '0)),
-    .test_mode (test_mode),
-    .gated_clk (front_clk)
+    .clk         (clk),
+    .enable      (in_valid || (stage_valid[4:1] != '0)),
+    .force_open  (gates_open),
+    .scan_en     (scan_en),
+    .gated_clk   (front_clk),
+    .gate_enable (gate_enables[0])
   );
 
   dfu_clock_gate u_back_gate (
-    .clk       (clk),
-    .enable    (stage_valid[8:5] != '0),
-    .test_mode (test_mode),
-    .gated_clk (back_clk)
+    .clk         (clk),
+    .enable      (stage_valid[8:5] != '0),
+    .force_open  (gates_open),
+    .scan_en     (scan_en),
+    .gated_clk   (back_clk),
+    .gate_enable (gate_enables[1])
   );
 
   // lane bank k = 2 x slot + frequency
@@ -252,7 +262,9 @@ module dfu_lane #(
   ) u_accumulate (
     .clk               (clk),
     .rst               (rst),
-    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .gates_open        (gates_open),
+    .gate_enable       (gate_enables[2]),
     .token_valid       (stage_valid[9]),
     .token_bank        (bank_9),
     .token_group       (group_back[9]),
@@ -279,7 +291,9 @@ module dfu_lane #(
   dfu_finalize u_finalize (
     .clk             (clk),
     .rst             (rst),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .gates_open      (gates_open),
+    .gate_enable     (gate_enables[3]),
     .entry_valid     (result_valid),
     .entry_last      (result_last),
     .entry_rejected  (result_rejected),

@@ -5,7 +5,6 @@ module dfu_mbist
 (
   input  logic                                    clk,
   input  logic                                    rst,
-  input  logic                                    test_mode,
 
   // request from the TAP
   input  logic                                    bist_request_async,

@@ -21,6 +21,7 @@ package dfu_pkg;
 
   // configuration register addresses, tdata[4:0] of a configuration beat
   localparam logic [4:0] CFG_GLOBALS = 5'd16;
+  localparam logic [4:0] CFG_CONTROL = 5'd17;
 
   // reset values of the global registers
   localparam logic [2:0] TOLERANCE_RESET = 3'd7;

@@ -73,6 +73,8 @@ module guillemot_dfu #(
   logic                   ingress_config;
   logic                   ingress_status;
   logic [23:0]            ingress_payload;
+  logic                   gates_open;
+  logic [3:0]             ingress_gate_enables;
 
   dfu_ingress #(
     .LANES      (LANES),
@@ -81,7 +83,7 @@ module guillemot_dfu #(
     .clk            (clk),
     .rst            (rst),
     .rst_early      (rst_early),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tuser   (s_axis_tuser),
     .s_axis_tvalid  (s_axis_tvalid),
@@ -106,7 +108,9 @@ module guillemot_dfu #(
     .beat_pixel     (ingress_pixel),
     .beat_config    (ingress_config),
     .beat_status    (ingress_status),
-    .beat_payload   (ingress_payload)
+    .beat_payload   (ingress_payload),
+    .gates_open     (gates_open),
+    .gate_enables   (ingress_gate_enables)
   );
 
   // pixel lanes
@@ -121,6 +125,7 @@ module guillemot_dfu #(
   logic [LANES-1:0][NB-1:0]       lane_bank_wen;
   logic [LANES-1:0][6:0]          lane_bank_waddr;
   logic [LANES-1:0][63:0]         lane_bank_wdata;
+  logic [LANES-1:0][3:0]          lane_gate_enables;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     dfu_lane #(
@@ -128,7 +133,8 @@ module guillemot_dfu #(
     ) u_lane (
       .clk           (clk),
       .rst           (rst),
-      .test_mode     (test_mode),
+      .scan_en       (scan_en),
+      .gates_open    (gates_open),
       .in_valid      (lane_valid),
       .in_slot       (lane_slot),
       .in_group      (lane_group),
@@ -151,7 +157,8 @@ module guillemot_dfu #(
       .bank_rdata    (lane_bank_rdata[lane]),
       .bank_wen      (lane_bank_wen[lane]),
       .bank_waddr    (lane_bank_waddr[lane]),
-      .bank_wdata    (lane_bank_wdata[lane])
+      .bank_wdata    (lane_bank_wdata[lane]),
+      .gate_enables  (lane_gate_enables[lane])
     );
   end
 
@@ -193,7 +200,6 @@ module guillemot_dfu #(
   dfu_mbist u_mbist (
     .clk                (clk),
     .rst                (rst),
-    .test_mode          (test_mode),
     .bist_request_async (bist_request),
     .stream_hold        (stream_hold),
     .stream_quiet       (stream_quiet),
@@ -386,7 +392,9 @@ module guillemot_dfu #(
     .clk                (clk),
     .rst                (rst),
     .rst_early          (rst_early),
-    .test_mode          (test_mode),
+    .scan_en            (scan_en),
+    .gates_open         (gates_open),
+    .unit_gate_enables  ({lane_gate_enables, ingress_gate_enables}),
     .beat_pixel         (egress_pixel),
     .beat_config        (egress_config),
     .beat_status        (egress_status),
@@ -407,12 +415,12 @@ module guillemot_dfu #(
     .credit_return      (credit_return)
   );
 
-  // Scan chains are stitched by the flow, so the RTL leaves scan_in and
-  // scan_en open and ties scan_out low.
+  // Scan chains are stitched by the flow, so the RTL leaves scan_in open and
+  // ties scan_out low. scan_en reaches only the clock gates here.
   assign scan_out = '0;
 
   logic unused_inputs;
 
-  assign unused_inputs = ^{scan_in, scan_en, lane_out_last};
+  assign unused_inputs = ^{scan_in, lane_out_last};
 
 endmodule

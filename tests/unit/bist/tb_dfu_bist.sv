@@ -56,7 +56,6 @@ module tb_dfu_bist;
   dfu_mbist u_mbist (
     .clk                (clk),
     .rst                (rst),
-    .test_mode          (1'b0),
     .bist_request_async (bist_request),
     .stream_hold        (stream_hold),
     .stream_quiet       (stream_quiet),

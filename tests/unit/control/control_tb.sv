@@ -3,7 +3,8 @@
 `timescale 1ns/1ps
 
 module control_tb #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter bit TEST_MODE = 1'b0
 );
 
   localparam int FIFO_DEPTH = (LANES == 2) ? 12 : 20;
@@ -48,7 +49,7 @@ module control_tb #(
     .tdi           (tdi),
     .tdo           (tdo),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (TEST_MODE),
     .scan_in       (16'd0),
     .scan_out      (scan_out)
   );
@@ -91,7 +92,8 @@ module control_tb #(
   int          errors;
   bit          bist_done;
   bit          bist_passed;
-  bit          bist_aborted_known;
+  bit          gates_open;
+  bit          open_expected [$];
   longint      cycle;
 
   function automatic int wrap(input int value, input int width);
@@ -227,6 +229,8 @@ module control_tb #(
         end else if (data[4:0] == 5'd16) begin
           shadow_global = {data[43:32], data[18:16]};
           shadow_written = 1'b1;
+        end else if (data[4:0] == 5'd17) begin
+          gates_open = data[16];
         end
       end
       2'd2: begin
@@ -247,6 +251,8 @@ module control_tb #(
         beat.data[31:24] = 8'(swaps);
         beat.data[33] = bist_done;
         beat.data[34] = bist_passed;
+        beat.data[35] = gates_open;
+        beat.data[36] = open_expected.size() != 0 ? open_expected.pop_front() : 1'b0;
         beat.last = 1'b1;
         expected.push_back(beat);
         accept_cycles.push_back(-1);
@@ -309,6 +315,16 @@ module control_tb #(
     return beat;
   endfunction
 
+  function automatic stimulus_t control_beat(input bit open);
+    stimulus_t beat;
+    beat.data = '0;
+    beat.data[4:0] = 5'd17;
+    beat.data[16] = open;
+    beat.user = 16'd1;
+    beat.last = 1'b0;
+    return beat;
+  endfunction
+
   function automatic stimulus_t status_beat();
     stimulus_t beat;
     beat.data = '0;
@@ -354,7 +370,6 @@ module control_tb #(
       end else begin
         want = expected.pop_front();
         accepted_at = accept_cycles.pop_front();
-        if (!bist_aborted_known && m_axis_tuser == 16'd1 && m_axis_tlast) want.data[35] = m_axis_tdata[35];
         if (m_axis_tdata !== want.data || m_axis_tuser !== want.user || m_axis_tlast !== want.last) begin
           if (errors < 10) begin
             $display("ERROR: output beat mismatch at cycle %0d", cycle);
@@ -400,6 +415,8 @@ module control_tb #(
         for (int p = 0; p < 4; p++) entries[f][g][p] = '{0, 0, 0, 0, 0, 0, 0, 0};
     bist_done = 1'b0;
     bist_passed = 1'b0;
+    gates_open = 1'b0;
+    open_expected.delete();
     shadow_table = '{default: '0};
     active_table = '{default: '0};
     shadow_global = {12'hfff, 3'd7};
@@ -481,7 +498,6 @@ module control_tb #(
     cycle = 0;
     errors = 0;
     offered = 1'b0;
-    bist_aborted_known = 1'b0;
     lane_limit = LANES == 2 ? 2 : 1;
     #1 trst_n = 1'b0;
     core_reset();
@@ -496,7 +512,8 @@ module control_tb #(
         waited++;
       end
       $display("init sweep: tready after %0d cycles", waited);
-      if (waited < 128 || waited >= 400) begin
+      // test_mode bypasses the three synchronizer stages
+      if (waited < (TEST_MODE ? 125 : 128) || waited >= 400) begin
         $display("ERROR: tready rose after %0d cycles", waited);
         errors = errors + 1;
       end
@@ -515,8 +532,8 @@ module control_tb #(
     for (int g = 0; g < 128; g++) source.push_back(pixel_beat(g % 2, g, g == 127));
     wait_drained(1000);
     report_rate("tile 0", real'(lane_limit));
-    if (latency_min != 18 || latency_max != 18) begin
-      $display("ERROR: latency %0d to %0d, expected 18", latency_min, latency_max);
+    if (latency_min != 19 || latency_max != 19) begin
+      $display("ERROR: latency %0d to %0d, expected 19", latency_min, latency_max);
       errors = errors + 1;
     end
 
@@ -561,7 +578,8 @@ module control_tb #(
     for (int g = 0; g < 60; g++) source.push_back(pixel_beat(0, g, g == 59));
     repeat (300) @(posedge clk);
     $display("sink stall: %0d beats left at the source, %0d outputs held", source.size(), expected.size());
-    if (expected.size() > FIFO_DEPTH + 1 || expected.size() < FIFO_DEPTH) begin
+    // the FIFO, its head register and both registers of the output slice
+    if (expected.size() != FIFO_DEPTH + 3) begin
       $display("ERROR: %0d outputs held with the sink stalled, FIFO holds %0d", expected.size(), FIFO_DEPTH);
       errors = errors + 1;
     end
@@ -585,12 +603,41 @@ module control_tb #(
     $display("memory test: request written at cycle %0d, %0d beats waiting", cycle, source.size());
     bist_done = 1'b1;
     bist_passed = 1'b1;
-    bist_aborted_known = 1'b1;
     wait_drained(20000);
     if (!bist_seen) begin
       $display("ERROR: the memory test never took the banks");
       errors = errors + 1;
     end
+
+    // forced-open gates: the monitor sees every gate open while the sink is ready
+    $display("gates forced open: status bits 35 and 36");
+    sink_ready_percent = 100;
+    source.push_back(control_beat(1'b1));
+    source.push_back(globals_beat(7, 4095));
+    wait_drained(200);
+    open_expected.push_back(1'b0);
+    source.push_back(status_beat());
+    for (int g = 0; g < 128; g++) begin
+      source.push_back(pixel_beat(2, g, 0));
+      source.push_back(pixel_beat(3, g, 0));
+      source.push_back(pixel_beat(4, g, g == 127));
+    end
+    open_expected.push_back(1'b1);
+    source.push_back(status_beat());
+    wait_drained(2000);
+
+    // forcing changes no output, and backpressure closes the output register's gate
+    $display("gates forced open: random backpressure");
+    sink_ready_percent = 50;
+    for (int g = 0; g < 128; g++) source.push_back(pixel_beat(g % 3 == 0 ? 1 : 0, g, g == 127));
+    open_expected.push_back(1'b0);
+    source.push_back(status_beat());
+    wait_drained(4000);
+    sink_ready_percent = 100;
+    source.push_back(control_beat(1'b0));
+    wait_drained(200);
+    source.push_back(status_beat());
+    wait_drained(200);
 
     // reset in mid-traffic
     $display("core reset in mid-traffic");
@@ -611,9 +658,9 @@ module control_tb #(
     wait_drained(500);
 
     if (errors == 0) begin
-      $display("control_tb LANES=%0d: PASS", LANES);
+      $display("control_tb LANES=%0d TEST_MODE=%0d: PASS", LANES, TEST_MODE);
     end else begin
-      $display("control_tb LANES=%0d: FAIL, %0d errors", LANES, errors);
+      $display("control_tb LANES=%0d TEST_MODE=%0d: FAIL, %0d errors", LANES, TEST_MODE, errors);
       $error("control_tb failed");
     end
     $finish;

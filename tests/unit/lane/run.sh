@@ -60,8 +60,10 @@ for lanes in 2 4; do
         fi
         "$work/verilator$lanes/tb" +case="$work/case$lanes" | grep -v "^- Verilator"
         result "verilator LANES=$lanes" ${PIPESTATUS[0]}
-        "$work/verilator$lanes/tb" +case="$work/case$lanes" +test_mode | grep -v "^- Verilator"
-        result "verilator LANES=$lanes, gates open" ${PIPESTATUS[0]}
+        "$work/verilator$lanes/tb" +case="$work/case$lanes" +gates_open | grep -v "^- Verilator"
+        result "verilator LANES=$lanes, gates forced open" ${PIPESTATUS[0]}
+        "$work/verilator$lanes/tb" +case="$work/case$lanes" +scan_en | grep -v "^- Verilator"
+        result "verilator LANES=$lanes, gates opened by scan_en" ${PIPESTATUS[0]}
         ;;
       four-state)
         # FOUR_STATE_SIM is the simulator command, which takes -f, --top and -G
@@ -74,8 +76,8 @@ for lanes in 2 4; do
           +case="$work/case$lanes"
         result "four-state LANES=$lanes" $?
         $FOUR_STATE_SIM -f tests/unit/lane/lane.f "${gate_files[@]}" --top tb_dfu_lane -G LANES=$lanes \
-          +case="$work/case$lanes" +test_mode
-        result "four-state LANES=$lanes, gates open" $?
+          +case="$work/case$lanes" +gates_open
+        result "four-state LANES=$lanes, gates forced open" $?
         ;;
       *)
         echo "run.sh: unknown run $run"

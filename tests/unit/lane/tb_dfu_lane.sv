@@ -13,7 +13,8 @@ module tb_dfu_lane #(
 
   logic clk = 1'b0;
   logic rst = 1'b1;
-  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic gates_open = 1'b0;
 
   always #0.5 clk = !clk;
 
@@ -43,13 +44,15 @@ module tb_dfu_lane #(
   logic [NB-1:0]       bank_wen;
   logic [6:0]          bank_waddr;
   logic [63:0]         bank_wdata;
+  logic [3:0]          gate_enables;
 
   dfu_lane #(
     .LANES (LANES)
   ) dut (
     .clk           (clk),
     .rst           (rst),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .gates_open    (gates_open),
     .in_valid      (in_valid),
     .in_slot       (in_slot),
     .in_group      (in_group),
@@ -72,7 +75,8 @@ module tb_dfu_lane #(
     .bank_rdata    (bank_rdata),
     .bank_wen      (bank_wen),
     .bank_waddr    (bank_waddr),
-    .bank_wdata    (bank_wdata)
+    .bank_wdata    (bank_wdata),
+    .gate_enables  (gate_enables)
   );
 
   // the lane's banks, cleared through the maintenance port as the init sweep does
@@ -137,14 +141,21 @@ module tb_dfu_lane #(
       $display("MISMATCH bank enables not one-hot: ren %b wen %b", bank_ren, bank_wen);
       failures++;
     end
+    if (!rst && gates_open && gate_enables !== 4'b1111) begin
+      $display("MISMATCH gate enables %b with the gates forced open", gate_enables);
+      failures++;
+    end
   end
 
   initial begin
     if (!$value$plusargs("case=%s", case_dir)) begin
       case_dir = "case";
     end
-    if ($test$plusargs("test_mode")) begin
-      test_mode = 1'b1;
+    if ($test$plusargs("scan_en")) begin
+      scan_en = 1'b1;
+    end
+    if ($test$plusargs("gates_open")) begin
+      gates_open = 1'b1;
     end
     for (int index = 0; index < MAX_CYCLES; index++) begin
       stimulus[index] = '0;
@@ -155,7 +166,7 @@ module tb_dfu_lane #(
     if (stimulus[0] === 'x || stimulus[0][127]) begin
       $fatal(1, "no stimulus read from %s", case_dir);
     end
-    $display("tb_dfu_lane: LANES=%0d, case %s, test_mode %0b", LANES, case_dir, test_mode);
+    $display("tb_dfu_lane: LANES=%0d, case %s, scan_en %0b, gates_open %0b", LANES, case_dir, scan_en, gates_open);
 
     // reset, then clear every entry
     repeat (4) @(negedge clk);
