@@ -67,7 +67,8 @@
       "+test=resets",
       "+test=bist",
       "+test=tap",
-      "+test=virus"
+      "+test=virus",
+      "+test=capture"
     ]
   },
   "spec": "doc/interface.rst",

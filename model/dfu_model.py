@@ -13,6 +13,7 @@ POSITIONS = 4
 GROUPS = 128
 TABLE_SIZE = 16
 GLOBAL_ADDRESS = 16
+CONTROL_ADDRESS = 17
 
 RESET_TOLERANCE = 7
 RESET_THRESHOLD = 4095
@@ -182,6 +183,10 @@ def global_word(tolerance, threshold):
     return GLOBAL_ADDRESS | tolerance << 16 | threshold << 32
 
 
+def control_word(gates_open):
+    return CONTROL_ADDRESS | int(gates_open) << 16
+
+
 @dataclass
 class Configuration:
     table: list = field(default_factory=lambda: [TableEntry()] * TABLE_SIZE)
@@ -231,6 +236,8 @@ class DfuModel:
         self.saturated = 0
         self.config_beats = 0
         self.swaps = 0
+        self.gates_open = False
+        self.gates_held_open = False
 
         # A test stopped by reset stays marked aborted until the next one starts.
         aborted = self.memory_test.busy or self.memory_test.aborted
@@ -252,12 +259,19 @@ class DfuModel:
             return self.pixel(beat)
         if kind == BEAT_CONFIG:
             self.config_beats += 1
-            if self.shadow.write(beat.tdata):
+            if bits(beat.tdata, 0, 5) == CONTROL_ADDRESS:
+                self.control(beat.tdata)
+            elif self.shadow.write(beat.tdata):
                 self.shadow_written = True
             return []
         if kind == BEAT_STATUS:
             return self.status()
         return []
+
+    def control(self, word):
+        self.gates_open = bool(bits(word, 16, 1))
+        if not self.gates_open:
+            self.gates_held_open = False
 
     def pixel(self, beat):
         # swap at tile start
@@ -298,12 +312,15 @@ class DfuModel:
         return [OutBeat(fused, tuser, beat.tlast)]
 
     def status(self):
+        # Bit 36 is predicted for a sink held ready over the whole window, which the beats cannot show.
         test = self.memory_test
+        all_open = self.gates_held_open
+        self.gates_held_open = self.gates_open
         first = ((self.pixel_beats & 0xFFFFFFFF) | (self.fused_beats & 0xFFFFFFFF) << 32
                  | self.rejected << 64 | self.saturated << 80 | (self.config_beats & 0xFF) << 96)
         second = (self.active.tolerance | self.active.threshold << 4 | self.shadow_written << 16
                   | (self.swaps & 0xFF) << 24 | test.busy << 32 | test.done << 33
-                  | test.passed << 34 | test.aborted << 35 | test.fail_mask << 40)
+                  | test.passed << 34 | self.gates_open << 35 | all_open << 36 | test.fail_mask << 40)
         return [OutBeat(first, OUT_STATUS, 0), OutBeat(second, OUT_STATUS, 1)]
 
 

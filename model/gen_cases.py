@@ -7,8 +7,8 @@ import os
 import sys
 import tempfile
 
-from dfu_model import (BEAT_CONFIG, BEAT_STATUS, DfuModel, InBeat, TableEntry, global_word,
-                       pack_taps, phasor, pixel_tuser, sector)
+from dfu_model import (BEAT_CONFIG, BEAT_STATUS, DfuModel, InBeat, TableEntry, control_word,
+                       global_word, pack_taps, phasor, pixel_tuser, sector)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -19,6 +19,7 @@ MASK64 = (1 << 64) - 1
 # bits that a table entry and the global register do not use
 IGNORED_TABLE = 0x7FE0 | ((1 << 192) - 1) & ~((1 << 67) - 1)
 IGNORED_GLOBAL = 0x7FE0 | 0xFFF80000 | ((1 << 192) - 1) & ~((1 << 44) - 1)
+IGNORED_CONTROL = ((1 << 192) - 1) & ~0x1F & ~(1 << 16)
 
 # Cosine in 256 steps a turn, scaled by 2048. The rounding margin is 0.003, so the table
 # is the same on every IEEE platform.
@@ -57,6 +58,15 @@ class Rng:
 def ignored_bits(rng, word):
     noise = rng.next() << 128 | rng.next() << 64 | rng.next()
     return noise & (IGNORED_GLOBAL if word & 31 == 16 else IGNORED_TABLE)
+
+
+def control_beat(rng, gates_open):
+    noise = rng.next() << 128 | rng.next() << 64 | rng.next()
+    return control_word(gates_open) | noise & IGNORED_CONTROL
+
+
+def ignored_address(rng):
+    return rng.between(18, 31)
 
 
 def clamp(value):
@@ -467,6 +477,10 @@ def case_vote():
         table[index] = TableEntry(16 + index, 5, 65535, 0, False, index == 11)
     stream.configure(table, 0, 4000)
 
+    # gates forced open over the whole run, between two requests with the sink ready
+    stream.config([control_word(1)])
+    stream.status()
+
     settings = [(0, 4000), (1, 3000), (2, 4094), (3, 2500), (4, 3500), (7, 4095)]
     for n, (tolerance, threshold) in enumerate(settings):
         if n:
@@ -504,14 +518,20 @@ def case_status():
     table = hdr_table(rng)
     table[15] = TableEntry(300, 40, 20000, 1, True, True)
     stream.configure(table, 2, 3500, junk=rng)
+
+    # gates forced open, but not over a whole window between two requests
+    stream.config([control_beat(rng, 1)])
     stream.status()
 
     # ignored addresses do not mark the shadow written
-    stream.config([rng.between(17, 31) | rng.next() << 5 for _ in range(3)])
+    stream.config([ignored_address(rng) | rng.next() << 5 for _ in range(3)])
 
-    # requests and reserved beats in the middle of a tile
+    # Requests and reserved beats in the middle of a tile. The gates are released 28 beats after
+    # the request above, well after its packet is assembled.
     beats = mixed(rng, scene_streams(rng, range(40, 56), sequences, **options))
     for n, (index, group, pixels) in enumerate(beats):
+        if n == 25:
+            stream.config([control_beat(rng, 0)])
         if n == 30:
             stream.status(tlast=1)
         if n == 51:
@@ -523,14 +543,14 @@ def case_status():
     stream.status()
 
     # second tile without a swap
-    stream.config([rng.between(17, 31) for _ in range(2)])
+    stream.config([ignored_address(rng) for _ in range(2)])
     stream.tile(pixel_major(scene_streams(rng, range(100, 116), sequences, **options)), reserved)
     stream.status(idle=0)
 
     # one-beat tiles until the configuration and swap counters wrap
     for n in range(320):
         if n % 6 == 5:
-            stream.config([rng.between(17, 31) | rng.next() << 5])
+            stream.config([ignored_address(rng) | rng.next() << 5])
         else:
             stream.config([global_word(n % 8, rng.between(1800, 4095))])
         pixel = Pixel(rng, bright=40, ambient=(300, 500))
@@ -553,6 +573,10 @@ def case_virus():
         table[index] = TableEntry(gain, offset, integration, index // 4, index % 4 == 0, index % 4 == 3)
     stream.configure(table, 7, 4095)
 
+    # every clock gate forced open from here, so the second status packet must read all gates open
+    stream.config([control_word(1)])
+    stream.status()
+
     # full-scale taps that flip sign on every beat, pixel-major
     for tile in range(21):
         beats = []
@@ -571,6 +595,28 @@ def case_virus():
                     pixels.append(taps[rotation:] + taps[:rotation])
                 beats.append((index, group, pixels))
         stream.tile(beats)
+    stream.status()
+    return stream
+
+
+def case_capture():
+    rng = Rng(0x5B000C)
+    stream = Stream(small_idle(rng, 10, 2))
+    stream.configure(hdr_table(rng), 2, 4000)
+    stream.status()
+
+    # One whole tile in random order. The gates are forced open for its second half, which must
+    # not reach the output register and its skid register.
+    streams = scene_streams(rng, range(128), [(0, 1, 2, 3), (4, 5, 6, 7)], outlier=6, bright=10)
+    beats = mixed(rng, streams)
+    half = len(beats) // 2
+    for n, (index, group, pixels) in enumerate(beats):
+        if n == half:
+            stream.config([control_beat(rng, 1)])
+        if n == half + 200:
+            stream.status()
+        stream.add(pack_taps(pixels), pixel_tuser(index, group), int(n == len(beats) - 1))
+    stream.status()
     return stream
 
 
@@ -679,6 +725,7 @@ CASES_BUILT = {
     "reset_saturated": case_reset_saturated,
     "one_status": case_one_status,
     "counters": case_counters,
+    "capture": case_capture,
 }
 
 

@@ -5,9 +5,9 @@ import os
 import pytest
 
 import gen_cases
-from dfu_model import (BEAT_CONFIG, BEAT_STATUS, DfuModel, Entry, InBeat, TableEntry, bits, distance,
-                       finalize, global_word, pack_taps, phasor, pixel_tuser, reciprocal, sector,
-                       update_entry, variance, weight, weighted)
+from dfu_model import (BEAT_CONFIG, BEAT_STATUS, DfuModel, Entry, InBeat, TableEntry, bits, control_word,
+                       distance, finalize, global_word, pack_taps, phasor, pixel_tuser, reciprocal,
+                       sector, update_entry, variance, weight, weighted)
 
 CASE_NAMES = list(gen_cases.CASES_BUILT)
 
@@ -219,10 +219,104 @@ def test_open_tile_keeps_table():
 
 def test_ignored_beats():
     model = DfuModel()
-    model.run([config_beat(17 | 0xABC << 16), config_beat(31 | 1 << 66), InBeat(0xFFFF, 3, 1)])
+    model.run([config_beat(18 | 0xABD << 16), config_beat(31 | 1 << 66), InBeat(0xFFFF, 3, 1)])
     assert model.shadow_written is False
     assert model.config_beats == 2
     assert model.shadow.table == DfuModel().shadow.table
+    assert model.gates_open is False
+
+
+# Gate control register and monitor
+
+def second_beat(out):
+    return out[-1].tdata
+
+
+def gate_bits(out):
+    return bits(second_beat(out), 35, 1), bits(second_beat(out), 36, 1)
+
+
+def test_control_register_is_not_shadowed():
+    model = DfuModel()
+    model.run([config_beat(control_word(1) | 0xFFFF << 48 | 1 << 17, 1)])
+    assert model.gates_open is True
+    assert model.shadow_written is False
+    assert model.config_beats == 1
+    assert model.shadow.table == DfuModel().shadow.table
+    assert (model.shadow.tolerance, model.shadow.threshold) == (7, 4095)
+
+
+def test_control_register_reads_only_bit_16():
+    model = DfuModel()
+    model.run([config_beat(control_word(0) | ((1 << 192) - 1) & ~0x1001F)])
+    assert model.gates_open is False
+    model.run([config_beat(control_word(1))])
+    assert model.gates_open is True
+
+
+def test_control_register_cleared_by_reset():
+    model = DfuModel()
+    model.run([config_beat(control_word(1)), STATUS])
+    model.reset()
+    assert (model.gates_open, model.gates_held_open) == (False, False)
+    assert gate_bits(model.run([STATUS])) == (0, 0)
+
+
+def test_gates_open_in_status():
+    model = DfuModel()
+    out = model.run([config_beat(control_word(1)), STATUS])
+    assert gate_bits(out) == (1, 0)
+    assert bits(out[0].tdata, 96, 8) == 1
+    assert second_beat(out) == 7 | 4095 << 4 | 1 << 35
+    assert gate_bits(model.run([pixel_beat(0, 3, tlast=1), STATUS])) == (1, 1)
+    assert gate_bits(model.run([STATUS])) == (1, 1)
+
+
+def test_monitor_restarts_at_each_status():
+    model = DfuModel()
+    model.run([config_beat(control_word(1)), STATUS])
+    assert gate_bits(model.run([config_beat(control_word(0)), config_beat(control_word(1)), STATUS])) == (1, 0)
+    assert gate_bits(model.run([STATUS])) == (1, 1)
+    assert gate_bits(model.run([config_beat(control_word(0)), STATUS])) == (0, 0)
+    assert gate_bits(model.run([STATUS])) == (0, 0)
+
+
+def test_monitor_needs_whole_window():
+    model = DfuModel()
+    out = model.run([STATUS, config_beat(control_word(1)), pixel_beat(0, 1), STATUS])
+    assert gate_bits(out) == (1, 0)
+
+
+def test_virus_reads_all_gates_open():
+    out = DfuModel().run([beat for _, beat in gen_cases.CASES_BUILT["virus"]().beats])
+    statuses = [beat.tdata for beat in out if beat.tuser & 3 == 1 and beat.tlast]
+    assert len(statuses) == 2
+    assert [(bits(word, 35, 1), bits(word, 36, 1)) for word in statuses] == [(1, 0), (1, 1)]
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_gate_control_waits_for_status_assembly(name):
+    # A packet is assembled 16 cycles after its request and shows address 17 writes up to then,
+    # which the model cannot time. Every beat takes a cycle, so 16 beats are enough.
+    since_status = None
+    for _, beat in gen_cases.CASES_BUILT[name]().beats:
+        kind = beat.tuser & 3
+        if kind == BEAT_CONFIG and bits(beat.tdata, 0, 5) == 17:
+            assert since_status is None or since_status >= 16
+        if since_status is not None:
+            since_status += 1
+        if kind == BEAT_STATUS:
+            since_status = 0
+
+
+def test_all_gates_open_only_where_the_bench_can_check_it():
+    # The prediction holds only with the sink ready. The capture run stalls its sink, and the
+    # testbench masks the bit there.
+    ready = {"virus", "vote", "capture"}
+    for name in CASE_NAMES:
+        out = DfuModel().run([beat for _, beat in gen_cases.CASES_BUILT[name]().beats])
+        opened = [beat for beat in out if beat.tuser & 3 == 1 and beat.tlast and bits(beat.tdata, 36, 1)]
+        assert not opened or name in ready, name
 
 
 def test_status_after_reset():

@@ -6,7 +6,7 @@ set -u
 root="$(cd "$(dirname "$0")/.." && pwd)"
 cd "$root"
 
-build="build/tb/verilator"
+build="${BENCH_BUILD:-build/tb/verilator}"
 threads=1
 jobs=4
 period_ns=0.889
@@ -25,6 +25,7 @@ runs=(
   "+test=bist"
   "+test=tap"
   "+test=virus"
+  "+test=capture"
 )
 
 # keep only the runs named on the command line, if any
