@@ -6,7 +6,8 @@ the requirements and the plan. Each hunted one kind of failure across the
 whole design (ordinary operation, then limits, errors and mode changes, then
 the budgets), worked concrete cases through it step by step and reported only
 faults that they could show with a failing case. The plan was then fixed.
-Rows S1 to S4 come from a second review of the fixed plan. A serious finding
+Rows S1 to S4 come from a second review of the fixed plan, and rows F1 to F6
+from the review of the first full layout (run 005). A serious finding
 breaks a requirement, and a minor one a budget or margin. Testbench runs are
 named as test=NAME. A later change to the architecture is reviewed the same
 way and added to this table.
@@ -169,8 +170,68 @@ way and added to this table.
      - The sideband group was placed at the center for the block's own
        timing, not in the order of the neighboring fabric port, which the
        requirements make binding.
-     - Open. The neighbor's hardened abstract is not available to this
-       project. The south order stays the plan's, held in one table of the
-       pin script so that it can change in one place, and the reach of
-       ``m_axis_tready`` is budgeted again if it moves.
-     - Open item for chip integration (Integration notes, Open items)
+     - Fixed by F2. The order is still to be confirmed against the
+       neighbor's hardened abstract, which is not available to this project.
+     - The floorplan check in CI; Integration notes, Pins
+   * - F1
+     - serious
+     - The tree builder left 13 clock cells in one 10 x 10 um window and
+       2,563 windows over four, after three changes of its settings. The
+       registers of 26 clock gates sit mixed, so its leaf clusters stay
+       small and overlap.
+     - The clock tree step plans the tree itself. Each gate's registers are
+       split into compact leaves, each driven by a clone of the gate, and
+       every clock cell stands on a lattice point 5.4 um apart in x and y,
+       which holds any window to four. The window check stops every stage
+       that moves cells.
+     - The clock window check after the clock tree, global and detailed
+       routing, the final stage and the ECO; check_clock_window_fault
+   * - F2
+     - serious
+     - The neighbor reads its port pixel by pixel from the west end. With
+       the sideband between positions 1 and 2, all 192 data pins of
+       positions 2 and 3 met the wrong neighbor pins (230 pins on another
+       position in the layout of run 005).
+     - Positions 0 to 3 are contiguous from the west end, each
+       ``s_axis_tdata`` then ``m_axis_tdata``, and the sideband group lies
+       east of position 3. The floorplan check holds the specification's
+       order itself and fails the old layout.
+     - The floorplan check in CI
+   * - F3
+     - minor
+     - ``m_axis_tready`` arrives 355 ps into the cycle and fanned out to
+       about 230 enables of the output register and FIFO, reached between
+       200 and 430 ps, with 12.7 ps of setup left on the FIFO count. Moving
+       the sideband to the east end adds about 85 um.
+     - An output slice with a registered ready: output and skid registers
+       on clock gates of their own, so that ``m_axis_tready`` reaches only
+       ``m_axis_tvalid``, the skid flag and one gate enable. The latency
+       grows by one cycle to 19, and the credits still count FIFO entries.
+     - test=backpressure, test=capture, and the timing of
+       ``m_axis_tready`` in every mode
+   * - F4
+     - serious
+     - The clock gates took their test enable from ``test_mode``, so every
+       capture cycle ran with all gates open and no capture could test a
+       gate enable.
+     - The test enable comes from ``scan_en``, and ``test_mode`` only
+       bypasses the reset synchronizers. In capture the gates work as in
+       functional use.
+     - test=capture (test mode, ``scan_en`` low, backpressure on the
+       gated output register); the own scan-shift check
+   * - F5
+     - minor
+     - The committed layout picture showed only the routing mesh, so the
+       floorplan could not be read from it.
+     - A placement picture with the SRAMs, the units in their own colors,
+       the clock cells and the pins is committed beside the routed one.
+     - README pictures
+   * - F6
+     - serious
+     - The power virus opened only the clock gates that its traffic
+       enabled, so IR drop was signed off on less than the worst activity.
+     - Configuration address 17 forces every gate whose registers keep
+       their own load condition open, and status bit 36 reports whether
+       every gate was open on every cycle. The virus programs it and fails
+       unless the bit is set. Power and IR are read from that run.
+     - test=virus; the power and IR checks of the sign-off run
