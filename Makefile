@@ -45,7 +45,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT = $(OPENROAD_EXE) -threads $(NUM_CORES) -exit -no_init
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -gui
 
-.PHONY: synth floorplan place check_floorplan check_floorplan_faults early cts grt route final gds views check_clock_window_fault ci clean
+.PHONY: synth floorplan place check_floorplan check_floorplan_faults early cts grt route final gds views check_views check_clock_window_fault ci clean
 
 synth: $(RESULTS)/1_2_yosys.v
 
@@ -146,25 +146,53 @@ final: route
 gds: final
 
 # Hand-off views, each corner in a session of its own
+# The corners' parasitics come first, since the mode constraints resolve their
+# port budgets on the slow tree and the models are written from func's.
 VIEWS := $(BUILD)/views
 MODES := func shift bist
 CORNER_NAMES := slow typical fast
+VIEW_RUNS := $(foreach corner,$(CORNER_NAMES),parasitics/$(corner)) \
+	$(foreach mode,$(MODES),mode/slow/$(mode)) \
+	$(foreach corner,$(CORNER_NAMES),model/$(corner))
 
 views: final
-	mkdir -p $(VIEWS)
-	for corner in $(CORNER_NAMES); do \
-	  VIEW_CORNER=$$corner VIEWS=$(VIEWS) LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_SDC=$(RESULTS)/6_final.sdc \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT) flow/views.tcl > $(LOGS)/7_views_$$corner.log 2>&1 \
-	    || { tail -20 $(LOGS)/7_views_$$corner.log; exit 1; }; \
-	  grep "^views:" $(LOGS)/7_views_$$corner.log; \
-	done
-	for mode in $(MODES); do \
-	  VIEW_MODE=$$mode VIEW_CORNER=slow VIEWS=$(VIEWS) LAYOUT_DB=$(RESULTS)/6_final.odb CONSTRAINTS=$(CURDIR)/constraints \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT) flow/views.tcl > $(LOGS)/7_views_$$mode.log 2>&1 \
-	    || { tail -20 $(LOGS)/7_views_$$mode.log; exit 1; }; \
-	  grep "^views:" $(LOGS)/7_views_$$mode.log; \
+	mkdir -p $(VIEWS) $(LOGS)
+	for run in $(VIEW_RUNS); do \
+	  set -- $$(echo $$run | tr / ' '); \
+	  log=$(LOGS)/7_views_$$1_$$2$${3:+_$$3}.log; \
+	  VIEW_STEP=$$1 VIEW_CORNER=$$2 VIEW_MODE=$$3 VIEWS=$(VIEWS) LAYOUT_DB=$(RESULTS)/6_final.odb \
+	  CONSTRAINTS=$(CURDIR)/constraints PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT) flow/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep "^views:" $$log; \
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	python3 scripts/views/scan_chains.py --netlist $(VIEWS)/$(DESIGN).v --chains 16 --out $(VIEWS)/$(DESIGN)_scan_chains.txt
+
+# Read every view back: the abstract and each model on a small top, the
+# netlist against the RTL, and each model's port timing against the block's
+# own; the port comparison must also fail on a model with one arc scaled
+VIEW_TOLERANCE_PS := 5
+VIEW_TOLERANCE_PCT := 2
+
+check_views:
+	for corner in $(CORNER_NAMES); do \
+	  VIEW_CORNER=$$corner VIEWS=$(VIEWS) LAYOUT_DEF=$(RESULTS)/6_final.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  TEST_DIR=$(CURDIR)/tests/views $(LAYOUT) tests/views/read_back.tcl > $(LOGS)/check_views_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/check_views_$$corner.log; echo "check_views: read-back failed at $$corner"; exit 1; }; \
+	  grep "^read back:" $(LOGS)/check_views_$$corner.log; \
+	done
+	for corner in $(CORNER_NAMES); do \
+	  python3 scripts/views/port_timing.py --lib $(VIEWS)/$(DESIGN)_$$corner.lib --report $(VIEWS)/$(DESIGN)_$${corner}_ports.rpt \
+	    --sdc $(VIEWS)/$(DESIGN)_$${corner}_model.sdc --tolerance-ps $(VIEW_TOLERANCE_PS) --tolerance-pct $(VIEW_TOLERANCE_PCT) || exit 1; \
+	done
+	@if python3 scripts/views/port_timing.py --lib $(VIEWS)/$(DESIGN)_slow.lib --report $(VIEWS)/$(DESIGN)_slow_ports.rpt \
+	    --sdc $(VIEWS)/$(DESIGN)_slow_model.sdc --tolerance-ps $(VIEW_TOLERANCE_PS) --tolerance-pct $(VIEW_TOLERANCE_PCT) \
+	    --scale-arc 1.2 > $(LOGS)/check_views_scaled.log 2>&1; then \
+	  tail -5 $(LOGS)/check_views_scaled.log; echo "check_views: the scaled arc was not caught"; exit 1; \
+	fi
+	@grep "^port timing:" $(LOGS)/check_views_scaled.log
+	@echo "check_views: the scaled arc was caught"
+	$(MAKE) --no-print-directory equiv_views
 
 # The clock cell check must pass the layout and fail it once a window is
 # stacked over the limit

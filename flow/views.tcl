@@ -2,8 +2,10 @@
 
 set platform $::env(PLATFORM_DIR)
 set corner $::env(VIEW_CORNER)
+set step $::env(VIEW_STEP)
 set views $::env(VIEWS)
 set design guillemot_dfu
+set spef $views/${design}_$corner.spef
 
 # Read this corner's cells alone, so that no arc takes another corner's delay
 # Where the kit holds two releases of a library, the older one is read, as in the flow.
@@ -17,11 +19,20 @@ foreach vt {LVT RVT} {
 read_liberty $libs/fakeregfile_128x64.lib
 read_db $::env(LAYOUT_DB)
 
-# Write each mode's constraints with the port budgets resolved on the final tree, from the corner's SPEF
-set spef $views/${design}_$corner.spef
-if {[info exists ::env(VIEW_MODE)]} {
+# Extract the routed wires
+# The platform has one set of rules for every corner.
+if {$step eq "parasitics"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  puts "views: corner $corner: [file tail $spef]"
+  exit
+}
+
+read_spef $spef
+
+# Write a mode's constraints with the port budgets resolved on the final tree
+if {$step eq "mode"} {
   set mode $::env(VIEW_MODE)
-  read_spef $spef
   set ::clock_tree_built 1
   source $::env(CONSTRAINTS)/$mode.sdc
   set_propagated_clock [all_clocks]
@@ -30,37 +41,69 @@ if {[info exists ::env(VIEW_MODE)]} {
   exit
 }
 
-# Extract the routed wires; the platform has one set of rules for every corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
+if {$step ne "model"} {
+  error "views: unknown step $step"
+}
 
-# Read the flow's constraints without driving cells
+# Read the func constraints without driving cells
 # write_timing_model would count a port's driving cell into every arc of the model.
-set source [open $::env(LAYOUT_SDC)]
-set model_sdc $views/${design}_$corner.model.sdc
+set source [open $views/${design}_func.sdc]
+set text [string map [list "\\\n" " "] [read $source]]
+close $source
+set model_sdc $views/${design}_${corner}_model.sdc
 set target [open $model_sdc w]
-foreach line [split [read $source] \n] {
-  if {![string match set_driving_cell* $line]} {
+foreach line [split $text \n] {
+  if {![string match set_driving_cell* [string trim $line]]} {
     puts $target $line
   }
 }
-close $source
 close $target
 read_sdc $model_sdc
-file delete $model_sdc
 set_propagated_clock [all_clocks]
 
 # Leave the clock source latency out, as the model carries the tree's own
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
-puts "views: corner $corner: [file tail $views/${design}_$corner.lib], [file tail $spef]"
+puts "views: corner $corner: [file tail $views/${design}_$corner.lib] from [file tail $model_sdc]"
 report_worst_slack -max
 report_worst_slack -min
 
-# Write the abstract and the netlist once
+# Time each port alone for the model check
+# The model leaves the clock uncertainty to the top, and its port checks count from
+# an input edge at the clock edge, so both are set to zero here.
+set_clock_uncertainty 0 [all_clocks]
+foreach port [all_inputs] {
+  if {[get_full_name $port] in {clk tck}} continue
+  set clock [expr {[get_full_name $port] in {tms tdi trst_n} ? "tck" : "core_clk"}]
+  set_input_delay 0 -clock $clock $port
+}
+
+# Report each port's worst late and early path
+set port_report $views/${design}_${corner}_ports.rpt
+file delete $port_report
+set timed 0
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {$name in {clk tck}} continue
+  set direction [get_property $port direction]
+  foreach delay {max min} {
+    set fh [open $port_report a]
+    puts $fh "port $name $direction $delay"
+    close $fh
+    if {$direction eq "input"} {
+      report_checks -from $port -path_delay $delay -format full -digits 3 >> $port_report
+    } else {
+      report_checks -to $port -path_delay $delay -format full -digits 3 >> $port_report
+    }
+  }
+  incr timed
+}
+puts "views: corner $corner: [file tail $port_report], $timed ports"
+
+# Write the abstract and the netlists once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_verilog $views/${design}_physical.v
   set physical {}
   foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
@@ -70,5 +113,5 @@ if {$corner eq "slow"} {
     }
   }
   write_verilog -remove_cells $physical $views/$design.v
-  puts "views: [file tail $views/$design.lef], [file tail $views/$design.v]"
+  puts "views: [file tail $views/$design.lef], [file tail $views/$design.v], [file tail $views/${design}_physical.v]"
 }
