@@ -22,5 +22,11 @@ equiv:
 	WORK_DIR=$(BUILD)/equiv THREADS=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
 	tools/eqcheck/run.sh $(RESULTS)/3_place.v $(BUILD)/synth/stages
 
+# Equivalence of the hand-off netlist, without physical-only cells, with the RTL
+.PHONY: equiv_views
+equiv_views:
+	WORK_DIR=$(BUILD)/equiv_views THREADS=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
+	tools/eqcheck/run.sh $(VIEWS)/$(DESIGN).v $(BUILD)/synth/stages
+
 # Simulator commands of the own sign-off checks
 -include $(dir $(lastword $(MAKEFILE_LIST)))sim.mk

@@ -22,6 +22,14 @@ if [[ -z "${LIB_FILES:-}" ]]; then
   LIB_FILES+=" $nldm/fakeregfile_128x64.lib"
 fi
 
+# Refuse a netlist with physical-only cells
+# Fill, tap and decap cells have no function and no place in the reference, so the
+# final netlist must be the one written without them.
+if grep -Eq '^\s*(FILLER|DECAP|TAPCELL)[A-Za-z0-9_]*\s' "$netlist"; then
+  echo "eqcheck: $netlist holds fill, tap or decap cells; give the netlist written without them"
+  exit 1
+fi
+
 # Set up the work folder without links
 # The checker refuses a path through a link and inputs in its own folder, so the inputs go into in/.
 mkdir -p "${WORK_DIR:-$root/build/eqcheck}"
