@@ -13,6 +13,10 @@ PITCH_SITES = 100
 PITCH_ROWS = 20
 MAX_JITTER_UM = 0.35
 
+# Clock pin of a scan flop, and wire on the lower layers, for the leaf load estimate
+PIN_FF = 0.49
+WIRE_FF_PER_UM = 0.2
+
 
 def read_input(path):
     data = {"rows": [], "obstacles": [], "domains": {}, "loose": []}
@@ -79,21 +83,31 @@ def lattice_sites(data, width):
     return sites
 
 
-def bisect(points, indices, capacity, span=None):
-    """Split the points into compact groups of nearly equal size, at most capacity each and, given a span, no wider."""
+def load_ff(points, dbu):
+    """Estimated load of a leaf: its clock pins and a Steiner estimate of its wire."""
+    width, height = (points.max(axis=0) - points.min(axis=0)) / dbu
+    wire = 0.7 * math.sqrt(len(points) * width * height) + (width + height) / 2
+    return len(points) * PIN_FF + wire * WIRE_FF_PER_UM
+
+
+def bisect(points, indices, capacity, span=None, max_load=None, dbu=1000):
+    """Split the points into compact groups of nearly equal size, at most capacity each and,
+    given a span or a load, no wider and no heavier."""
     count = len(indices)
     extent = points[indices].max(axis=0) - points[indices].min(axis=0)
     groups = math.ceil(count / capacity)
     if groups <= 1:
-        if span is None or count < 2 or extent.max() <= span:
+        small = span is None or extent.max() <= span
+        light = max_load is None or load_ff(points[indices], dbu) <= max_load
+        if count < 2 or (small and light):
             return [indices]
         groups = 2
     left_groups = groups // 2
     axis = 0 if extent[0] >= extent[1] else 1
     ordered = indices[np.argsort(points[indices, axis], kind="stable")]
     split = count * left_groups // groups
-    return (bisect(points, ordered[:split], math.ceil(split / left_groups), span)
-            + bisect(points, ordered[split:], math.ceil((count - split) / (groups - left_groups)), span))
+    return (bisect(points, ordered[:split], math.ceil(split / left_groups), span, max_load, dbu)
+            + bisect(points, ordered[split:], math.ceil((count - split) / (groups - left_groups)), span, max_load, dbu))
 
 
 def assign(centres, site_points, free):
@@ -126,6 +140,8 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--sinks-per-leaf", type=int, default=48)
     parser.add_argument("--sinks-per-gate", type=int, default=40)
+    parser.add_argument("--gate-load", type=float, default=32.0, help="heaviest estimated load of a gate leaf in fF")
+    parser.add_argument("--leaf-load", type=float, default=60.0, help="heaviest estimated load of a buffer leaf in fF")
     parser.add_argument("--fewest-sinks", type=int, default=8, help="smallest leaf that stands alone")
     parser.add_argument("--leaf-span", type=float, default=20.0, help="widest leaf cluster in um")
     parser.add_argument("--branch-span", type=float, default=40.0, help="widest branch in um")
@@ -149,8 +165,10 @@ def main():
         if not sinks:
             continue
         points = np.array([(sink[2], sink[3]) for sink in sinks], dtype=float)
-        capacity = args.sinks_per_gate if domain["driver"] != "-" else args.sinks_per_leaf
-        groups = bisect(points, np.arange(len(sinks)), capacity, args.leaf_span * dbu)
+        gated = domain["driver"] != "-"
+        capacity = args.sinks_per_gate if gated else args.sinks_per_leaf
+        max_load = args.gate_load if gated else args.leaf_load
+        groups = bisect(points, np.arange(len(sinks)), capacity, args.leaf_span * dbu, max_load, dbu)
 
         # Hand the registers of a stray small group to the nearest large one
         # A gate clone or buffer with one or two registers arrives far ahead of the others, and no smaller cell slows it down enough.
@@ -206,8 +224,8 @@ def main():
     # Write the plan
     with open(args.output, "w") as plan:
         def cell(name, kind, site, input_net, output_net, domain="-"):
-            left, bottom, orient = sites[site][0], sites[site][1], sites[site][2]
-            plan.write(f"cell {name} {kind} {left} {bottom} {orient} {input_net} {output_net} {domain}\n")
+            centre, bottom, orient = sites[site][3], sites[site][1], sites[site][2]
+            plan.write(f"cell {name} {kind} {centre} {bottom} {orient} {input_net} {output_net} {domain}\n")
 
         cell("clock_root", "root", root_site, "clk", "clock_root_net")
         for q, quadrant in enumerate(quadrant_list):
@@ -226,8 +244,8 @@ def main():
             for instance, pin, _, _ in leaf["sinks"]:
                 plan.write(f"sink clock_leaf_{i}_net {instance} {pin}\n")
         for (instance, _, _, _), site in zip(data["loose"], loose_sites):
-            left, bottom, orient = sites[site][0], sites[site][1], sites[site][2]
-            plan.write(f"move {instance} {left} {bottom} {orient}\n")
+            centre, bottom, orient = sites[site][3], sites[site][1], sites[site][2]
+            plan.write(f"move {instance} {centre} {bottom} {orient}\n")
         for index in np.flatnonzero(free):
             plan.write(f"free {sites[index][0]} {sites[index][1]} {sites[index][2]} {sites[index][3]} {sites[index][4]}\n")
 

@@ -2,6 +2,7 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
 set plan_dir $::env(RESULTS_DIR)
 
 proc clock_loads {net} {
@@ -72,20 +73,39 @@ close $input
 set planner [file join [file dirname [info script]] clock_plan.py]
 set log [exec python3 $planner $plan_dir/clock_plan_input.txt $plan_dir/clock_plan.txt \
   --sinks-per-leaf $::env(CLOCK_SINKS_PER_LEAF) --sinks-per-gate $::env(CLOCK_SINKS_PER_GATE) --leaves-per-branch $::env(CLOCK_LEAVES_PER_BRANCH) \
-  --leaf-span $::env(CLOCK_LEAF_SPAN) --branch-span $::env(CLOCK_BRANCH_SPAN)]
+  --leaf-span $::env(CLOCK_LEAF_SPAN) --branch-span $::env(CLOCK_BRANCH_SPAN) --gate-load $::env(CLOCK_GATE_LOAD) \
+  --width [[$db findMaster ICGx8DC_ASAP7_75t_L] getWidth]]
 puts $log
 
 # Build it as planned
 set masters [dict create \
   root BUFx16f_ASAP7_75t_L quadrant BUFx16f_ASAP7_75t_L branch BUFx12f_ASAP7_75t_L \
-  leaf BUFx12f_ASAP7_75t_L gate ICGx5_ASAP7_75t_L]
-set db [ord::get_db]
+  leaf BUFx12f_ASAP7_75t_L gate ICGx8DC_ASAP7_75t_L]
 set ::clock_tree_cells {}
 set ::clock_free_sites {}
 set ::clock_trunk_nets {}
 set ::clock_leaf_cells {}
+set ::clock_centres {}
 set clones {}
 set old_nets {}
+
+# Stand a clock cell with its centre on a lattice point, on the site grid
+proc clock_place {inst centre bottom orient} {
+  set site [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+  set left [expr {($centre - [[$inst getMaster] getWidth] / 2) / $site * $site}]
+  $inst setPlacementStatus PLACED
+  $inst setOrient $orient
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus FIRM
+  dict set ::clock_centres $inst $centre
+}
+
+# Resize a clock cell and keep its centre on its lattice point
+proc clock_resize {inst master} {
+  $inst swapMaster $master
+  set box [$inst getBBox]
+  clock_place $inst [dict get $::clock_centres $inst] [$box yMin] [$inst getOrient]
+}
 
 proc clock_net {name} {
   set block [ord::get_db_block]
@@ -105,7 +125,7 @@ while {[gets $plan line] >= 0} {
   set fields [split $line]
   switch -- [lindex $fields 0] {
     cell {
-      lassign $fields - name kind x y orient input_name output_name gate_name
+      lassign $fields - name kind centre y orient input_name output_name gate_name
       set master [$db findMaster [dict get $masters $kind]]
       if {$kind eq "gate"} {
         # Reuse the synthesized gate for its first leaf, and clone it for the others
@@ -137,9 +157,7 @@ while {[gets $plan line] >= 0} {
       }
       [$inst findITerm $in_pin] connect [clock_net $input_name]
       [$inst findITerm $out_pin] connect [clock_net $output_name]
-      $inst setOrient $orient
-      $inst setLocation $x $y
-      $inst setPlacementStatus FIRM
+      clock_place $inst $centre $y $orient
       lappend ::clock_tree_cells $inst
       if {$kind in {root quadrant branch}} {
         lappend ::clock_trunk_nets [clock_net $output_name]
@@ -152,11 +170,9 @@ while {[gets $plan line] >= 0} {
       $iterm connect [clock_net $net_name]
     }
     move {
-      lassign $fields - inst_name x y orient
+      lassign $fields - inst_name centre y orient
       set inst [$block findInst $inst_name]
-      $inst setOrient $orient
-      $inst setLocation $x $y
-      $inst setPlacementStatus FIRM
+      clock_place $inst $centre $y $orient
       lappend ::clock_tree_cells $inst
     }
     free {
@@ -190,28 +206,38 @@ proc clock_pin_arrival {inst pin} {
   return ""
 }
 
-# Size the leaves toward a common arrival at their registers
-# Gated leaves are an ICG and the others a buffer, and their loads differ, so equal stages do not arrive together. Each pass moves every leaf whose registers' mid arrival is more than a step off the target percentile by one size.
+# Return the mid arrival of a leaf's registers
+proc leaf_arrival {inst} {
+  set out [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  set sinks {}
+  foreach iterm [clock_loads [[$inst findITerm $out] getNet]] {
+    set arrival [clock_pin_arrival [$iterm getInst] [[$iterm getMTerm] getName]]
+    if {$arrival ne ""} {
+      lappend sinks $arrival
+    }
+  }
+  if {![llength $sinks]} {
+    return ""
+  }
+  return [expr {([tcl::mathfunc::max {*}$sinks] + [tcl::mathfunc::min {*}$sinks]) / 2.0}]
+}
+
+# Slow the early leaves down toward a common arrival at their registers
+# Gated leaves are an ICG and the others a buffer, and their loads differ, so equal stages do not arrive together. Each pass downsizes every leaf whose registers' mid arrival is more than a step ahead of the target percentile by one size, and takes the step back where it overshoots. Upsizing the late ones was tried and swung the branches, since a larger leaf loads its branch.
 set ladders {
   {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-  {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+  {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 }
 set_propagated_clock [all_clocks]
+set settled {}
 for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
   estimate_parasitics -placement
   set arrivals {}
   foreach inst $::clock_leaf_cells {
-    set out [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
-    set sinks {}
-    foreach iterm [clock_loads [[$inst findITerm $out] getNet]] {
-      set arrival [clock_pin_arrival [$iterm getInst] [[$iterm getMTerm] getName]]
-      if {$arrival ne ""} {
-        lappend sinks $arrival
-      }
-    }
-    if {[llength $sinks]} {
-      lappend arrivals [list $inst [expr {([tcl::mathfunc::max {*}$sinks] + [tcl::mathfunc::min {*}$sinks]) / 2.0}]]
+    set arrival [leaf_arrival $inst]
+    if {$arrival ne ""} {
+      lappend arrivals [list $inst $arrival]
     }
   }
   set sorted [lsort -real [lmap entry $arrivals {lindex $entry 1}]]
@@ -219,8 +245,13 @@ for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
   set resized 0
   foreach entry $arrivals {
     lassign $entry inst arrival
-    set step [expr {$arrival < $median - $::env(CLOCK_BALANCE_STEP) ? -1 : ($arrival > $median + $::env(CLOCK_BALANCE_STEP) ? 1 : 0)}]
+    set step [expr {$arrival < $median - $::env(CLOCK_BALANCE_STEP) ? -1 : 0}]
     if {$step == 0} {
+      continue
+    }
+
+    # Leave a leaf alone once a smaller size has overshot the target
+    if {[dict exists $settled $inst]} {
       continue
     }
 
@@ -233,8 +264,14 @@ for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
     foreach ladder $ladders {
       set size [lsearch -exact $ladder [[$inst getMaster] getName]]
       if {$size >= 0 && $size + $step >= 0 && $size + $step < [llength $ladder]} {
-        $inst swapMaster [$db findMaster [lindex $ladder [expr {$size + $step}]]]
-        incr resized
+        set master [$inst getMaster]
+        clock_resize $inst [$db findMaster [lindex $ladder [expr {$size + $step}]]]
+        if {[leaf_arrival $inst] > $median + $::env(CLOCK_BALANCE_STEP)} {
+          clock_resize $inst $master
+          dict set settled $inst 1
+        } else {
+          incr resized
+        }
       }
     }
   }
@@ -242,6 +279,29 @@ for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
     $pass [lindex $sorted 0] [lindex $sorted end] $median $resized]
 }
 estimate_parasitics -placement
+
+# Upsize any leaf whose slew is over the limit at SS
+set worst_slew 0
+foreach inst $::clock_leaf_cells {
+  set out [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  set name [string map {\\ \\\\ [ \\[ ] \\]} [$inst getName]]/$out
+  while {[set slew [get_property [get_pins $name] slew_max]] > $::env(CLOCK_SLEW_LIMIT)} {
+    set next ""
+    foreach ladder $ladders {
+      set size [lsearch -exact $ladder [[$inst getMaster] getName]]
+      if {$size >= 0 && $size < [llength $ladder] - 1} {
+        set next [lindex $ladder [expr {$size + 1}]]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    clock_resize $inst [$db findMaster $next]
+    estimate_parasitics -placement
+  }
+  set worst_slew [expr {max($worst_slew, $slew)}]
+}
+puts [format "clock tree: worst leaf slew %.1f ps at SS" $worst_slew]
 
 # Put a further clock cell on the free lattice site nearest to a point
 proc clock_site_near {x y} {

@@ -43,10 +43,8 @@ foreach sram_name $sram_names {
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set outside [expr {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2 ? [$sram_box xMin] - round(3.0 * $dbu) : [$sram_box xMax] + round(2.0 * $dbu)}]
   set buffer [odb::dbInst_create $block $sram_buffer_master ${sram_name}_clock_buffer]
-  lassign [clock_site_near $outside $pin_y] left bottom orient
-  $buffer setOrient $orient
-  $buffer setLocation $left $bottom
-  $buffer setPlacementStatus FIRM
+  lassign [clock_site_near $outside $pin_y] left bottom orient centre
+  clock_place $buffer $centre $bottom $orient
   set sram_net [odb::dbNet_create $block ${sram_name}_clock]
   $sram_net setSigType CLOCK
   [$buffer findITerm Y] connect $sram_net
