@@ -23,10 +23,16 @@ equiv:
 	tools/eqcheck/run.sh $(RESULTS)/3_place.v $(BUILD)/synth/stages
 
 # Equivalence of the hand-off netlist, without physical-only cells, with the RTL
+# The clock tree step clones each gate for its leaves, so the copy of the hand-off
+# netlist that is checked has the clones folded back onto their gates
 .PHONY: equiv_views
 equiv_views:
-	WORK_DIR=$(BUILD)/equiv_views THREADS=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
+	WORK_DIR=$(BUILD)/equiv_views THREADS=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) FOLD_GATES=1 \
 	tools/eqcheck/run.sh $(VIEWS)/$(DESIGN).v $(BUILD)/synth/stages
+	@if python3 tools/eqcheck/fold_gates.py $(VIEWS)/$(DESIGN).v $(BUILD)/equiv_views/mutated.v --mutate; then \
+	  echo "equiv_views: a clone with another enable was folded"; exit 1; \
+	fi
+	@echo "equiv_views: a clone with another enable was refused"
 
 # Simulator commands of the own sign-off checks
 -include $(dir $(lastword $(MAKEFILE_LIST)))sim.mk

@@ -4,7 +4,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd -P)
-netlist=$(realpath "${1:?usage: run.sh NETLIST [STAGES_DIR], with WORK_DIR, THREADS, BUDGET_S, LIB_FILES or RTL_FILES set to change them}")
+netlist=$(realpath "${1:?usage: run.sh NETLIST [STAGES_DIR], with WORK_DIR, THREADS, BUDGET_S, FOLD_GATES, LIB_FILES or RTL_FILES set to change them}")
 stages=${2:-}
 threads=${THREADS:-4}
 budget=${BUDGET_S:-1800}
@@ -22,11 +22,12 @@ if [[ -z "${LIB_FILES:-}" ]]; then
   LIB_FILES+=" $nldm/fakeregfile_128x64.lib"
 fi
 
-# Refuse a netlist with physical-only cells
-# Fill, tap and decap cells have no function and no place in the reference, so the
-# final netlist must be the one written without them.
-if grep -Eq '^\s*(FILLER|DECAP|TAPCELL)[A-Za-z0-9_]*\s' "$netlist"; then
-  echo "eqcheck: $netlist holds fill, tap or decap cells; give the netlist written without them"
+# Refuse a netlist with fill or decap cells
+# They have no function and no place in the reference, so the final netlist must be
+# the one written without them. Tap cells stand in the placed netlist and are left out
+# of the comparison.
+if grep -Eq '^\s*(FILLER|DECAP)[A-Za-z0-9_]*\s' "$netlist"; then
+  echo "eqcheck: $netlist holds fill or decap cells; give the netlist written without them"
   exit 1
 fi
 
@@ -56,6 +57,14 @@ gatesyn ref --top guillemot_dfu "${lib_args[@]}" --blackbox fakeregfile_128x64 \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${rtl[@]}"
 if grep -Eq '^(x|z|undriven|full_case|parallel_case)\b' "$work/in/ref.findings"; then
   echo "eqcheck: the reference has x, z or undriven findings; read $work/in/ref.findings"
+fi
+
+# Fold the clock tree's gate clones back onto their gates
+# The checker pairs no register that sits behind a copy of its clock gate. Each clone is
+# folded only if its enable and test enable trace back to its gate's and its clock to clk.
+if [[ -n "${FOLD_GATES:-}" ]]; then
+  python3 "$root/tools/eqcheck/fold_gates.py" "$netlist" "$work/in/folded.v"
+  netlist="$work/in/folded.v"
 fi
 
 # Copy the netlist without the scan outputs
