@@ -45,7 +45,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT = $(OPENROAD_EXE) -threads $(NUM_CORES) -exit -no_init
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -gui
 
-.PHONY: synth floorplan place check_floorplan check_floorplan_faults early cts grt route final gds views check_views check_clock_window_fault ci clean
+.PHONY: pin_table synth floorplan place check_floorplan check_floorplan_faults early cts grt route final gds views check_views check_clock_window_fault ci clean
 
 synth: $(RESULTS)/1_2_yosys.v
 
@@ -142,6 +142,15 @@ final: route
 	  status=$$?; grep "^clock window:" $(LOGS)/6_clock_window.log; exit $$status
 	LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PICTURE=$(BUILD)/6_final.png LAYOUT_PICTURE_WIDTH=800 \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PICTURE) flow/picture.tcl > $(LOGS)/6_picture.log 2>&1
+	rm -f $(BUILD)/6_final_units.png
+	LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PICTURE=$(BUILD)/6_final_units.png \
+	PLATFORM_DIR=$(PLATFORM_DIR) timeout 600 $(PICTURE) flow/placement_picture.tcl > $(LOGS)/6_units_picture.log 2>&1; \
+	  test -s $(BUILD)/6_final_units.png || { tail -20 $(LOGS)/6_units_picture.log; exit 1; }
+	grep "^placement picture:" $(LOGS)/6_units_picture.log
+
+# Pin table of the integration notes, generated from the final DEF
+pin_table:
+	python3 scripts/pin_table.py $(RESULTS)/6_final.def doc/pin_table.rst
 
 gds: final
 
@@ -231,13 +240,19 @@ check_floorplan_faults:
 clean:
 	rm -rf $(BUILD)
 
-# Sign-off: rebuild to GDS and the views, run the whole sign-off, then the own
-# checks; the target fails if either does
+# Sign-off: rebuild to GDS and the views, run the whole sign-off, then the IR
+# map, the bump currents, the own checks and the read-back of the views; the
+# target fails if any of them does
 .PHONY: signoff
+SIGNOFF_FLAGS ?= --release
+
 signoff: views $(MACRO_VIEW)
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(NUM_CORES) || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) -j $(NUM_CORES) || status=1; \
 	python3 scripts/ir_map.py --ir-dir build/signoff/$(DESIGN)/ir --picture build/signoff/ir_map.png \
 	  --worst build/signoff/ir_worst_instances.csv || status=1; \
+	python3 scripts/bump_currents.py --ir-dir build/signoff/$(DESIGN)/ir --bumps signoff/$(DESIGN).bumps.toml \
+	  > build/signoff/bump_currents.md || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
+	$(MAKE) --no-print-directory check_views || status=1; \
 	exit $$status

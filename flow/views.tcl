@@ -61,6 +61,27 @@ close $target
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 
+# Report the mean clock insertion delay and the load of the clock pin for the integration notes
+set arrivals {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    lappend arrivals $late
+  }
+}
+with_output_to_variable text [list report_net -digits 3 clk]
+if {![llength $arrivals] || ![regexp {Total capacitance: *([0-9.]+)(-([0-9.]+))?} $text -> low - high]} {
+  error "views: no clock arrivals or no load on clk"
+}
+set clock_load [expr {$high ne "" ? $high : $low}]
+set insertion [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set fh [open $views/${design}_${corner}_clock.txt w]
+puts $fh [format "corner %s mean_insertion_ps %.1f registers %d min_ps %.1f max_ps %.1f clk_load_ff %s" $corner $insertion \
+  [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $clock_load]
+close $fh
+puts [format "views: corner %s: mean clock insertion %.1f ps over %d registers, clk load %s fF" $corner $insertion [llength $arrivals] $clock_load]
+
 # Leave the clock source latency out, as the model carries the tree's own
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
