@@ -43,7 +43,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 LAYOUT = $(OPENROAD_EXE) -threads $(NUM_CORES) -exit -no_init
-PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -gui
+PICTURE = QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -gui
 
 .PHONY: pin_table synth floorplan place check_floorplan check_floorplan_faults early cts grt route final gds views check_views check_clock_window_fault ci clean
 
@@ -144,7 +144,7 @@ final: route
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PICTURE) flow/picture.tcl > $(LOGS)/6_picture.log 2>&1
 	rm -f $(BUILD)/6_final_units.png
 	LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PICTURE=$(BUILD)/6_final_units.png \
-	PLATFORM_DIR=$(PLATFORM_DIR) timeout 600 $(PICTURE) flow/placement_picture.tcl > $(LOGS)/6_units_picture.log 2>&1; \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PICTURE) flow/placement_picture.tcl > $(LOGS)/6_units_picture.log 2>&1; \
 	  test -s $(BUILD)/6_final_units.png || { tail -20 $(LOGS)/6_units_picture.log; exit 1; }
 	grep "^placement picture:" $(LOGS)/6_units_picture.log
 
