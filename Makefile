@@ -8,7 +8,7 @@ include tools/tools.mk
 DESIGN := guillemot_dfu
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 ROUTE_CORES ?= 8
 
 BUILD ?= $(CURDIR)/build/flow
