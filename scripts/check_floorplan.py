@@ -279,7 +279,7 @@ def check_chains(design, check):
             net_of[member] = net
 
     def reach(net, seen=None):
-        # Follow buffers that repair or port buffering put in the chain
+        # Follow buffers and inverters that repair or port buffering put in the chain
         seen = seen if seen is not None else set()
         found = []
         if net in seen:
@@ -290,7 +290,7 @@ def check_chains(design, check):
                 found.append(("PIN", pin))
             elif pin == "SI":
                 found.append((inst, pin))
-            elif pin == "A" and components.get(inst, {}).get("master", "").startswith(("BUF", "HB")):
+            elif pin == "A" and components.get(inst, {}).get("master", "").startswith(("BUF", "HB", "INV")):
                 found += reach(net_of.get((inst, "Y")), seen)
         return found
 

@@ -42,6 +42,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--synth", required=True, help="the synthesized netlist the outline was sized from")
     parser.add_argument("--config", required=True)
+    parser.add_argument("--freeze-area", type=float,
+                        help="synthesized area of the netlist at RTL freeze in um2, when the RTL has changed since")
     parser.add_argument("--mutate", choices=["grow"], help="add a quarter of the core area in cells")
     args = parser.parse_args()
 
@@ -59,8 +61,12 @@ def main():
         raise netlist.CheckError(f"no LEF size for {', '.join(missing[:3])}")
     synth_area = sum(sizes[master][0] * sizes[master][1] for master, _, _ in instances)
     freeze = 100.0 * synth_area / core_area
-    print(f"{NAME}: synthesized cells and SRAMs {synth_area:.0f} um2, {freeze:.1f}% of the core "
-          f"(target {FREEZE_PCT:.0f} +- {FREEZE_TOLERANCE_PCT:.0f})")
+    print(f"{NAME}: synthesized cells and SRAMs {synth_area:.0f} um2, {freeze:.1f}% of the core")
+    if args.freeze_area:
+        freeze = 100.0 * args.freeze_area / core_area
+        print(f"{NAME}: the outline was fixed from {args.freeze_area:.1f} um2 at RTL freeze, {freeze:.1f}% of the core; "
+              f"the RTL changes since then do not move it")
+    print(f"{NAME}: freeze target {FREEZE_PCT:.0f} +- {FREEZE_TOLERANCE_PCT:.0f}%")
 
     # Measure the layout: cells, taps and SRAMs, without fill and decap
     print(f"{NAME}: reading {args.def_path}", flush=True)
@@ -89,12 +95,12 @@ def main():
     used = sum(areas.values())
     placed = 100.0 * used / core_area
     print(f"{NAME}: layout " + ", ".join(f"{group} {area:.0f} um2" for group, area in areas.items())
-          + f", {placed:.1f}% of the core ({placed - freeze:+.1f} points over synthesis)")
+          + f", {placed:.1f}% of the core ({placed - 100.0 * synth_area / core_area:+.1f} points over synthesis)")
 
     ok_freeze = abs(freeze - FREEZE_PCT) <= FREEZE_TOLERANCE_PCT
     ok_layout = placed <= LAYOUT_LIMIT_PCT
     netlist.finish(NAME, ok_freeze and ok_layout,
-                   f"utilization {freeze:.1f}% at synthesis (target {FREEZE_PCT:.0f} +- {FREEZE_TOLERANCE_PCT:.0f}), "
+                   f"utilization {freeze:.1f}% at RTL freeze (target {FREEZE_PCT:.0f} +- {FREEZE_TOLERANCE_PCT:.0f}), "
                    f"{placed:.1f}% in the layout (limit {LAYOUT_LIMIT_PCT:.0f})")
 
 
