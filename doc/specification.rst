@@ -661,21 +661,25 @@ on M5 to M7, and M8 and M9 carry power only.
 Power grid
 ~~~~~~~~~~
 
-The package bumps land on M9 at a 40 um pitch, centered on the die, with VDD
-and VSS alternating in both directions. A 150 x 94 um die holds a grid of
-4 x 2 bumps at x = 15, 55, 95 and 135 um and y = 27 and 67 um, four of each
-net. The bumps are the only feed points.
+The package bumps land on M9 at a 40 um pitch, centred on the die, with VDD
+and VSS alternating in both directions. The frozen die of 173.772 x 108.0 um
+holds a grid of 4 x 2 bumps at x = 26.89, 66.89, 106.89 and 146.89 um and
+y = 34.00 and 74.00 um, four of each net, as listed under RTL freeze. The
+bumps are the only feed points.
 
-M8 and M9 carry nothing else, so both are filled with interleaved VDD and VSS
-straps a few um wide at a few um pitch. Each bump joins every strap of its own
-net under its landing pad (taken as 16 um square), and those joins are the
-feed points given to sign-off. With each bump feeding only its own M9 strap
-at one point, the drop was estimated at about 10% against the 2.4% budget
-(R9).
+M8 and M9 carry nothing else, so both are filled with interleaved VDD and
+VSS straps. On M9 they are 1.6 um wide, with the straps of one net 5.2 um
+apart. Each bump joins the three M9
+straps of its own net under its landing pad (taken as 16 um square), so the
+eight bumps give 24 feed points to sign-off. With each bump feeding only its
+own M9 strap at one point, the drop was estimated at about 10% against the
+2.4% budget (R9).
 
-Straps on M5 and M6 are sparser over the south band, where the pin wires need
-the tracks, and denser over the SRAMs and multipliers. An SRAM dissipates
-2.0 mW over 281 um2, about 7 W/mm2 and twice the block's average.
+Every other M6 strap pair is left out over the south band, where the pin
+wires need the tracks. The M5 straps run through the band at their full
+pitch: with every other pair stopped at the band as well, the VSS drop there
+reached 2.50% in run 008. The SRAMs get a denser M5 grid of their own. An SRAM dissipates
+2.0 mW over 281 um2, about 7 W/mm2 and more than twice the block's average.
 
 .. list-table:: Power virus estimate
    :header-rows: 1
@@ -700,7 +704,7 @@ The limit is 3% of VDD per rail at 1.25 times the virus power. Static drop is
 linear in current, so that is 2.4% at the virus power, the figure that
 sign-off measures. At the typical supply of 0.7 V it is 16.8 mV per rail.
 
-.. list-table:: Power per bump
+.. list-table:: Estimated power per bump on the frozen die
    :header-rows: 1
 
    * - Load
@@ -710,14 +714,18 @@ sign-off measures. At the typical supply of 0.7 V it is 16.8 mV per rail.
      - Current per VDD bump at 0.7 V
    * - Virus
      - 50 mW
-     - 3.5 W/mm2
+     - 2.7 W/mm2
      - 12.5 mW
      - 18 mA
    * - 1.25 x virus
      - 62.5 mW
-     - 4.4 W/mm2
+     - 3.3 W/mm2
      - 15.6 mW
      - 22 mA
+
+The per-bump figures assume that the four bumps of a net share the current
+equally. The currents measured at each bump are given in Integration notes,
+Power.
 
 The SRAM view carries placeholder internal power (about 6 mW of clock energy
 on its own), which sign-off would add to the 2.0 mW. Power analysis therefore
