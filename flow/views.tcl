@@ -124,6 +124,56 @@ puts "views: corner $corner: [file tail $port_report], $timed ports"
 # Write the abstract and the netlists once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+  # Give the M8 and M9 straps as supply pins, and keep the obstructions to M1 to M7
+  # The abstract blocks every layer in use over the whole die, so M8 would be an obstruction and M9 both.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach net_name {VDD VSS} {
+    set rects($net_name) {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+          lappend rects($net_name) [format "        RECT  %.3f %.3f %.3f %.3f ;" \
+            [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        }
+      }
+    }
+  }
+  set source [open $views/$design.lef]
+  set lines [split [read $source] \n]
+  close $source
+  set text {}
+  set pin ""
+  set skip 0
+  set dropped 0
+  foreach line $lines {
+    if {[regexp {^  PIN (\S+)} $line -> pin]} {
+    } elseif {[regexp {^  END } $line]} {
+      set pin ""
+    }
+    if {[regexp {^    LAYER (M8|M9) ;} $line] && $pin eq ""} {
+      set skip 1
+      incr dropped
+      continue
+    }
+    if {$skip && [regexp {^     RECT} $line]} {
+      continue
+    }
+    set skip 0
+    if {$pin in {VDD VSS} && [regexp {^      LAYER M9 ;} $line]} {
+      lappend text "      LAYER M8 ;" {*}$rects($pin)
+    }
+    lappend text $line
+  }
+  if {$dropped != 2 || ![llength $rects(VDD)] || ![llength $rects(VSS)]} {
+    error "views: the abstract's M8 and M9 obstructions or the M8 straps were not found"
+  }
+  set target [open $views/$design.lef w]
+  puts -nonewline $target [join $text \n]
+  close $target
+  puts "views: [llength $rects(VDD)] VDD and [llength $rects(VSS)] VSS straps on M8 given as supply pins"
   write_verilog $views/${design}_physical.v
   set physical {}
   foreach library [[ord::get_db] getLibs] {

@@ -81,6 +81,46 @@ SRAMs, in um2.
      - 0
      - 0
      - 8,911
+   * - 006
+     - 9ff9c5b (constraints), layout of run 005
+     - sign-off slack only, revised limits
+     - 57,610 placed
+     - +4.7
+     - 0
+     - +7.2 (func); +19.7 (shift, SS)
+     - 0
+     - 0
+     - 8,911
+   * - 007
+     - d15aa1a (RTL), bf7f4cb (clock tree)
+     - routed GDS, whole sign-off
+     - 54,778 placed
+     - +26.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 8,755
+   * - 008
+     - 486d059
+     - routed GDS, whole sign-off
+     - 56,731 placed
+     - +36.0
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 9,010
+   * - 009
+     - 1affe12
+     - routed GDS, views, whole sign-off, own checks
+     - 56,792 placed
+     - +25.7
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 9,016
 
 The cell counts of run 001 come from synthesis of the whole top with a
 clocks-and-ports constraint file and include the clock gates and SRAM wrappers.
