@@ -107,6 +107,7 @@ if {[info exists ::env(CLOCK_WINDOW_DB)]} {
     set cells [lrange [clock_cells {clk tck}] 0 $limit]
     set step 0
     foreach inst $cells {
+      $inst setPlacementStatus PLACED
       $inst setLocation [expr {20000 + $step % 8 * 1000}] [expr {20000 + $step / 8 * 1000}]
       incr step
     }
