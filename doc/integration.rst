@@ -2,102 +2,79 @@ Integration notes
 =================
 
 Guillemot-DFU (``guillemot_dfu``) is a hard block that fuses the subframes of
-an iToF burst into one phasor per pixel and modulation frequency. It sits
-beside the fabric port that feeds it, takes one AXI4-Stream beat of four
-pixels every two cycles and returns fused pixels and status on a second
-stream. It is built flat in ASAP7 for 1.125 GHz at SS, with eight
-``fakeregfile_128x64`` SRAMs inside and the package bumps landing on its own
-M9. The planned outline is about 150 x 94 um with the long edge south, and it
-is fixed at RTL freeze. Measured figures (outline, area, timing, power, IR
-drop, SLVT share, scan chain lengths) change with each layout and are not
-repeated here, so see the README table for them. That table also gives the
-delivered ``LANES`` value, on which the throughput and the output FIFO depth
-depend.
+an iToF burst into one phasor per pixel and modulation frequency. It abuts
+the fabric port that feeds it on its south edge, takes AXI4-Stream beats of
+four pixels and returns fused pixels and status on a second stream. It is
+built flat in ASAP7 for 1.125 GHz at SS with ``LANES`` = 4, so it takes one
+beat every cycle, and it holds eight ``fakeregfile_128x64`` SRAMs. The die is
+173.772 x 108.0 um with the long edge south. Signals use M1 to M7, and M8
+and M9 carry only the block's supply straps, so no chip wire can cross it.
 
-The port behaviour is specified in Guillemot-DFU interface, and the design
-and its budgets in Guillemot-DFU specification.
+Port behaviour is specified in Guillemot-DFU interface, and the design and
+its budgets in Guillemot-DFU specification. This page gives what you need to
+place, time, supply and test the block. Every figure on it comes from run
+010, the release run of release 1.0 (see the run table in runs/), unless it
+names another run.
 
-Delivered views
----------------
+Pins
+----
 
-The Makefile builds every view from a clean checkout.
+Every stream pin is on the south edge on M5, and every other pin is on the
+west edge on M4. The north and east edges have no pins. Each pin shape is
+0.024 x 0.084 um, touching the die edge, and the coordinates below are its
+centre.
 
-.. list-table::
+.. list-table:: Pin placement
    :header-rows: 1
-   :widths: 25 75
-
-   * - View
-     - Contents
-   * - GDS
-     - the routed block. The kit's SRAM is an abstract with no layout, so the
-       eight ``fakeregfile_128x64`` cells are empty and must be replaced by
-       the memory's own layout.
-   * - LEF
-     - outline, pins, routing obstructions on M1 to M9
-   * - Liberty
-     - a timing model for each sign-off corner (SS 0.63 V 100 C for setup,
-       FF 0.77 V 0 C for hold)
-   * - Netlist
-     - the routed Verilog netlist with the scan chains stitched
-   * - SPEF
-     - extracted parasitics for each corner
-   * - SDC
-     - one for each mode (func, shift, bist), as used at sign-off
-   * - Power virus
-     - the testbench run test=virus (under 50,000 cycles, every lane busy,
-       vote tolerance open, every clock gate open, full-scale samples of
-       alternating sign) and its activity on the final netlist
-   * - IR map
-     - static drop of VDD and VSS under the virus activity, with the list of
-       the worst instances
-
-Figures that rest on the SRAM's typical-only view (its clock-to-output, the
-early SRAM clock and the hold margin into the SRAMs) are estimates.
-
-Ports and pin edges
--------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 60 25
+   :widths: 12 10 48 30
 
    * - Edge
-     - Pins
-     - Count
+     - Layer
+     - Pins, in order
+     - Coordinates (um)
    * - South
-     - every stream pin (``s_axis_*`` and ``m_axis_*``) on M5, in the order
-       of Guillemot-DFU specification, South pins
-     - 422
+     - M5
+     - index i from the west end, see the next table
+     - x = 6.060 + 0.384 i, y = 0.042
    * - West
-     - ``clk`` (at the middle of the edge), ``rst_n``, ``tck``, ``tms``,
-       ``tdi``, ``tdo``, ``trst_n``, ``scan_en``, ``test_mode``,
-       ``scan_in[15:0]``, ``scan_out[15:0]``
-     - 41
-   * - North, east
-     - none
-     - 0
+     - M4
+     - from the north: ``scan_in[0]`` to ``scan_in[15]``, ``scan_en``,
+       ``test_mode``, ``tck``, ``rst_n``, ``clk``, ``trst_n``, ``tms``,
+       ``tdi``, ``tdo``, ``scan_out[0]`` to ``scan_out[15]``
+     - x = 0.042, y = 54.012 + 0.48 (20 - j) for the j-th pin from the
+       north, so ``clk`` is at y = 54.012 and ``scan_out[15]`` at 44.412
 
-The block uses M1 to M7 for signals and fills M8 and M9 with its power
-straps, so no chip wire can cross it.
-
-The block was timed with the following at its pins. If your drivers or loads
-differ, time the block again with yours.
-
-.. list-table::
+.. list-table:: South pin order
    :header-rows: 1
 
-   * - Pins
-     - Driver
-     - Load
-   * - Stream pins
-     - BUFx2_ASAP7_75t_R
-     - 4 fF
-   * - ``tms``, ``tdi``, ``tdo``
-     - BUFx2_ASAP7_75t_R
-     - 10 fF
-   * - Clock, reset and test pins
-     - BUFx4_ASAP7_75t_R
-     - 10 fF
+   * - Index i
+     - Pin
+   * - 96p + b
+     - ``s_axis_tdata[48p + b]``, position p = 0 to 3, bit b = 0 to 47
+   * - 96p + 48 + b
+     - ``m_axis_tdata[48p + b]``
+   * - 384 to 399
+     - ``s_axis_tuser[0]`` to ``s_axis_tuser[15]``
+   * - 400, 401, 402
+     - ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``
+   * - 403 to 418
+     - ``m_axis_tuser[0]`` to ``m_axis_tuser[15]``
+   * - 419, 420, 421
+     - ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``
+
+The four pixel positions lie contiguous from the west end, each input pixel
+followed by its output pixel, and the sideband group follows position 3 at
+the east end (x = 153.516 to 167.724 um). This order is assumed to match the
+neighbouring fabric port, whose abstract has not been seen. You must confirm
+it against that abstract before the block is placed. The order is held in
+one table of the pin script, so a change there moves the pins and nothing
+else, but the ``m_axis_tready`` and ``s_axis_tready`` paths must then be
+timed again.
+
+The table follows the rule of the pin script. Every pin of run
+010's final DEF is listed in Guillemot-DFU pin table, which
+``scripts/pin_table.py`` generates, and that listing is the reference where
+the two differ.
 
 Clocks and modes
 ----------------
@@ -126,23 +103,89 @@ Clocks and modes
      - 0
      - 0
 
-The core clock must be balanced with the fabric that abuts the south edge.
-The stream budgets (355 ps input delay, 400 ps output delay) count from the
-mean clock arrival at the block's port registers, so you balance the chip tree
-to make that arrival equal to the fabric's. The block's insertion delay from
-``clk`` to its port registers is in the Liberty model and in the README table.
-
 ``tck`` is asynchronous to ``clk``. Every crossing between the two is
 synchronized inside the block, and no port path runs from one clock to the
 other, so you can declare them as asynchronous groups at the chip level.
 
-``tms`` and ``tdi`` are sampled on the rising edge of ``tck`` with 10 ns of
-input delay. ``tdo`` is launched on the falling edge of ``tck``, and the
-chip-level TAP must retime it on the next falling edge. Its 10 ns output
-delay is referenced to that falling edge.
+The block has its own clock tree from ``clk`` to every register and SRAM.
+Its clock cells stand on reserved sites of a 5.4 um lattice, so no
+10 x 10 um window holds more than four of them. You balance the chip tree to
+the mean arrival at the block's registers, because the stream budgets count
+from there.
 
-In shift the tester drives and strobes the scan pins and the stream pins at
-40% of the 10 ns period, at the pin.
+The insertion delays below are the block's own timing on its extracted
+wires, from an ideal edge at the ``clk`` pin, as the timing models carry
+them (``make views``). Sign-off, which drives ``clk`` with the BUFx4 of the
+limits, reads a mean latency of 224 ps at SS.
+
+.. list-table:: Clock pin and insertion delay (run 010)
+   :header-rows: 1
+
+   * - Figure
+     - SS 0.63 V 100 C
+     - TT 0.7 V 25 C
+     - FF 0.77 V 0 C
+   * - Mean insertion delay, ``clk`` to the register clock pins
+     - 207.2 ps
+     - 157.0 ps
+     - 129.5 ps
+   * - Load of the ``clk`` pin
+     - 14.7 fF
+     - 14.9 fF
+     - 15.2 fF
+
+Port budgets
+------------
+
+The block was closed with the budgets below at its pins. Each one says what
+it counts from. If your drivers, loads or arrival times differ, time the
+block again with yours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 40 26
+
+   * - Pins
+     - Modes
+     - Budget
+     - Counted from
+   * - Stream inputs (``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tvalid``,
+       ``s_axis_tlast``, ``m_axis_tready``)
+     - func, bist
+     - 355 ps input delay, minimum 0
+     - the mean clock arrival at the block's registers
+   * - Stream outputs (``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tvalid``,
+       ``m_axis_tlast``, ``s_axis_tready``)
+     - func, bist
+     - 400 ps output delay, minimum 0, 4 fF load
+     - the mean clock arrival at the block's registers
+   * - Stream inputs and outputs
+     - shift
+     - 4 ns, 40% of the 10 ns period, minimum 0
+     - the mean clock arrival at the block's registers
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - 4 ns, 40% of the 10 ns period, minimum 0, 10 fF load
+     - the ``clk`` pin
+   * - ``tms``, ``tdi``
+     - all
+     - 10 ns input delay, minimum 0
+     - the rising edge of ``tck`` at its pin
+   * - ``tdo``
+     - all
+     - 10 ns output delay, minimum 0, 10 fF load
+     - the falling edge of ``tck`` at its pin
+
+Stream inputs are driven by ``BUFx2_ASAP7_75t_R``, and the clock, reset and
+test pins by ``BUFx4_ASAP7_75t_R``. ``tdo`` changes on the falling edge of
+``tck``, and the chip-level TAP must retime it on the next falling edge.
+
+Every stream output comes from a register. ``m_axis_tready`` is registered
+inside the block's output slice and reaches only ``m_axis_tvalid`` and the
+slice's own state, so the block takes a beat on the edge at which
+``m_axis_tvalid`` and ``m_axis_tready`` are both high and offers the next
+one without a gap. ``rst_n``, ``scan_en`` and ``test_mode`` are static or
+asynchronous and have no cycle budget.
 
 Resets
 ------
@@ -157,17 +200,100 @@ Resets
    * - ``rst_n``
      - 4 cycles of ``clk``
      - ``clk`` running during reset, because both edges of ``rst_n`` are
-       synchronized inside. ``s_axis_tready`` rises after the init sweep,
-       about 128 cycles after release.
+       synchronized by three flip-flops inside.
    * - ``trst_n``
      - 5 ns
-     - ``tms`` high at the release, or ``tck`` stopped across it, because the
-       release is not synchronized. ``tck`` may be stopped during reset.
+     - nothing else, because ``tck`` may be stopped during reset. Assert it
+       at power-up.
 
-Each reset acts alone. ``rst_n`` resets the core and the streams and leaves
-the TAP as it is. ``trst_n`` resets the TAP and has no effect on the core or
-the streams. You may apply both together, in any order. With ``test_mode``
-high, ``rst_n`` acts without the synchronizer.
+Count ``clk`` edges from the first rising edge at which ``rst_n`` is sampled
+low. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the third edge,
+and the rest of the core is in reset from the fourth. Beats taken before
+``s_axis_tready`` falls are lost with everything else in flight. The core
+leaves reset on the fourth edge after ``rst_n`` is sampled high, then writes
+zero to every accumulator entry in 128 cycles, and only then raises
+``s_axis_tready``.
+
+``rst_n`` clears the pipeline, the output FIFO and slice, both configuration
+copies and the counters, stops a memory test and starts the init sweep. It
+leaves the TAP as it is. ``trst_n`` puts the TAP in Test-Logic-Reset with
+IDCODE selected and the test request low, and has no other effect. The two
+resets may be applied alone or together, in any order. With ``test_mode``
+high the ``rst_n`` synchronizer is bypassed.
+
+Power
+-----
+
+The package bumps land on the block's M9 at a 40 um pitch, centred on the
+die, with VDD and VSS alternating in both directions. These eight bumps are
+the block's only feed points. Place the block so that the chip's bump array
+falls on them, or run the IR analysis again with the real positions.
+
+.. list-table:: Bumps and currents (run 010, virus workload)
+   :header-rows: 1
+
+   * - Bump
+     - Net
+     - Centre (um)
+     - M9 straps joined (x, um)
+     - Current at the virus power
+     - Current at 1.25 times
+   * - A
+     - VDD
+     - (26.89, 34.00)
+     - 23.96, 29.16, 34.36
+     - 20.87 mA
+     - 26.09 mA
+   * - B
+     - VSS
+     - (66.89, 34.00)
+     - 62.96, 68.16, 73.36
+     - 16.03 mA
+     - 20.04 mA
+   * - C
+     - VDD
+     - (106.89, 34.00)
+     - 101.96, 107.16, 112.36
+     - 21.39 mA
+     - 26.73 mA
+   * - D
+     - VSS
+     - (146.89, 34.00)
+     - 140.96, 146.16, 151.36
+     - 16.27 mA
+     - 20.34 mA
+   * - E
+     - VSS
+     - (26.89, 74.00)
+     - 21.36, 26.56, 31.76
+     - 23.72 mA
+     - 29.65 mA
+   * - F
+     - VDD
+     - (66.89, 74.00)
+     - 60.36, 65.56, 70.76
+     - 20.58 mA
+     - 25.72 mA
+   * - G
+     - VSS
+     - (106.89, 74.00)
+     - 99.36, 104.56, 109.76
+     - 25.12 mA
+     - 31.40 mA
+   * - H
+     - VDD
+     - (146.89, 74.00)
+     - 143.56, 148.76, 153.96
+     - 18.31 mA
+     - 22.89 mA
+
+Each bump joins the three M9 straps of its own net under its 16 um pad. The
+virus power of run 010 is 56.8 mW, of which the eight
+SRAMs count exactly 16 mW, and its worst static drop is 2.31% (16.2 mV, on VSS) per
+rail against the block's limit of 2.4% at that power. That limit is 3% at
+1.25 times the virus power, measured from the bumps. Drops add across
+levels, so whatever the package and the chip lose before the bumps comes on
+top, and your chip budget must hold the block's 3% as part of its own.
 
 Test
 ----
@@ -176,55 +302,169 @@ Scan
 ~~~~
 
 The block has 16 scan chains of mux-D flip-flops, from ``scan_in[15:0]`` to
-``scan_out[15:0]``, shifted at 100 MHz on ``clk``. Hold ``test_mode`` high in
-shift and capture to open every clock gate and to bypass the reset
-synchronizer, and drive ``scan_en`` high to shift. The TAP, the reset
-synchronizer and the first stage of each synchronizer are not on the chains.
-The chain lengths are in the README table.
+``scan_out[15:0]``, shifted at 100 MHz on ``clk``. Drive ``scan_en`` high to
+shift. ``scan_en`` is also the test enable of every clock gate, so the gates
+are open while you shift and behave as in functional use during capture.
+Hold ``test_mode`` high in shift and capture to bypass the reset
+synchronizers. The TAP, the reset synchronizer and the first stage of every
+synchronizer are not on the chains.
 
-Memory test
-~~~~~~~~~~~
+``make views`` writes the chains as traced from the final netlist into
+``build/flow/views/guillemot_dfu_scan_chains.txt``: for each chain, its
+``scan_in`` and ``scan_out`` ports,
+its length and its flip-flops in shift order. The chains of run 010
+hold 787 or 788 flip-flops.
 
-The memory test runs March C- at speed on all eight SRAMs and is controlled
-through the block's TAP (4-bit instruction register, IDCODE 0x1DF00001). The
-instructions and the status register are given in Guillemot-DFU interface,
-Memory test and TAP. A test runs as follows:
+Memory test and TAP
+~~~~~~~~~~~~~~~~~~~
 
-1. Load MBIST_RUN and write 1 to its data register.
-2. The core finishes the open tile, then holds ``s_axis_tready`` low until the
-   test ends. Keep the source sending up to the tile's ``tlast`` and keep the
-   sink ready, or the test does not start.
-3. Read MBIST_STATUS until busy is clear and done is set. Use the fail mask
-   from a read that agrees with the next one.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - IDCODE
+     - 0001
+     - 32 bits, 0x1DF00001, selected by Test-Logic-Reset
+   * - MBIST_RUN
+     - 0100
+     - 1 bit, the test request, written in Update-DR
+   * - MBIST_STATUS
+     - 0101
+     - 12 bits, read only
+   * - BYPASS
+     - 1111
+     - 1 bit, also selected by every unused code
+
+The memory test runs March C- at speed on all eight SRAMs. Run it as
+follows:
+
+1. Load MBIST_RUN and write 1 to its register.
+2. Keep the source sending up to the open tile's ``tlast`` and keep the sink
+   ready. The core finishes that tile, then holds ``s_axis_tready`` low until
+   the test ends.
+3. Load MBIST_STATUS and read it until busy is clear and done is set. Use
+   the fail mask from a read that agrees with the next one.
 4. Write 0 to MBIST_RUN. A new test needs a new rising edge of the request.
 
-Fused beats already in the output FIFO are kept. The test leaves every entry
-zero. The testbench run test=bist runs the test on the final netlist.
+.. list-table:: MBIST_STATUS, shifted out from bit 0
+   :header-rows: 1
 
-Power
------
+   * - Bit
+     - Field
+   * - 0
+     - busy
+   * - 1
+     - done
+   * - 2
+     - aborted: a test was stopped by ``rst_n``
+   * - 3
+     - passed: done and no bank failed
+   * - 11:4
+     - fail mask, bit 4F + p for bank (F, p), zero unless done
 
-The package bumps land on the block's M9 at a 40 um pitch, with VDD and VSS
-alternating in both directions. The block assumes a grid of 4 x 2 bumps
-centered on its outline, four of each net, and these are its only feed points.
-Place the block so that the chip's bump array falls on those positions, or run
-the IR analysis again with the real ones.
+The test leaves every accumulator entry zero. Fused beats already in the
+output FIFO are kept.
 
-The block's IR drop is signed off at 2.4% of VDD per rail at the virus power,
-which is 3% at 1.25 times that power, measured from the bumps. Drops add
-across levels, so whatever the package and the chip lose before the bumps
-comes on top. Your chip budget must therefore hold the block's 3% as part of
-its own limit. The virus power is estimated at about 50 mW, of which the
-eight SRAMs count 16 mW. The measured figure is in the README table.
+Configuration and status
+------------------------
 
-Open items
-----------
+The full layouts are in Guillemot-DFU interface, Configuration and Status.
+Configuration arrives in-band as beats with ``s_axis_tuser[1:0]`` = 1, one
+register each, selected by ``tdata[4:0]``.
 
-* South pin order (Design review, S4). The stream pins must follow the
-  order of the neighboring fabric port, which is already hardened. Its
-  abstract was not available, so the block uses the order of Guillemot-DFU
-  specification, South pins. Once the neighbor's order is known, it changes
-  in one table of the pin script, and the reach of ``m_axis_tready`` is
-  budgeted again if the sideband moves from the center.
-* SRAM layout. The GDS holds empty SRAM cells, and the SRAM timing rests on a
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Address
+     - Contents
+   * - 0 to 15
+     - subframe table entry: gain, read-noise offset, integration weight,
+       frequency, first and last flags. Written to the shadow copy, which
+       becomes active at the next tile start.
+   * - 16
+     - vote tolerance and saturation threshold, also through the shadow copy
+   * - 17
+     - bit 16 holds every functional clock gate open. It is written
+       directly, acts from the next cycle and is cleared by ``rst_n``. The
+       power virus sets it.
+   * - 18 to 31
+     - ignored
+
+A beat with ``s_axis_tuser[1:0]`` = 2 requests a two-beat status packet,
+which leaves in order with the fused beats. The first beat counts pixel
+beats, fused beats, rejected and saturated subframes and configuration
+beats. The second gives the active tolerance and threshold, the shadow and
+swap state, the memory test state and fail mask, the address 17 control in
+bit 35, and in bit 36 whether every clock gate was enabled on every cycle
+since the previous status packet.
+
+Latency and throughput
+----------------------
+
+With the sink ready and the FIFO empty, a fused beat is valid 19 cycles
+after the transfer of the last-subframe beat that makes it. The limit is 22
+cycles. The block takes one input beat every cycle with the sink ready. With
+the sink stalled, ``s_axis_tready`` falls once the output FIFO and the beats
+in flight fill it.
+
+Delivered views
+---------------
+
+``make views`` builds every view from a clean checkout into
+``build/flow/views``. Release 1.0 and its open items are listed in Release
+notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Contents
+   * - GDS
+     - the routed block. The kit's SRAM is an abstract with no layout, so the
+       eight ``fakeregfile_128x64`` cells are empty and must be replaced by
+       the memory's own layout.
+   * - LEF
+     - outline, pins, routing obstructions on M1 to M7, and the M8 and M9
+       supply
+   * - Liberty
+     - a timing model for mode func at SS, TT and FF
+   * - Netlist
+     - the final Verilog netlist, with and without the physical-only cells
+   * - SPEF
+     - extracted parasitics for each corner
+   * - SDC
+     - one for each mode (func, shift, bist), with the port budgets resolved
+       on the final clock tree
+   * - Scan chains
+     - the chain file described under Scan
+   * - Power virus
+     - the testbench run test=virus and its activity on the final netlist
+   * - IR map
+     - static drop of VDD and VSS under the virus activity, with the list of
+       the worst instances
+
+``make check_views`` reads each view back. The LEF and each Liberty model are
+read by the layout tool on a small top that instantiates the block beside a
+few flops (``tests/views/``), each model's port timing is compared with the
+block's own timing on the same layout within 5 ps or 2% (and a model with one
+arc scaled by 1.2 must fail), and the netlist without physical-only cells is
+proved equivalent to the RTL. All of it passed in run 010.
+
+Figures that rest on the SRAM's typical-only view (its clock-to-output, the
+early SRAM clock and the hold margin into the SRAMs) are estimates.
+
+Known limitations
+-----------------
+
+* The south pin order is assumed, not confirmed, as described under Pins.
+* The GDS holds empty SRAM cells, and the SRAM timing rests on a
   typical-only view.
+* The Liberty models cover mode func only. Time shift and bist from the
+  netlist, the SPEF and the mode's SDC.
+* Open items of the sign-off are listed in Release notes, Open items.

@@ -121,6 +121,16 @@ SRAMs, in um2.
      - 0
      - 0
      - 9,016
+   * - 010
+     - 1e310fa
+     - make signoff from a clean checkout, release: SIGNOFF PASS
+     - 56,792 placed
+     - +25.7
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 9,016
 
 The cell counts of run 001 come from synthesis of the whole top with a
 clocks-and-ports constraint file and include the clock gates and SRAM wrappers.
