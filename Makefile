@@ -45,7 +45,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT = $(OPENROAD_EXE) -threads $(NUM_CORES) -exit -no_init
 PICTURE = QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -gui
 
-.PHONY: pin_table synth floorplan place check_floorplan check_floorplan_faults early cts grt route final gds views check_views check_clock_window_fault ci clean
+.PHONY: pin_table synth floorplan place check_floorplan check_floorplan_faults early cts grt route final final_checks gds views \
+	write_views check_views check_clock_window_fault ci clean
 
 synth: $(RESULTS)/1_2_yosys.v
 
@@ -136,6 +137,10 @@ route: grt
 # The final stage fills the rows, writes the GDS, and the DEF that sign-off reads
 final: route
 	$(ORFS) finish
+	$(MAKE) --no-print-directory final_checks
+
+# Write the final DEF, check the clock cell density and draw the layout
+final_checks:
 	LAYOUT_DB=$(RESULTS)/6_final.odb LAYOUT_DEF=$(RESULTS)/6_final.def \
 	$(LAYOUT) flow/write_views.tcl > $(LOGS)/6_views.log 2>&1
 	CLOCK_WINDOW_DB=$(RESULTS)/6_final.odb $(LAYOUT) flow/clock_window.tcl > $(LOGS)/6_clock_window.log 2>&1; \
@@ -165,6 +170,9 @@ VIEW_RUNS := $(foreach corner,$(CORNER_NAMES),parasitics/$(corner)) \
 	$(foreach corner,$(CORNER_NAMES),model/$(corner))
 
 views: final
+	$(MAKE) --no-print-directory write_views
+
+write_views:
 	mkdir -p $(VIEWS) $(LOGS)
 	for run in $(VIEW_RUNS); do \
 	  set -- $$(echo $$run | tr / ' '); \
@@ -255,4 +263,9 @@ signoff: views $(MACRO_VIEW)
 	  > build/signoff/bump_currents.md || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	$(MAKE) --no-print-directory check_views || status=1; \
+	$(MAKE) --no-print-directory signoff_eco || status=1; \
 	exit $$status
+
+# Revision 2, an ECO on the routed database of release 1.0, and the formal proofs
+include eco/eco.mk
+-include tests/formal/formal.mk

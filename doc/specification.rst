@@ -920,3 +920,111 @@ the clock with 200 ps or more by the synthesis estimate, and
    * - Total negative slack, same estimate
      - -8,908 ps
      - -10,132 ps
+
+Revision 2: the status-count ECO
+--------------------------------
+
+Revision 2 widens the rejected and gated counts of the status packet from 16
+saturating bits to 32 wrapping bits, adds a revision field to the packet and
+moves the IDCODE version to 2 (Guillemot-DFU interface, Status and TAP). It is
+made as an ECO on the routed database of release 1.0 and released as 1.1.
+Release 1.0's RTL and scripts are unchanged, so ``make`` still rebuilds the
+1.0 database. The RTL, model and test changes are the patch ``eco/rev2.patch``,
+which ``make eco_src`` applies to a copy of the sources in ``build/eco/src``,
+together with the case files that the patched model writes (``eco/cases``).
+
+Packet layout
+~~~~~~~~~~~~~
+
+The output FIFO stores a status packet as one entry. Beat 0 is taken from
+entry bits [103:0] and beat 1 from bits [151:104], and the output slice clears
+every other bit of both beats. The high halves are stored at entry bits
+[183:152] and leave in beat 0 at the same bit positions, so the slice only
+stops clearing those 32 bits of beat 0 and the second beat's register keeps
+its 48 bits. The revision field takes beat 1 bits [23:20], which lie in a hole
+that beat 1 already carries as zero, so it needs no change in the slice.
+
+Counter structure
+~~~~~~~~~~~~~~~~~
+
+The low half adds the step (0 to 4 events) as before, without the saturation.
+The high half flips bit i when the carry out of the low half arrives and every
+high bit below i is one. The carry is formed as the top 13 low bits all one
+and the low three bits plus the step reaching eight, which equals the carry
+out of the 16-bit sum for a step of at most four. Two kit AND cells per high
+bit join the carry to the per-bit term. A first synthesis let the carry run
+through the ripple of the low half's sum and then along a ripple of the high
+bits, 800 ps past the clock on the layout, and the timing repair could not
+recover it. With the kit cells the carry reaches each high bit through one
+gate.
+
+The counter is proved for every step of 0 to 4 from any state (Guillemot-DFU
+design review, E3), and the bench crosses 65,536 from odd offsets with status
+requests around each carry (``+test=carry``).
+
+The ECO stage
+~~~~~~~~~~~~~
+
+``make eco`` runs the stage on ``build/flow/results/6_final.odb`` and writes
+the revision 2 layout into ``build/eco/flow/results``:
+
+#. The patched RTL is synthesized with the release's script and constraints.
+#. ``flow/eco_patch.py`` simulates the routed netlist and the new netlist on
+   the same random register states, inputs and macro outputs (biased slices
+   find rare states such as a count one step short of its wrap). It lists the
+   register data pins whose function changed, and copies the new netlist's
+   cone of each one until it meets a routed net of the same function. Cells
+   that the RTL instantiates by name are always copied. The result is a
+   script of kit cells connected by net name.
+#. ``flow/eco.tcl`` applies the script, clocks the new registers, links them
+   into the scan chains, removes the released cells left without loads,
+   repairs slew and setup on the new paths, legalizes only new and resized
+   cells, and routes the touched nets again. The flow's final stage then
+   fills, reports and streams the layout.
+
+The query from the clock pins of each count's low half finds no clock gate:
+the low halves load every cycle and sit on free leaves (clock_leaf_11 and
+clock_leaf_14). Each count's 16 new registers therefore hang on a clone of the
+leaf buffer of its low half, driven from the same branch net and standing on a
+free site of the clock lattice. No released leaf takes a new load. Each clone
+is sized so that its registers see the clock within 2 ps of the low half at
+the slow corner. A new register goes into a chain just ahead of a flop of its
+own low half, with a BUFx2 on each side of it, because the flops on either
+side may sit on other leaves. The clock-cell window check runs after the
+clones are placed and again on the final layout, and stops the stage on a
+window over four.
+
+Estimate and goals
+~~~~~~~~~~~~~~~~~~
+
+The ECO's goals are on the figures that sign-off's frozen check reports
+against the 1.0 database. The estimate counts the cells of the patch script
+and allows for the repair.
+
+.. list-table:: ECO estimate and goals
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Goal (at most)
+   * - Cells added
+     - 626 logic cells, 32 registers, 2 clock cells, 64 scan delay buffers
+       and up to 100 repair buffers: about 820
+     - 900
+   * - Cells removed
+     - the released cones of the 99 changed data pins: about 450
+     - 550
+   * - Cells resized
+     - repair of the released paths that take new loads: up to 50
+     - 60
+   * - Cells moved
+     - released cells on the two clone sites and beside resized cells: up to 30
+     - 40
+   * - Nets rerouted
+     - the nets of the new, removed, resized and moved cells, about 1,900,
+       and neighbours that the router moves
+     - 3,000
+
+The placement is not kept by the frozen check, because the clone sites and
+resized cells move a few released cells. Ports, pins, pin order and outline
+are kept.
