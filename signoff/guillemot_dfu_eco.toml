@@ -76,7 +76,7 @@ to = ["u_tap.dr_shift"]
 reason = "the fail mask and passed change only when done changes, and the TAP captures them only while its synchronized done is high"
 
 [power]
-workload = "test=virus,cases=build/eco/src/tests/cases/"
+workload = "test=virus"
 
 # the ECO starts from the routed database of release 1.0
 [frozen]
