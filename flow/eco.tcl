@@ -340,46 +340,100 @@ foreach entry $::eco_clock_cells {
   }
 }
 
-# Link each new register into a chain just ahead of a flop of its count's low half
-# The low half runs on the leaf that the new register's clock was cloned from, so
-# the two shift edges stay close in time.
-set taken [dict create]
-foreach entry $::eco_registers {
-  lassign $entry inst peers
-  lassign [centre $inst] x y
-  set best ""
-  set best_distance 1e18
-  foreach peer $peers {
-    set flop [$block findInst $peer]
-    if {[dict exists $taken $peer] || [[$flop findITerm SI] getNet] eq "NULL"} {
-      continue
+# Link the new registers into the chains, two to a chain, so that the chains stay
+# within one flop of each other; each goes just ahead of the nearest flop of a
+# chain with room, nearest pairs first
+proc chain_next_flops {net} {
+  set found {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|HB)} $master] && ![dict exists $seen [$inst getName]]} {
+        dict set seen [$inst getName] 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
     }
+  }
+  return $found
+}
+
+set chain_of [dict create]
+set chain_count [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in*}]]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set flops [chain_next_flops [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  while {[llength $flops] == 1} {
+    set flop [lindex $flops 0]
+    dict set chain_of [$flop getName] $chain
+    set flops [chain_next_flops [[$flop findITerm QN] getNet]]
+  }
+}
+puts "eco: [dict size $chain_of] scan flops traced on $chain_count chains"
+
+set pairs {}
+foreach entry $::eco_registers {
+  set inst [lindex $entry 0]
+  lassign [centre $inst] x y
+  set nearest [dict create]
+  dict for {name chain} $chain_of {
+    set flop [$block findInst $name]
     lassign [centre $flop] px py
     set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if {$distance < $best_distance} {
-      set best $flop
-      set best_peer $peer
-      set best_distance $distance
+    if {![dict exists $nearest $chain] || $distance < [lindex [dict get $nearest $chain] 0]} {
+      dict set nearest $chain [list $distance $flop]
     }
   }
-  if {$best eq ""} {
-    utl::error FLW 45 "eco: no low-half flop left to link [$inst getName] ahead of"
+  dict for {chain found} $nearest {
+    lappend pairs [list [lindex $found 0] $inst $chain [lindex $found 1]]
   }
-  dict set taken $best_peer 1
+}
+set per_chain [expr {([llength $::eco_registers] + $chain_count - 1) / $chain_count}]
+set linked [dict create]
+set used [dict create]
+set links {}
+foreach pair [lsort -real -index 0 $pairs] {
+  lassign $pair distance inst chain flop
+  if {[dict exists $linked [$inst getName]] || ([dict exists $used $chain] && [dict get $used $chain] >= $per_chain)} {
+    continue
+  }
+  dict set linked [$inst getName] 1
+  dict incr used $chain
+  lappend links [list $inst $flop $distance $chain]
+}
+
+set taken [dict create]
+foreach link_entry $links {
+  lassign $link_entry inst best best_distance chain
+  dict set taken [$inst getName] 1
   set next_si [$best findITerm SI]
   set link [$next_si getNet]
   $next_si disconnect
 
   # Delay the shift into and out of the new register by a buffer each, because
-  # the flops on either side may sit on other leaves
-  foreach side {in out} from [list $link [[$inst findITerm QN] getNet]] to [list [$inst findITerm SI] $next_si] {
+  # the flops on either side may sit on other leaves. Each buffer stands at its
+  # driver's end, so that the new register's output takes no long scan wire.
+  foreach side {in out} from [list $link [[$inst findITerm QN] getNet]] to [list [$inst findITerm SI] $next_si] \
+      at [list $best $inst] {
     set name eco_scan_delay_[dict size $taken]_$side
     set delay [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] $name]
     set delayed [odb::dbNet_create $block ${name}_net]
     [$delay findITerm A] connect $from
     [$delay findITerm Y] connect $delayed
     $to connect $delayed
-    $delay setLocation {*}[[$to getInst] getLocation]
+    $delay setLocation {*}[$at getLocation]
     $delay setPlacementStatus PLACED
     dict set placed [$delay getName] 1
     lappend ::eco_new_insts $delay
@@ -387,7 +441,7 @@ foreach entry $::eco_registers {
   }
   [$inst findITerm SE] connect [[$best findITerm SE] getNet]
   lappend ::eco_touched_nets [$link getName] [[[$inst findITerm SE] getNet] getName] [[[$inst findITerm QN] getNet] getName]
-  puts [format "eco: [$inst getName] linked ahead of [$best getName], %.2f um away" [expr {$best_distance / double($dbu)}]]
+  puts [format "eco: [$inst getName] linked into chain %d ahead of [$best getName], %.2f um away" $chain [expr {$best_distance / double($dbu)}]]
 }
 
 # Legalize the new cells with every released cell held in place
