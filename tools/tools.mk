@@ -3,6 +3,10 @@
 SYNTH_EXE ?= gatesyn
 OPENROAD_EXE ?= /usr/local/bin/laypnr
 
+# The ECO stage's repair, with the layout tool's options that hold released cells
+ECO_REPAIR_TCL := $(CURDIR)/tools/eco_repair.tcl
+export ECO_REPAIR_TCL
+
 # Synthesis runs the script with its inputs in the environment
 SYNTH_RUN = $(SYNTH_EXE) $(CURDIR)/tools/synth.tcl
 
