@@ -45,7 +45,7 @@ $(ECO)/patch.tcl: $(ECO)/synth.stamp flow/eco_patch.py $(RESULTS)/6_final.v
 	mv $@.tmp $@
 	grep -v "^eco patch: changed" $(ECO_LOGS)/eco_patch.log
 
-$(ECO)/layout.stamp: $(ECO)/patch.tcl flow/eco.tcl flow/clock_window.tcl $(RESULTS)/6_final.odb
+$(ECO)/layout.stamp: $(ECO)/patch.tcl flow/eco.tcl flow/clock_window.tcl $(ECO_REPAIR_TCL) $(RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_*
 	ECO_START_DB=$(RESULTS)/6_final.odb ECO_SDC=$(RESULTS)/6_final.sdc ECO_CLOCK_PLAN=$(RESULTS)/clock_plan.txt \

@@ -481,7 +481,7 @@ foreach name [dict keys $::eco_displaced] {
 # Size each new clock cell so that its registers see the clock when the low half does
 proc clock_pin_arrival {inst} {
   set name [string map {\\ \\\\ [ \\[ ] \\]} [$inst getName]]/CLK
-  return [get_property [get_pins $name] arrival_max]
+  return [get_property [get_pins $name] arrival_max_rise]
 }
 
 proc mean {values} {
@@ -589,13 +589,13 @@ puts "eco: $removed released cells left without loads were removed"
 estimate_parasitics -placement
 report_timing_figures "after the patch, placement parasitics"
 
-# Repair the slew of the new nets and the setup paths through them
-# Cell moves stay off, so that only new, resized and added cells need legalizing.
-repair_design
-repair_timing -setup -setup_margin 0 -few_cells -skip_cell_moves
-if {[worst_slack -min -corner fast] < 0} {
-  repair_timing -hold -hold_margin 0 -hold_missed_only -skip_cell_moves
+# Repair the slew of the new nets and the paths through them
+# The repair hook keeps released cells where they stand, so that only new,
+# resized and added cells need legalizing.
+if {![info exists ::env(ECO_REPAIR_TCL)]} {
+  utl::error FLW 47 "eco: ECO_REPAIR_TCL names no repair script"
 }
+source $::env(ECO_REPAIR_TCL)
 
 # Legalize what the repair added or resized, with every other cell held
 set held {}
