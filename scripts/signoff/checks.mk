@@ -69,3 +69,27 @@ own_checks_faults:
 	  --pins flow/pins.tcl --mutate pin_order,check_floorplan with two stream pins swapped)
 	@$(call OWN_FAULT,$(OWN)/clock_slew.py --def $(OWN_DEF) --sdc tests/cases/own_checks/tight_clock_slew.sdc \
 	  --spef-dir $(OWN_SPEF_DIR) --spef $(OWN_SPEF) --work $(OWN_WORK)/faults/clock_slew,clock_slew with a 5 ps clock-path limit)
+
+# DRC over the whole die. Sign-off's drc check runs its deck on a draw of the
+# die's windows, 40 of 198 on this layout, and favours windows with many signal
+# wires. Each seed gives a fixed draw, and the default seeds together cover every
+# window of the 1.0 layout (runs/011). Another layout may need other seeds, and
+# drc_windows.py lists the windows that its draws leave unchecked.
+RESULTS_DIR ?= $(RESULTS)
+CONFIG ?= signoff/$(DESIGN).toml
+SEEDS ?= 1 35 12063 25613 36818 90808 122321 151197 157200 170399 171200
+DRC_CORES ?= 4
+DRC_JOBS ?= 2
+DRC_COVERAGE ?= build/drc_coverage/$(basename $(notdir $(CONFIG)))
+
+.PHONY: drc_coverage
+
+# Run DRC_JOBS draws side by side, 8 threads at the defaults. The exit status of
+# a draw is only printed, because drc_windows.py fails on any draw that did not
+# pass or left no report.
+drc_coverage:
+	mkdir -p $(DRC_COVERAGE)
+	printf '%s\n' $(SEEDS) | xargs -P $(DRC_JOBS) -I @ sh -c 'log=$(DRC_COVERAGE)/seed@.log; \
+	  signoff run $(CONFIG) -D results=$(RESULTS_DIR) --only drc --seed @ --out $(DRC_COVERAGE)/seed@ \
+	    -j $(DRC_CORES) > $$log 2>&1; echo "drc_coverage: seed @ exited $$?: $$(grep -E "^(PASS|FAIL|ERROR) +drc" $$log)"'
+	python3 scripts/drc_windows.py --def $(RESULTS_DIR)/6_final.def $(addprefix $(DRC_COVERAGE)/seed,$(SEEDS))
