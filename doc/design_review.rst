@@ -6,8 +6,9 @@ the requirements and the plan. Each hunted one kind of failure across the
 whole design (ordinary operation, then limits, errors and mode changes, then
 the budgets), worked concrete cases through it step by step and reported only
 faults that they could show with a failing case. The plan was then fixed.
-Rows S1 to S4 come from a second review of the fixed plan, and rows F1 to F6
-from the review of the first full layout (run 005). A serious finding
+Rows S1 to S4 come from a second review of the fixed plan, rows F1 to F6
+from the review of the first full layout (run 005), and rows E1 to E5 from
+the review of revision 2, the status-count ECO. A serious finding
 breaks a requirement, and a minor one a budget or margin. Testbench runs are
 named as test=NAME. A later change to the architecture is reviewed the same
 way and added to this table.
@@ -235,3 +236,57 @@ way and added to this table.
        every gate was open on every cycle. The virus programs it and fails
        unless the bit is set. Power and IR are read from that run.
      - test=virus; the power and IR checks of the sign-off run
+   * - E1
+     - serious
+     - New flip-flops hung on the leaf of their neighbours could sit behind
+       another count's gate. A beat of four saturated pixels would take the
+       low half from 65,534 through zero while that gate is closed, lose the
+       carry and read 0x0000_0000. A gate whose enable lacks the reset term
+       would leave the high half unreset.
+     - The ECO stage walks up from the clock pins of each count's own low
+       half. It finds no gate (the low halves load every cycle on free
+       leaves), so each count's high half hangs on a clone of its low half's
+       leaf buffer, on a free lattice site; a gate would be cloned with its
+       enable and ``scan_en`` as test enable. The enable of a free leaf covers
+       every step and the reset.
+     - Equivalence of the ECO netlist with the patched RTL (clones folded);
+       test=carry on the ECO netlist in the sign-off's gate-level runs
+   * - E2
+     - serious
+     - Up to 32 flip-flops added to a released leaf of about 40 sinks would
+       raise its load by up to 80% and move its slew, its arrival against the
+       SRAM clock pins and hold into its released flip-flops at FF.
+     - No released leaf takes a load. Each clone is sized so that its
+       registers see the clock within 2 ps of the low half, and the scan links
+       into and out of each new register get a delay buffer each.
+     - Clock slew, skew with the SRAM pins and hold in every mode, read again
+       on the ECO layout (sign-off and own checks, run 013)
+   * - E3
+     - serious
+     - A carry taken as "new low half is zero" passes a step of two from
+       reset across exactly 65,534 + 2, but fails at 65,535 + 2 or
+       65,534 + 4 and loses 65,536 counts.
+     - The carry is the carry out of the low half's own sum, written as the
+       top 13 low bits all one and the low three bits plus the step reaching
+       eight.
+     - The counter proof for every step of 0 to 4 from any state
+       (``make formal_counter``), and test=carry, which crosses 65,536 from
+       odd offsets with requests before, at and after each carry. Both fail
+       on a zero-based carry (``make formal_counter_fault``; runs/012).
+   * - E4
+     - serious
+     - An ECO netlist proved only against a fresh synthesis of the patched
+       RTL would carry a fault of cells taken from that synthesis into both
+       netlists.
+     - The ECO netlist is proved against the patched RTL itself, and the
+       bench runs on it.
+     - The sign-off's rtl check on the ECO configuration, the equivalence
+       step of ``make eco_check_views``, and the gate-level runs
+   * - E5
+     - minor
+     - The revision was visible only in the IDCODE, which the status driver
+       on the stream cannot read, so a low half of 65,535 with a zero high
+       half was ambiguous between the revisions.
+     - Beat 1 bits [23:20] of the status packet read 2.
+     - Every status packet of every run checks the field; test=tap checks
+       IDCODE 0x2DF00001

@@ -256,30 +256,44 @@ A status request beat produces a two-beat status packet (``tuser[1:0]`` = 1,
 ``tlast`` on the second beat). It leaves after every output of the beats
 accepted before it and before any output of the beats accepted after it. Its
 counters count exactly the beats accepted before the request, from reset,
-and wrap unless marked saturating.
+and wrap. This page describes revision 2 of the block (release 1.1); the
+differences of revision 1 (release 1.0) are listed below the table.
 
-======= ======== ===================================================
-Beat    Bits     Field
-======= ======== ===================================================
-0       [31:0]   pixel beats accepted
-0       [63:32]  fused beats produced
-0       [79:64]  subframes rejected by the vote, saturating
-0       [95:80]  subframes gated as saturated, saturating
-0       [103:96] configuration beats accepted
-1       [2:0]    active vote tolerance
-1       [15:4]   active saturation threshold
-1       [16]     shadow written since the last swap
-1       [31:24]  table swaps since reset
-1       [32]     memory test busy
-1       [33]     memory test done
-1       [34]     memory test passed
-1       [35]     ``gates_open``
-1       [36]     every clock gate was open in the window below
-1       [47:40]  memory test fail mask, bit 4F + p for bank (F, p)
-======= ======== ===================================================
+======= ========= ===================================================
+Beat    Bits      Field
+======= ========= ===================================================
+0       [31:0]    pixel beats accepted
+0       [63:32]   fused beats produced
+0       [79:64]   subframes rejected by the vote, low 16 bits
+0       [95:80]   subframes gated as saturated, low 16 bits
+0       [103:96]  configuration beats accepted
+0       [167:152] subframes rejected by the vote, high 16 bits
+0       [183:168] subframes gated as saturated, high 16 bits
+1       [2:0]     active vote tolerance
+1       [15:4]    active saturation threshold
+1       [16]      shadow written since the last swap
+1       [23:20]   status revision, reads 2
+1       [31:24]   table swaps since reset
+1       [32]      memory test busy
+1       [33]      memory test done
+1       [34]      memory test passed
+1       [35]      ``gates_open``
+1       [36]      every clock gate was open in the window below
+1       [47:40]   memory test fail mask, bit 4F + p for bank (F, p)
+======= ========= ===================================================
 
 All other bits are zero. The rejected and gated counts add one for each
-pixel, so one beat can add up to four. A configuration beat to an ignored
+pixel, so one beat can add up to four. Each is a 32-bit count split over two
+fields of beat 0.
+
+In revision 1 the rejected and gated counts are 16 bits and saturate at
+65,535, beat 0 bits [183:152] and beat 1 bits [23:20] read zero, and the
+IDCODE is 0x1DF00001. A driver that reads the status stream tells the two
+apart by the revision field: a low half of 65,535 with a zero high half means
+65,535 or more in revision 1 and exactly 65,535 in revision 2. At a reject
+rate of 0.7%, a 1.2-megapixel burst of eight subframes saturates a 16-bit
+count within the burst, and only a wrapping count lets software take a
+burst's rate as the difference of two status packets. A configuration beat to an ignored
 address counts as accepted. Beats of type 3 are not counted. Beat 1's fields
 describe the state when the request passes ingress (tolerance, threshold,
 shadow, swaps) or when the packet is assembled (memory test, bits 35 and 36).
@@ -329,7 +343,7 @@ loads 0001. Test-Logic-Reset selects IDCODE.
 ============ ====== ======== ===============================================
 Instruction  Code   DR width Data register
 ============ ====== ======== ===============================================
-IDCODE       0001   32       0x1DF00001
+IDCODE       0001   32       0x2DF00001 (version field, bits 31:28, is 2)
 MBIST_RUN    0100   1        the test request; Update-DR writes it
 MBIST_STATUS 0101   12       see below; read only
 BYPASS       1111   1        bypass; every unused code selects it too

@@ -166,8 +166,11 @@ check_views`` then passed:
     port timing: FAIL m_axis_tdata[0] late from clk: model 421.23 ps, block 350.70 ps (the scaled model)
     check_views: the scaled arc was caught
     fold_gates: 256 gate clones folded onto 28 gates
-    eqcheck: PASS
     equiv_views: a clone with another enable was refused
+
+The equivalence proof of the folded hand-off netlist against the RTL passed
+between those two lines; its own log line is quoted in the tools' Log
+excerpts, Equivalence.
 
 .. list-table:: Clock pin and insertion delay, from the views
    :header-rows: 1
