@@ -38,5 +38,11 @@ equiv_views:
 	fi
 	@echo "equiv_views: a clone with another enable was refused"
 
+# Equivalence of the synthesized netlist with the RTL (RTL_FILES for another RTL)
+.PHONY: equiv_synth
+equiv_synth:
+	WORK_DIR=$(BUILD)/equiv_synth THREADS=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
+	tools/eqcheck/run.sh $(BUILD)/synth/$(DESIGN).v $(BUILD)/synth/stages
+
 # Simulator commands of the own sign-off checks
 -include $(dir $(lastword $(MAKEFILE_LIST)))sim.mk
