@@ -222,13 +222,18 @@ check_clock_window_fault:
 	@grep "^clock window:" $(LOGS)/clock_window_fault.log
 	@echo "check_clock_window_fault: stacked window caught"
 
-# Continuous integration: model, bench, coverage and mutants, then the flow
-# through placement with its checks, equivalence and the early sign-off run
+# Continuous integration: model, bench, coverage and mutants, the revision 2
+# patch with its model, bench and counter proof, then the flow through
+# placement with its checks, equivalence and the early sign-off run
 ci: check-tools
 	python3 -m pytest -q model/test_model.py
 	python3 model/gen_cases.py --check
 	$(MAKE) $(MACRO_VIEW)
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(NUM_CORES)
+	$(MAKE) eco_src
+	python3 -m pytest -q build/eco/src/model/test_model.py
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/signoff/eco_function -j $(NUM_CORES)
+	$(MAKE) formal_counter formal_counter_fault
 	$(MAKE) place
 	$(MAKE) check_floorplan
 	$(MAKE) check_floorplan_faults

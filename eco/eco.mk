@@ -67,9 +67,14 @@ eco_views: $(ECO)/layout.stamp
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) write_views
 
 # The read-back includes the ECO netlist against the patched RTL itself, with the
-# tree's clones folded
+# tree's clones folded. That proof ends without an answer (runs/012), so the
+# synthesized patched netlist is also proved against the patched RTL, which with
+# sign-off's equiv check of the ECO netlist against that netlist closes the chain.
 eco_check_views:
-	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" check_views
+	status=0; \
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" check_views || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" equiv_synth || status=1; \
+	exit $$status
 
 ECO_RTL = $(ECO_SRC)/rtl/dfu_pkg.sv $(filter-out %/dfu_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv))
 
