@@ -151,12 +151,15 @@ later draws took longer.
      - 9.4
 
 Seed 0 adds no window to the other eleven, so ``make drc_coverage`` leaves it
-out. Its default seeds are 1, 35, 12063, 25613, 36818, 90808, 122321, 151197,
-157200, 170399 and 171200. Two at a time, they take 40 to 55 minutes,
-depending on the load. The
-target was run with seeds 1 and 35 only. It drew the same windows as the runs
-above, passed both draws, and failed on the 130 windows that the two draws
-leave out.
+out. Its default seeds are 1, 12063, 25613, 36818, 90808, 94640, 122321,
+151197, 157200, 170399 and 171200. Seed 94640 took the place of seed 35 so
+that the same list also covers the ECO layout (see ECO layout below). It has
+not been run on the 1.0 layout. Its draw there, listed with the draw function,
+holds the three windows that the other ten seeds leave (62, 168 and 169), and
+seed 35 checked those above. Two at a time, the eleven draws take 40 to 55
+minutes, depending on the load. The target was run with seeds 1 and 35 only,
+before the list changed. It drew the same windows as the runs above, passed
+both draws, and failed on the 130 windows that the two draws leave out.
 
 Coverage of the 1.0 layout
 --------------------------
@@ -197,4 +200,157 @@ Not checked
 ECO layout
 ----------
 
-The draws of the ECO layout will be recorded below once that layout exists.
+The revision 2 ECO layout (commit f5bcd93) keeps the 1.0 outline, so it has
+the same grid of 198 windows. The saved ECO layout was used, with:
+
+::
+
+    signoff run signoff/guillemot_dfu_eco.toml -D results=DIR --only drc --seed N --out OUT -j 4
+
+Listed with sign-off's draw function on the ECO layout, the old default seeds
+covered 196 of the 198 windows. They missed windows 11 (column 1, row 0) and
+63 (column 5, row 8). The ECO adds about 30,000 signal wire shapes to the counts
+that weight the draw (2,073,267 to 2,103,703), and 4,822 of them fall in
+window 116 (column 10, row 6). Of the 200,000 seeds listed, 74,588 draw
+differently on the two layouts. Three seeds of the old list are among them.
+Seed 36818 draws window 191 in place of window 11, and seed 90808 draws
+window 116 in place of window 63. On the 1.0 layout these two seeds were the
+only ones in the list that drew windows 11 and 63.
+
+The seeds were chosen to cover both layouts with eleven draws. The draws of
+seeds 0 to 199,999 were listed on the ECO layout as they had been on the 1.0
+layout, and each seed of the old list was taken out in turn. No seed can
+replace any of 12063 to 171200 and still cover both layouts. Seed 1 has 126
+such replacements, and seed 35 has three (94640, 106734 and 193293), which
+leave the same number of windows drawn only once. Seed 35 was replaced by
+94640. Listed with the draw function, the new list covers 198 of 198 windows
+on each layout. Every ECO run drew exactly the windows computed for its seed.
+
+Seed 1 ran first, on its own, and the other ten ran two at a time at ``-j 4``
+while other jobs shared the machine (load average 10 to 23). The eleven draws
+took 51 minutes from the first start to the last finish.
+
+.. list-table:: DRC draws of the ECO layout
+   :header-rows: 1
+
+   * - Seed
+     - Windows
+     - New windows
+     - Checked so far
+     - drc
+     - Stock markers (not judged)
+     - Minutes
+   * - 1
+     - 40
+     - 40
+     - 40
+     - pass, 0 violations
+     - 39,803
+     - 7.5
+   * - 12063
+     - 40
+     - 32
+     - 72
+     - pass, 0 violations
+     - 40,558
+     - 8.9
+   * - 25613
+     - 40
+     - 26
+     - 98
+     - pass, 0 violations
+     - 40,735
+     - 8.9
+   * - 36818
+     - 40
+     - 17
+     - 115
+     - pass, 0 violations
+     - 39,262
+     - 9.9
+   * - 90808
+     - 40
+     - 17
+     - 132
+     - pass, 0 violations
+     - 40,527
+     - 10.3
+   * - 94640
+     - 40
+     - 13
+     - 145
+     - pass, 0 violations
+     - 39,676
+     - 9.5
+   * - 122321
+     - 40
+     - 15
+     - 160
+     - pass, 0 violations
+     - 39,419
+     - 8.9
+   * - 151197
+     - 40
+     - 10
+     - 170
+     - pass, 0 violations
+     - 39,513
+     - 7.3
+   * - 157200
+     - 40
+     - 12
+     - 182
+     - pass, 0 violations
+     - 38,703
+     - 7.2
+   * - 170399
+     - 40
+     - 8
+     - 190
+     - pass, 0 violations
+     - 40,024
+     - 7.3
+   * - 171200
+     - 40
+     - 8
+     - 198
+     - pass, 0 violations
+     - 40,702
+     - 7.5
+
+Every window of the ECO layout was checked by a passing draw, and no draw
+broke a rule beyond the 15 that stock blocks also break (38,700 to 40,800
+markers in each draw). The SRAM macros are checked as their LEF pins, as on
+the 1.0 layout.
+
+.. list-table:: Coverage of the ECO layout
+   :header-rows: 1
+
+   * - Figure
+     - This run
+   * - windows checked by a passing draw
+     - 198 of 198
+   * - drc_violations, worst draw
+     - 0
+
+::
+
+    drc_windows: die 173.772 x 108.000 um from /var/cache/guillemot_eco_layout/6_final.def: 18 columns of 9.654 um, 11 rows of 9.818 um, 198 windows
+    draw /var/cache/guillemot_drc/eco_seed1: seed 1, drc pass, drc_violations 0, 40 windows
+    draw /var/cache/guillemot_drc/eco_seed12063: seed 12063, drc pass, drc_violations 0, 40 windows
+    draw /var/cache/guillemot_drc/eco_seed25613: seed 25613, drc pass, drc_violations 0, 40 windows
+    draw /var/cache/guillemot_drc/eco_seed36818: seed 36818, drc pass, drc_violations 0, 40 windows
+    draw /var/cache/guillemot_drc/eco_seed90808: seed 90808, drc pass, drc_violations 0, 40 windows
+    draw /var/cache/guillemot_drc/eco_seed94640: seed 94640, drc pass, drc_violations 0, 40 windows
+    draw /var/cache/guillemot_drc/eco_seed122321: seed 122321, drc pass, drc_violations 0, 40 windows
+    draw /var/cache/guillemot_drc/eco_seed151197: seed 151197, drc pass, drc_violations 0, 40 windows
+    draw /var/cache/guillemot_drc/eco_seed157200: seed 157200, drc pass, drc_violations 0, 40 windows
+    draw /var/cache/guillemot_drc/eco_seed170399: seed 170399, drc pass, drc_violations 0, 40 windows
+    draw /var/cache/guillemot_drc/eco_seed171200: seed 171200, drc pass, drc_violations 0, 40 windows
+    coverage: 198 of 198 windows checked; 11 of 11 draws passed
+    drc_windows: PASS every window was checked by a passing draw
+
+The draws were started one by one with the command above, not through
+``make drc_coverage``, and the ECO layout's own sign-off run was not added to
+them. The output above leaves out the window list of each draw. Seed 94640
+has not been run on the 1.0 layout.
