@@ -1,7 +1,7 @@
 // Kit cell models for the proofs
 
-// Left as a black box: the proof scripts turn every flip-flop behind the gate
-// into one that loads only when ENA or SE was high before the clock edge.
+// The gate is a black box here. The proof scripts clock every flip-flop behind it
+// from the core clock and load it only when ENA or SE was high before the edge.
 (* blackbox *)
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,

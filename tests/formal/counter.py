@@ -20,7 +20,7 @@ SHOWN = ["rst", "lane_out_valid", "lane_out_rejected", "lane_out_saturated"] + [
 
 
 def zero_carry(sources, count):
-    """Carry into the high half when the new low half is zero, as in the rejected design."""
+    """Rewrite the high half's update of one count to carry when the new low half is zero."""
     path = next(p for p in sources if p.endswith("dfu_egress.sv"))
     text = open(path).read()
     pattern = rf"(\b{count}_count <= \{{)(.+)(, {count}_sum\[15:0\]\}};)"
@@ -86,7 +86,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", required=True, help="folder of the patched RTL")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--fault", choices=COUNTS, help="give this count the zero-based carry; passes if the proof fails")
+    parser.add_argument("--fault", choices=COUNTS,
+                        help="give this count the zero-based carry; passes if the proof fails")
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
 

@@ -29,19 +29,20 @@ LEVELS = {
     "variance": {
         "top": "pair_variance", "files": VARIANCE_FILES, "wrappers": [], "models": ["cells.sv", "pair_variance.sv"],
         "trace": ["front_enable", "back_enable", "q_value", "u_gold.q_low_8", "u_gold.q_high_8",
-                  "u_gold.weighted_q", "u_gate.weighted_q", "trigger"],
+                  "u_gold.weighted_q", "u_mutant.weighted_q", "trigger"],
     },
     "ingress_lane": {
         "top": "pair_ingress_lane", "files": INGRESS_LANE_FILES, "wrappers": ["ingress_lane.sv"],
         "models": ["cells.sv", "pair_ingress_lane.sv"],
-        "trace": ["rst_n", "gold_always.rst", "s_axis_tvalid", "s_axis_tuser", "gold_always.s_axis_tready",
-                  "gold_lane_valid", "gate_lane_valid", "gold_beat_fused", "gold_always.out_valid",
-                  "gate_always.out_valid", "gold_front_gate_enable", "gate_front_gate_enable", "trigger"],
+        "trace": ["rst_n", "s_axis_tvalid", "s_axis_tuser", "gold_lane_valid", "mutant_lane_valid",
+                  "gold_beat_fused", "gold_front_gate_enable", "mutant_front_gate_enable", "ingress_differ",
+                  "sideband_differ",
+                  "lane_differ", "pixel_differ", "read_differ", "write_differ", "monitor_differ", "trigger"],
     },
     "top": {
         "top": "pair_top", "files": TOP_FILES, "wrappers": [], "models": ["cells.sv", "cuts.sv", "pair_top.sv"],
         "trace": ["rst_n", "s_axis_tvalid", "s_axis_tuser", "s_axis_tlast", "m_axis_tready",
-                  "gold_s_axis_tready", "gate_s_axis_tready", "gold_m_axis_tvalid", "gate_m_axis_tvalid",
+                  "gold_s_axis_tready", "mutant_s_axis_tready", "gold_m_axis_tvalid", "mutant_m_axis_tvalid",
                   "cut_mismatch", "trigger"],
     },
 }
@@ -50,34 +51,19 @@ LEVELS = {
 # is in reset from the first cycle; the rest of the state is arbitrary in every proof.
 IN_RESET = ["u_reset_sync.rst_sync_stage1", "u_reset_sync.rst_sync_stage2", "u_reset_sync.rst_sync_stage3"]
 
-# Survivor 96 is proved in two steps, because its first cycles start from an arbitrary
-# state before reset has acted. The first step checks the first 9 cycles after power-up
-# by bounded model checking, and that at age 5 every flip-flop pair agrees but those of
-# the lane and lane_valid. At age 5 the reset synchronizer holds reset and rst_n is free.
-# The second step starts there for every such pair of states: reset held, lane and
-# lane_valid free in each design, the rest shared, and checks from its second cycle on.
-LANE_STATE = ["u_lane.", "lane_valid", "u_ingress.lane_valid"]
-WINDOW = {"engine": "bmc", "frames": 9, "equal_at_age": 5, "unchecked": LANE_STATE,
-          "parameters": {"HANDOVER_AGE": 5}}
-FROM_AGE_5 = {"engine": "pdr", "hold_high": IN_RESET, "independent": LANE_STATE, "equal_always": True,
-              "parameters": {"FIRST_RESET_CYCLES": 0, "CHECK_FROM": 2, "SYNC_FROM": 1, "SEEN_BY": 3}}
-WHOLE = {"engine": "pdr"}
-
 PROOFS = {
-    "survivor8": {"level": "variance", "mutation": "survivor8", "expect": "equivalent", "steps": [WHOLE]},
-    "survivor8_fault": {"level": "variance", "mutation": "survivor8_fault", "expect": "different",
-                        "steps": [WHOLE]},
-    "survivor95": {"level": "top", "mutation": "survivor95", "expect": "equivalent",
-                   "steps": [{"engine": "pdr", "hold_high": IN_RESET}]},
+    "survivor8": {"level": "variance", "mutation": "survivor8", "expect": "equivalent"},
+    "survivor8_fault": {"level": "variance", "mutation": "survivor8_fault", "expect": "different"},
+    "survivor95": {"level": "top", "mutation": "survivor95", "expect": "equivalent", "hold_high": IN_RESET},
     "survivor95_fault": {"level": "top", "mutation": "survivor95_fault", "expect": "different",
-                         "steps": [{"engine": "pdr", "hold_high": IN_RESET}]},
+                         "hold_high": IN_RESET},
     "survivor96": {"level": "ingress_lane", "mutation": "survivor96", "expect": "equivalent",
-                   "steps": [WINDOW, FROM_AGE_5]},
+                   "abstract_multipliers": True},
     "survivor96_fault": {"level": "ingress_lane", "mutation": "survivor96_fault", "expect": "different",
-                         "steps": [WINDOW, FROM_AGE_5]},
+                         "abstract_multipliers": True},
     # the same mutant with rst_n low for one cycle only, below the specified minimum
     "survivor96_short_reset": {"level": "ingress_lane", "mutation": "survivor96", "expect": "different",
-                               "steps": [{"engine": "pdr", "parameters": {"RESET_CYCLES": 1}}]},
+                               "abstract_multipliers": True, "parameters": {"RESET_CYCLES": 1}},
 }
 
 
@@ -102,7 +88,7 @@ def elaborate(work, rtl, level, mutant_files, parameters):
 def write_model(work, level):
     """Map the prepared pair to an AIGER model, keeping the names that the trace reads."""
     script = os.path.join(work, "model.ys")
-    keep = " ".join(f"w:{name}" for name in level["trace"] + ["gold_*", "gate_*", "cut_agree.*"])
+    keep = " ".join(f"w:{name}" for name in level["trace"] + ["gold_*", "mutant_*", "cut_agree.*"])
     with open(script, "w") as handle:
         handle.write(f"read_json {os.path.join(work, 'prepared.json')}\n")
         handle.write(f"hierarchy -top {level['top']}\n")
@@ -133,21 +119,18 @@ def constant_false(path):
         return handle.readline().strip() == b"0"
 
 
-def prove(work, step, pdr_seconds, timeout):
+def prove(work, pdr_seconds, timeout):
     """Merge the registers that signal correspondence proves equal, then run property-directed
-    reachability, or bounded model checking for a bounded step, on what is left; return the
-    verdict, the frame of a difference and seconds."""
+    reachability on what is left; return the verdict, the frame of a difference and seconds."""
     cex = os.path.join(work, "counterexample.cex")
     if os.path.exists(cex):
         os.remove(cex)
     reduced = os.path.join(work, "reduced.aig")
-    engine = f"bmc3 -F {step['frames']}" if step["engine"] == "bmc" else f"pdr -T {pdr_seconds}"
     commands = (f"read_aiger {os.path.join(work, 'model.aig')}; print_stats; &get; &scorr; &put; dc2; "
-                f"print_stats; write_aiger {reduced}; {engine}; write_cex -a {cex}")
+                f"print_stats; write_aiger {reduced}; pdr -T {pdr_seconds}; write_cex -a {cex}")
     code, output, seconds = flow.run_tool(["yosys-abc", "-c", commands], os.path.join(work, "prove.log"), timeout)
     for line in output.splitlines():
-        if re.search(r"i/o =|Invariant F|Verification of invariant|Property proved|was asserted|[Tt]imeout|"
-                     r"No output", line):
+        if re.search(r"i/o =|Invariant F|Verification of invariant|Property proved|was asserted|[Tt]imeout", line):
             flow.say(NAME, "abc: " + re.sub(r"\x1b\[[0-9;]*m", "", line).strip())
     if code != 0:
         return "undecided", None, seconds
@@ -155,9 +138,6 @@ def prove(work, step, pdr_seconds, timeout):
         flow.say(NAME, "signal correspondence alone leaves the mismatch output constant 0")
         return "equivalent", None, seconds
     if "Property proved" in output and "Verification of invariant" in output and "was successful" in output:
-        return "equivalent", None, seconds
-    bounded = re.search(r"No output (?:asserted|failed) in (\d+) frames", output)
-    if step["engine"] == "bmc" and bounded and int(bounded.group(1)) >= step["frames"] and "was asserted" not in output:
         return "equivalent", None, seconds
     frame = re.search(r"was asserted in frame (\d+)", output)
     if frame and os.path.exists(cex):
@@ -243,46 +223,16 @@ def replay(work, level, frame):
         raise flow.ProofError("the replayed counterexample does not reach the difference")
     flow.say(NAME, f"first difference in cycle {frame}, counting the power-up cycle as 0")
     for name in sorted(changes):
-        if name.startswith("gold_") and "gate_" + name[5:] in changes:
+        if name.startswith("gold_") and "mutant_" + name[5:] in changes:
             gold = value_at(changes[name], final)
-            gate = value_at(changes["gate_" + name[5:]], final)
-            if gold != gate:
-                bits = [len(gold) - 1 - index for index, pair in enumerate(zip(gold, gate)) if pair[0] != pair[1]]
-                where = f" (bits {', '.join(map(str, bits[:8]))})" if len(gold) > 1 and len(gold) == len(gate) else ""
-                flow.say(NAME, f"cycle {frame}: {name[5:]} original {show(gold)}, mutant {show(gate)}{where}")
+            mutant = value_at(changes["mutant_" + name[5:]], final)
+            if gold != mutant:
+                bits = [len(gold) - 1 - index for index, pair in enumerate(zip(gold, mutant)) if pair[0] != pair[1]]
+                where = f" (bits {', '.join(map(str, bits[:8]))})" if len(gold) > 1 and len(gold) == len(mutant) else ""
+                flow.say(NAME, f"cycle {frame}: {name[5:]} original {show(gold)}, mutant {show(mutant)}{where}")
         if name.startswith("cut_agree.") and value_at(changes[name], final) == "0":
             flow.say(NAME, f"cycle {frame}: inputs of cut {name[10:]} differ")
     return rows
-
-
-def run_step(args, work, rtl, level, proof, step):
-    """Elaborate, prepare and prove one step; return its verdict."""
-    mutant_files = mutate.write_mutant(rtl, level["files"], proof["mutation"], os.path.join(work, "mutant"),
-                                       "mutant_", [os.path.join(flow.HERE, name) for name in level["wrappers"]])
-    seconds = elaborate(work, rtl, level, mutant_files, step.get("parameters", {}))
-    flow.say(NAME, f"elaborated both designs in {seconds:.0f} s")
-    command = [sys.executable, os.path.join(flow.HERE, "prepare.py"), "--top", level["top"]]
-    command += [option for name in step.get("hold_high", []) for option in ("--hold-high", name)]
-    command += [option for name in step.get("independent", []) for option in ("--independent", name)]
-    command += [option for name in step.get("unchecked", []) for option in ("--unchecked", name)]
-    if "equal_at_age" in step:
-        command += ["--equal-at-age", str(step["equal_at_age"])]
-    if step.get("equal_always"):
-        command += ["--equal-always"]
-    command += [os.path.join(work, "pair.json"), os.path.join(work, "prepared.json")]
-    code, output, _ = flow.run_tool(command, os.path.join(work, "prepare.log"), 900)
-    print(output, end="")
-    if code != 0:
-        raise flow.ProofError("preparing the netlist failed")
-    seconds = write_model(work, level)
-    flow.say(NAME, f"wrote the model in {seconds:.0f} s")
-
-    verdict, frame, seconds = prove(work, step, args.pdr_seconds, args.timeout)
-    bound = f" for {step['frames']} cycles" if step["engine"] == "bmc" and verdict == "equivalent" else ""
-    flow.say(NAME, f"{verdict}{bound} after {seconds:.0f} s of proof")
-    if verdict == "different":
-        replay(work, level, frame)
-    return verdict
 
 
 def main():
@@ -294,22 +244,36 @@ def main():
     parser.add_argument("--timeout", type=int, default=2400)
     args = parser.parse_args()
 
+    # name the lines after the proof, since several proofs may run at once
+    global NAME
+    NAME = f"formal_{args.proof}"
     proof = PROOFS[args.proof]
     level = LEVELS[proof["level"]]
-    flow.say(NAME, f"{args.proof}: {proof['level']} level, mutation {proof['mutation']}, "
-             f"expected {proof['expect']}")
+    work = os.path.abspath(os.path.join(args.work, args.proof))
+    os.makedirs(work, exist_ok=True)
+    flow.say(NAME, f"{proof['level']} level, mutation {proof['mutation']}, expected {proof['expect']}")
 
-    # every step must prove equivalence, and one difference ends the run
-    verdict = "equivalent"
-    for number, step in enumerate(proof["steps"], 1):
-        work = os.path.abspath(os.path.join(args.work, args.proof, f"step{number}"))
-        os.makedirs(work, exist_ok=True)
-        flow.say(NAME, f"step {number} of {len(proof['steps'])}: " + ", ".join(
-            f"{key} {value}" for key, value in step.items()))
-        verdict = run_step(args, work, args.rtl, level, proof, step)
-        if verdict != "equivalent":
-            break
-    flow.finish(NAME, verdict == proof["expect"], f"{args.proof}: {verdict}, expected {proof['expect']}",
+    mutant_files = mutate.write_mutant(args.rtl, level["files"], proof["mutation"], os.path.join(work, "mutant"),
+                                       "mutant_", [os.path.join(flow.HERE, name) for name in level["wrappers"]])
+    seconds = elaborate(work, args.rtl, level, mutant_files, proof.get("parameters", {}))
+    flow.say(NAME, f"elaborated both designs in {seconds:.0f} s")
+    command = [sys.executable, os.path.join(flow.HERE, "prepare.py"), "--top", level["top"]]
+    command += [option for name in proof.get("hold_high", []) for option in ("--hold-high", name)]
+    if proof.get("abstract_multipliers"):
+        command += ["--abstract-multipliers"]
+    command += [os.path.join(work, "pair.json"), os.path.join(work, "prepared.json")]
+    code, output, _ = flow.run_tool(command, os.path.join(work, "prepare.log"), 900)
+    print(output, end="")
+    if code != 0:
+        raise flow.ProofError("preparing the netlist failed")
+    seconds = write_model(work, level)
+    flow.say(NAME, f"wrote the model in {seconds:.0f} s")
+
+    verdict, frame, seconds = prove(work, args.pdr_seconds, args.timeout)
+    flow.say(NAME, f"{verdict} after {seconds:.0f} s of proof")
+    if verdict == "different":
+        replay(work, level, frame)
+    flow.finish(NAME, verdict == proof["expect"], f"{verdict}, expected {proof['expect']}",
                 could_run=verdict != "undecided")
 
 

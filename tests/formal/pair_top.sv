@@ -46,13 +46,13 @@ module pair_top (
   logic         gold_m_axis_tlast;
   logic         gold_tdo;
   logic [15:0]  gold_scan_out;
-  logic         gate_s_axis_tready;
-  logic [191:0] gate_m_axis_tdata;
-  logic [15:0]  gate_m_axis_tuser;
-  logic         gate_m_axis_tvalid;
-  logic         gate_m_axis_tlast;
-  logic         gate_tdo;
-  logic [15:0]  gate_scan_out;
+  logic         mutant_s_axis_tready;
+  logic [191:0] mutant_m_axis_tdata;
+  logic [15:0]  mutant_m_axis_tuser;
+  logic         mutant_m_axis_tvalid;
+  logic         mutant_m_axis_tlast;
+  logic         mutant_tdo;
+  logic [15:0]  mutant_scan_out;
 
   // scan_en and test_mode are held low, as in functional use
   guillemot_dfu u_gold (
@@ -79,38 +79,38 @@ module pair_top (
     .scan_out      (gold_scan_out)
   );
 
-  mutant_guillemot_dfu u_gate (
+  mutant_guillemot_dfu u_mutant (
     .clk           (clk),
     .rst_n         (rst_n),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tlast  (s_axis_tlast),
-    .s_axis_tready (gate_s_axis_tready),
-    .m_axis_tdata  (gate_m_axis_tdata),
-    .m_axis_tuser  (gate_m_axis_tuser),
-    .m_axis_tvalid (gate_m_axis_tvalid),
-    .m_axis_tlast  (gate_m_axis_tlast),
+    .s_axis_tready (mutant_s_axis_tready),
+    .m_axis_tdata  (mutant_m_axis_tdata),
+    .m_axis_tuser  (mutant_m_axis_tuser),
+    .m_axis_tvalid (mutant_m_axis_tvalid),
+    .m_axis_tlast  (mutant_m_axis_tlast),
     .m_axis_tready (m_axis_tready),
     .tck           (tck),
     .trst_n        (trst_n),
     .tms           (tms),
     .tdi           (tdi),
-    .tdo           (gate_tdo),
+    .tdo           (mutant_tdo),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
     .scan_in       (scan_in),
-    .scan_out      (gate_scan_out)
+    .scan_out      (mutant_scan_out)
   );
 
   // compare every output in every cycle, valid or not
   logic [227:0] gold_outputs;
-  logic [227:0] gate_outputs;
+  logic [227:0] mutant_outputs;
 
   assign gold_outputs = {gold_s_axis_tready, gold_m_axis_tvalid, gold_m_axis_tdata, gold_m_axis_tuser,
                          gold_m_axis_tlast, gold_tdo, gold_scan_out};
-  assign gate_outputs = {gate_s_axis_tready, gate_m_axis_tvalid, gate_m_axis_tdata, gate_m_axis_tuser,
-                         gate_m_axis_tlast, gate_tdo, gate_scan_out};
-  assign output_mismatch = !powerup && gold_outputs != gate_outputs;
+  assign mutant_outputs = {mutant_s_axis_tready, mutant_m_axis_tvalid, mutant_m_axis_tdata, mutant_m_axis_tuser,
+                           mutant_m_axis_tlast, mutant_tdo, mutant_scan_out};
+  assign output_mismatch = !powerup && gold_outputs != mutant_outputs;
 
 endmodule

@@ -41,9 +41,9 @@ module pair_variance (
   logic signed [15:0] gold_weighted_i;
   logic signed [15:0] gold_weighted_q;
   logic [12:0]        gold_weight;
-  logic signed [15:0] gate_weighted_i;
-  logic signed [15:0] gate_weighted_q;
-  logic [12:0]        gate_weight;
+  logic signed [15:0] mutant_weighted_i;
+  logic signed [15:0] mutant_weighted_q;
+  logic [12:0]        mutant_weight;
 
   dfu_variance u_gold (
     .front_clk  (front_clk),
@@ -59,7 +59,7 @@ module pair_variance (
     .weight_out (gold_weight)
   );
 
-  mutant_dfu_variance u_gate (
+  mutant_dfu_variance u_mutant (
     .front_clk  (front_clk),
     .back_clk   (back_clk),
     .tap_sum    (tap_sum),
@@ -68,13 +68,14 @@ module pair_variance (
     .weight     (weight),
     .i_value    (i_value),
     .q_value    (q_value),
-    .weighted_i (gate_weighted_i),
-    .weighted_q (gate_weighted_q),
-    .weight_out (gate_weight)
+    .weighted_i (mutant_weighted_i),
+    .weighted_q (mutant_weighted_q),
+    .weight_out (mutant_weight)
   );
 
   // compare every output in every cycle
   assign output_mismatch = !powerup
-                           && {gold_weighted_i, gold_weighted_q, gold_weight} != {gate_weighted_i, gate_weighted_q, gate_weight};
+                           && {gold_weighted_i, gold_weighted_q, gold_weight}
+                              != {mutant_weighted_i, mutant_weighted_q, mutant_weight};
 
 endmodule

@@ -12,7 +12,7 @@ import formal_flow as flow  # noqa: E402
 NAME = "prepare"
 GATE_CELL = "ICGx1_ASAP7_75t_R"
 GOLD = "u_gold."
-MUTANT = "u_gate."
+MUTANT = "u_mutant."
 
 
 def binary(value, width=32):
@@ -131,17 +131,8 @@ def register_key(names, bits, prefix):
     return keys
 
 
-def selected(patterns, cell_name, prefix, keys):
-    """True if a pattern starts the flip-flop's cell path or names one of its registers."""
-    # Yosys names a flip-flop after its driver or memory, as in "$driver$u_gate.u_lane.gain_1".
-    path = cell_name.split(prefix, 1)[1] if prefix in cell_name else cell_name
-    return any(path.startswith(pattern) or any(key[0] == pattern for key in keys) for pattern in patterns)
-
-
-def share_power_up(netlist, powerup, held_high, independent, unchecked):
-    """Load the same arbitrary value into each pair of flip-flops at the first edge, 1 into those
-    held high, and a value of its own into each mutant flip-flop that is independent.
-    Return the pairs as (key, original bit, mutant bit, left out of the state check)."""
+def share_power_up(netlist, powerup, held_high):
+    """Load the same arbitrary value into each pair of flip-flops at the first edge, or 1 where held high."""
     names = bit_names(netlist)
     flops = {GOLD: [], MUTANT: []}
     for name, cell in netlist.cells.items():
@@ -161,7 +152,6 @@ def share_power_up(netlist, powerup, held_high, independent, unchecked):
     width = sum(len(keys) for _, keys in flops[GOLD])
     state = netlist.add_input("powerup_state", width)
     by_key = {}
-    gold_q = {}
     position = 0
     for name, keys in flops[GOLD]:
         value = state[position:position + len(keys)]
@@ -169,53 +159,71 @@ def share_power_up(netlist, powerup, held_high, independent, unchecked):
         value = ["1" if key[0] in held_high else bit for key, bit in zip(keys, value)]
         by_key.update(zip(keys, value))
         pins = netlist.cells[name]["connections"]
-        gold_q.update(zip(keys, pins["Q"]))
         pins["D"] = netlist.mux([powerup], pins["D"], value, "powerup_load")
 
     unpaired = []
-    pairs = []
-    own = [(name, keys) for name, keys in flops[MUTANT] if selected(independent, name, MUTANT, keys)]
-    own_state = netlist.add_input("powerup_state_mutant", sum(len(keys) for _, keys in own)) if own else []
-    position = 0
     for name, keys in flops[MUTANT]:
         missing = [key for key in keys if key not in by_key]
         if missing:
             unpaired.append(f"{missing[0][0]}[{missing[0][1]}]")
             continue
         pins = netlist.cells[name]["connections"]
-        alone = (name, keys) in own
-        if alone:
-            value = own_state[position:position + len(keys)]
-            position += len(keys)
-        else:
-            value = [by_key[key] for key in keys]
-        pins["D"] = netlist.mux([powerup], pins["D"], value, "powerup_load")
-        left_out = alone or selected(unchecked, name, MUTANT, keys)
-        pairs += [(key, gold_q[key], bit, left_out) for key, bit in zip(keys, pins["Q"])]
+        pins["D"] = netlist.mux([powerup], pins["D"], [by_key[key] for key in keys], "powerup_load")
     if unpaired:
         raise flow.ProofError(f"{len(unpaired)} mutant flip-flops have no twin, first {unpaired[0]}")
     missing = set(held_high) - {key[0] for key in by_key}
     if missing:
         raise flow.ProofError(f"no flip-flop {sorted(missing)[0]} to hold high")
-    return len(flops[GOLD]), width, len(own), pairs
+    return len(flops[GOLD]), width
 
 
-def state_check(netlist, pairs, age, powerup):
-    """A bit that rises if any flip-flop pair that is not left out differs, when the harness
-    age reaches the given value, or after power-up if no age is given."""
-    checked = [(gold, mutant) for _, gold, mutant, left_out in pairs if not left_out]
-    equal = netlist.binary_cell("$eq", [gold for gold, _ in checked], [mutant for _, mutant in checked], 1,
-                                "state_equal")
-    if age is None:
-        at_age = netlist.unary("$not", [powerup], 1, "state_age")
-    else:
-        age_bits = netlist.nets["age"]["bits"]
-        at_age = netlist.binary_cell("$eq", age_bits, [str((age >> index) & 1) for index in range(len(age_bits))],
-                                     1, "state_age")
-    differ = netlist.unary("$not", equal, 1, "state_differ")
-    mismatch = netlist.binary_cell("$and", at_age, differ, 1, "state_mismatch")
-    netlist.nets["state_mismatch"] = {"hide_name": 0, "bits": mismatch, "attributes": {}}
-    return mismatch, len(checked)
+def abstract_multipliers(netlist):
+    """Replace each pair of multipliers by free values: the original's product is any value,
+    and the mutant's equals it when both have the same operands and is any value otherwise.
+    Every real multiplier behaves so, so the model allows at least what the designs do."""
+    names = bit_names(netlist)
+
+    def operand(bits, prefix):
+        keys = []
+        for bit in bits:
+            if isinstance(bit, str):
+                keys.append(("constant", bit))
+                continue
+            key = register_key(names, [bit], prefix)
+            if key is None:
+                return None
+            keys += key
+        return tuple(keys)
+
+    found = {GOLD: {}, MUTANT: {}}
+    for name, cell in netlist.cells.items():
+        if cell["type"] != "$mul":
+            continue
+        source = os.path.basename(cell.get("attributes", {}).get("src", "").split("|")[0])
+        pins = cell["connections"]
+        for prefix in (GOLD, MUTANT):
+            a_key = operand(pins["A"], prefix)
+            b_key = operand(pins["B"], prefix)
+            if a_key is not None and b_key is not None:
+                key = (source, a_key, b_key)
+                if key in found[prefix]:
+                    raise flow.ProofError(f"two multipliers at {source} take the same operands")
+                found[prefix][key] = name
+                break
+
+    # A multiplier whose operands have no name in either design stays as it is.
+    paired = [key for key in found[GOLD] if key in found[MUTANT]]
+    for key in paired:
+        gold_name = found[GOLD][key]
+        gold = netlist.cells.pop(gold_name)["connections"]
+        mutant = netlist.cells.pop(found[MUTANT][key])["connections"]
+        width = len(gold["Y"])
+        product = netlist.add_input(f"product.{gold_name}", width)
+        other = netlist.add_input(f"product_other.{gold_name}", width)
+        same = netlist.binary_cell("$eq", gold["A"] + gold["B"], mutant["A"] + mutant["B"], 1, "same_operands")
+        netlist.buffer(product, gold["Y"], "product")
+        netlist.buffer(netlist.mux(same, other, product, "mutant_product"), mutant["Y"], "product")
+    return len(paired)
 
 
 def cut_points(netlist):
@@ -258,14 +266,13 @@ def cut_points(netlist):
     return sorted(cuts), all_agree
 
 
-def trigger(netlist, powerup, all_agree, state_mismatch):
-    """One output that rises at the first difference of the outputs, the cut inputs or the state."""
+def trigger(netlist, powerup, all_agree):
+    """One output that rises at the first difference of the outputs or the cut inputs."""
     output_mismatch = netlist.ports.pop("output_mismatch")["bits"]
     excused = netlist.binary_cell("$or", all_agree, [powerup], 1, "cut_agree_or_powerup")
     cut_mismatch = netlist.unary("$not", excused, 1, "cut_mismatch")
     netlist.nets["cut_mismatch"] = {"hide_name": 0, "bits": cut_mismatch, "attributes": {}}
-    bits = netlist.binary_cell("$or", output_mismatch, cut_mismatch, 1, "output_or_cut")
-    bits = netlist.binary_cell("$or", bits, state_mismatch, 1, "trigger")
+    bits = netlist.binary_cell("$or", output_mismatch, cut_mismatch, 1, "trigger")
     netlist.ports["trigger"] = {"direction": "output", "bits": bits}
     netlist.nets["trigger"] = {"hide_name": 0, "bits": bits, "attributes": {}}
 
@@ -275,14 +282,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--hold-high", action="append", default=[],
                         help="flip-flop of both designs that powers up at 1 instead of an arbitrary value")
-    parser.add_argument("--independent", action="append", default=[],
-                        help="instance path or register whose mutant flip-flops power up with values of their own")
-    parser.add_argument("--unchecked", action="append", default=[],
-                        help="instance path or register left out of the state check")
-    parser.add_argument("--equal-at-age", type=int,
-                        help="check that every other flip-flop pair agrees when the harness age reaches this")
-    parser.add_argument("--equal-always", action="store_true",
-                        help="check that every other flip-flop pair agrees in every cycle after power-up")
+    parser.add_argument("--abstract-multipliers", action="store_true",
+                        help="replace each pair of multipliers by free products that agree for equal operands")
     parser.add_argument("source")
     parser.add_argument("target")
     args = parser.parse_args()
@@ -294,22 +295,15 @@ def main():
 
     gates, gated = ungate(netlist, clock)
     flow.say(NAME, f"{gates} clock gates removed, {gated} flip-flops given their load enables")
-    cells, width, own, pairs = share_power_up(netlist, powerup, set(args.hold_high), args.independent,
-                                              args.unchecked)
+    cells, width = share_power_up(netlist, powerup, set(args.hold_high))
     flow.say(NAME, f"{cells} flip-flop cells of each design start from one arbitrary state of {width} bits")
     for name in args.hold_high:
         flow.say(NAME, f"{name} powers up at 1 in both designs")
-    if own:
-        flow.say(NAME, f"{own} mutant flip-flop cells power up with values of their own "
-                 f"({', '.join(args.independent)})")
-    state_mismatch = ["0"]
-    if args.equal_at_age is not None or args.equal_always:
-        state_mismatch, compared = state_check(netlist, pairs, args.equal_at_age, powerup)
-        when = f"at age {args.equal_at_age}" if args.equal_at_age is not None else "in every cycle"
-        flow.say(NAME, f"{compared} flip-flop bit pairs must agree {when}")
+    if args.abstract_multipliers:
+        flow.say(NAME, f"{abstract_multipliers(netlist)} pairs of multipliers replaced by free products")
     checked, all_agree = cut_points(netlist)
     flow.say(NAME, f"{len(checked)} cut cells shared and their inputs compared")
-    trigger(netlist, powerup, all_agree, state_mismatch)
+    trigger(netlist, powerup, all_agree)
 
     with open(args.target, "w") as handle:
         json.dump(data, handle)
