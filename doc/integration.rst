@@ -16,6 +16,35 @@ place, time, supply and test the block. Every figure on it comes from run
 010, the release run of release 1.0 (see the run table in runs/), unless it
 names another run.
 
+Revision 2
+----------
+
+Release 1.1 is revision 2 of the block, made as an ECO on the routed
+database of release 1.0. For a chip team it changes the following:
+
+* The status packet's rejected and gated counts are 32 bits and wrap. The low
+  halves stay in beat 0 bits [79:64] and [95:80], the high halves are in beat
+  0 bits [167:152] and [183:168], and beat 1 bits [23:20] read 2. A driver
+  that reads status should take a count as the two halves together and check
+  the revision field (Guillemot-DFU interface, Status).
+* The IDCODE reads 0x2DF00001.
+* Ports, pins, outline, power grid, bumps, clock and port budgets, latency
+  and throughput are unchanged. About 0.4% of the cells changed, near the
+  egress counters and the output FIFO head.
+
+The views of revision 2 are built by ``make eco_views`` into
+``build/eco/flow/views`` and must replace those of release 1.0: the GDS, the
+netlists, the SPEF, the Liberty models and the scan chain file all change.
+The LEF and the mode SDC have the same content, since pins and budgets did not
+move. The scan chains are 789 and 790 flops long, two longer than in 1.0,
+because the 32 new flops went two into each chain. Figures on this page that
+differ between the releases are given for both, naming run 010 for 1.0 and
+run 013, the release run of 1.1, for 1.1. In run 013 the 1.1 layout has
+setup slack of +25.7 ps at SS and hold slack of +3.8 ps at FF in every mode,
+clock skew of 33.2 ps, and a mean clock latency of 224.4 ps at SS against
+224.2 ps in 1.0, since its tree gained only two leaf clones sized to the
+leaves they copy.
+
 Pins
 ----
 
@@ -287,6 +316,10 @@ falls on them, or run the IR analysis again with the real positions.
      - 18.31 mA
      - 22.89 mA
 
+In release 1.1 (run 013) the bump currents move by at most 0.05 mA: from
+16.07 mA at bump B to 25.20 mA at bump G, 31.50 mA at 1.25 times, at a virus
+power of 56.9 mW with the same worst drop of 2.31% (16.2 mV, VSS).
+
 Each bump joins the three M9 straps of its own net under its 16 um pad. The
 virus power of run 010 is 56.8 mW, of which the eight
 SRAMs count exactly 16 mW, and its worst static drop is 2.31% (16.2 mV, on VSS) per
@@ -312,8 +345,9 @@ synchronizer are not on the chains.
 ``make views`` writes the chains as traced from the final netlist into
 ``build/flow/views/guillemot_dfu_scan_chains.txt``: for each chain, its
 ``scan_in`` and ``scan_out`` ports,
-its length and its flip-flops in shift order. The chains of run 010
-hold 787 or 788 flip-flops.
+its length and its flip-flops in shift order. The chains of release 1.0
+(run 010) hold 787 or 788 flip-flops, and those of release 1.1 hold 789 or
+790 (``make eco_views`` writes them into ``build/eco/flow/views``).
 
 Memory test and TAP
 ~~~~~~~~~~~~~~~~~~~
@@ -328,7 +362,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register.
      - Data register
    * - IDCODE
      - 0001
-     - 32 bits, 0x1DF00001, selected by Test-Logic-Reset
+     - 32 bits, 0x2DF00001 in release 1.1 (0x1DF00001 in 1.0), selected by
+       Test-Logic-Reset
    * - MBIST_RUN
      - 0100
      - 1 bit, the test request, written in Update-DR
@@ -397,9 +432,9 @@ register each, selected by ``tdata[4:0]``.
 
 A beat with ``s_axis_tuser[1:0]`` = 2 requests a two-beat status packet,
 which leaves in order with the fused beats. The first beat counts pixel
-beats, fused beats, rejected and saturated subframes and configuration
-beats. The second gives the active tolerance and threshold, the shadow and
-swap state, the memory test state and fail mask, the address 17 control in
+beats, fused beats, rejected and saturated subframes (32 bits each in release
+1.1, split over two fields) and configuration beats. The second gives the active tolerance and threshold, the shadow and
+swap state, the status revision (2 in release 1.1), the memory test state and fail mask, the address 17 control in
 bit 35, and in bit 36 whether every clock gate was enabled on every cycle
 since the previous status packet.
 

@@ -1,6 +1,59 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is revision 2 of ``guillemot_dfu``, made as an ECO on the routed
+database of release 1.0 and signed off by run 013 in the run table: ``make
+signoff`` from a clean checkout of commit 62c5c24 with an empty build folder,
+which rebuilt and signed off release 1.0, then applied the ECO and signed it
+off. ``signoff run signoff/guillemot_dfu_eco.toml --release`` printed
+``SIGNOFF PASS`` with the pending list empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Change
+     - Effect at the ports
+   * - Rejected and gated counts of the status packet
+     - 32 bits, wrapping, in place of 16 saturating bits. The low halves stay
+       in beat 0 [79:64] and [95:80], the high halves are in beat 0
+       [167:152] and [183:168].
+   * - Status revision field
+     - Beat 1 [23:20] reads 2 (zero in release 1.0).
+   * - IDCODE
+     - 0x2DF00001 (version 2).
+
+Ports, pins, outline, power grid, budgets, latency and throughput are those
+of release 1.0. The ECO added 790 cells, removed 439, resized 28 and moved 18
+of the 1.0 layout, and routed 2,435 nets again (sign-off's frozen check
+against the 1.0 database). Every DRC window of both layouts was checked by
+extra sign-off draws (runs/011).
+
+The views of release 1.1 are built by ``make eco_views`` into
+``build/eco/flow/views``, as listed in Integration notes, Revision 2.
+
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No sign-off item was open when release 1.1 was signed off. These items stay
+open outside the sign-off.
+
+* The project's own proof of the revision 2 hand-off netlist against the
+  patched RTL gives no answer (runs/012), so ``make eco_check_views``, and
+  with it ``make signoff``, ends with a failure. Sign-off's rtl check proved
+  that netlist against the patched RTL (508 points on random cycles, as in
+  1.0), and the chain of sign-off's equiv check and ``make equiv_synth``
+  proves it in full.
+* A mutant of the new logic, a high-half toggle term of the gated count
+  stuck at 0, survives the bench, because the bench cannot reach a high half
+  of 16. The counter proof finds it (runs/012).
+* The items of release 1.0 below, apart from the three survivors, which are
+  now proved equivalent (runs/014; survivor 96 on ingress and lane 0 under the
+  four-cycle minimum reset, with a written argument up to the block).
+
 Release 1.0
 -----------
 

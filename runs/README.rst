@@ -131,6 +131,46 @@ SRAMs, in um2.
      - 0
      - 0
      - 9,016
+   * - 011
+     - 4788d28
+     - DRC draws over every window of the 1.0 and ECO layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - 012
+     - 4560068
+     - revision 2 ECO stage, its sign-off, own checks and views
+     - 57,143 placed
+     - +25.7
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 9,058
+   * - 013
+     - 62c5c24
+     - make signoff from a clean checkout, releases 1.0 and 1.1: SIGNOFF PASS twice
+     - 57,143 placed (ECO)
+     - +25.7
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 9,058
+   * - 014
+     - c78375f
+     - proofs of the three mutation survivors of 1.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The cell counts of run 001 come from synthesis of the whole top with a
 clocks-and-ports constraint file and include the clock gates and SRAM wrappers.
