@@ -18,7 +18,10 @@ commit 62c5c24 with an empty build folder. It rebuilt release 1.0 and printed
 `SIGNOFF PASS` for `signoff run signoff/guillemot_dfu.toml --release`, then
 applied the ECO and printed `SIGNOFF PASS` for `signoff run
 signoff/guillemot_dfu_eco.toml --release`, each with the pending list empty.
-Release 1.0 (run 010, commit 1e310fa) stays as it was. See
+Release 1.0 (run 010, commit 1e310fa) stays as it was. The commits after
+62c5c24 change only documents, the CI set-up, the seed list of the extra DRC
+draws and the survivor proofs, none of which the layouts or the sign-off runs
+read. See
 [doc/release_notes.rst](doc/release_notes.rst) and the
 [integration notes](doc/integration.rst).
 
@@ -124,8 +127,9 @@ The project needs the machine's `signoff` command, which is its sign-off: only
 `SIGNOFF PASS` from `signoff run signoff/guillemot_dfu.toml` signs the design off.
 Synthesis, layout, simulation and equivalence use the tools named in
 [tools/README.rst](tools/README.rst), which also gives their versions and the step
-each one runs. OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Verilator, KLayout
-and Python 3 with NumPy, pytest and docutils are needed as well.
+each one runs. OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Verilator, KLayout,
+Yosys with ABC (the formal proofs in `tests/formal/`), GNU patch and Python 3
+with NumPy, pytest and docutils are needed as well.
 
 ## Building and testing
 
