@@ -55,7 +55,7 @@ decided something is in [runs/](runs/README.rst).
 | Outline | about 1.6:1, 52% at RTL freeze | 169.452 x 103.68 um core, 1.63:1, 51.9% at freeze | unchanged | yes |
 | Die area (goal) | at most 18,770 um2 | 18,767.4 um2 | 18,767.4 um2 | yes |
 | Router violations, DRC, LVS | none | 0, 0, pass | 0, 0, pass | yes |
-| DRC windows checked by sign-off draws (runs/011) | the whole die | 40 of 198 in the run; 198 of 198 with ten more draws | 40 of 198 in the run; 198 of 198 with ten more draws | yes |
+| DRC windows checked by sign-off draws (runs/011) | the whole die | 40 of 198 in the run; 198 of 198 with eleven more draws | 40 of 198 in the run; 198 of 198 with eleven more draws | yes |
 | Memory test of all eight macros on the final netlist | pass | pass | pass | yes |
 | Coverage, lines and branches | 90% | 99.7%, 99.7% | 99.7%, 99.7% | yes |
 | Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 17 of 20 | yes |
