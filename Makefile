@@ -27,8 +27,9 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF*_ASAP7_75t_R
 
 # The project's synthesis writes the netlist, so the flow's own synthesis step
 # is held off with -o on the files that it would make.
+FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(BUILD) \
 	RESULTS_DIR=$(RESULTS) \
@@ -72,7 +73,7 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) $(SDC)
 # and from the clock tree when a later hook changes, because the flow's own
 # rules do not follow most of them
 LATE_HOOKS := flow/cts.tcl flow/clock_tree.tcl flow/clock_plan.py flow/post_cts.tcl flow/clock_window.tcl flow/vt_mix.tcl flow/route_report.tcl flow/layer_rc.tcl
-$(BUILD)/layout_scripts.stamp: $(filter-out $(LATE_HOOKS) flow/views.tcl flow/picture.tcl,$(wildcard flow/*.tcl)) flow/config.mk
+$(BUILD)/layout_scripts.stamp: $(filter-out $(LATE_HOOKS) flow/views.tcl flow/picture.tcl,$(wildcard flow/*.tcl)) $(FLOW_CONFIG)
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	touch $@
@@ -163,6 +164,7 @@ gds: final
 # The corners' parasitics come first, since the mode constraints resolve their
 # port budgets on the slow tree and the models are written from func's.
 VIEWS := $(BUILD)/views
+VIEW_CONSTRAINTS ?= $(CURDIR)/constraints
 MODES := func shift bist
 CORNER_NAMES := slow typical fast
 VIEW_RUNS := $(foreach corner,$(CORNER_NAMES),parasitics/$(corner)) \
@@ -178,7 +180,7 @@ write_views:
 	  set -- $$(echo $$run | tr / ' '); \
 	  log=$(LOGS)/7_views_$$1_$$2$${3:+_$$3}.log; \
 	  VIEW_STEP=$$1 VIEW_CORNER=$$2 VIEW_MODE=$$3 VIEWS=$(VIEWS) LAYOUT_DB=$(RESULTS)/6_final.odb \
-	  CONSTRAINTS=$(CURDIR)/constraints PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CONSTRAINTS=$(VIEW_CONSTRAINTS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(LAYOUT) flow/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep "^views:" $$log; \
 	done
@@ -273,4 +275,7 @@ signoff: views $(MACRO_VIEW)
 
 # Revision 2, an ECO on the routed database of release 1.0, and the formal proofs
 include eco/eco.mk
+
+# Release 1.2, the 1.25 GHz speed grade of revision 2
+include 1g25/grade.mk
 -include tests/formal/formal.mk

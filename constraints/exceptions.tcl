@@ -1,16 +1,22 @@
 # Guillemot-DFU exceptions
 
+# Take the functional core period
+# The mode files of releases 1.0 and 1.1 predate the variable and leave it unset, which keeps their 889 ps bounds.
+if {![info exists core_clk_period]} {
+  set core_clk_period 889
+}
+
 # Bound the crossings between the core and the TAP
 # Each direction passes a two-flop synchronizer or data held stable behind one, so only the wire delay is bounded, with no hold check.
-# One core_clk period (889 ps) puts a request into one sampling cycle and keeps the qualified status far inside the two tck cycles of its qualifier.
-set_max_delay -ignore_clock_latency -from [get_clocks $core_clock] -to [get_clocks tck] 889
+# One core_clk period puts a request into one sampling cycle and keeps the qualified status far inside the two tck cycles of its qualifier.
+set_max_delay -ignore_clock_latency -from [get_clocks $core_clock] -to [get_clocks tck] $core_clk_period
 set_false_path -hold -from [get_clocks $core_clock] -to [get_clocks tck]
-set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks $core_clock] 889
+set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks $core_clock] $core_clk_period
 set_false_path -hold -from [get_clocks tck] -to [get_clocks $core_clock]
 
 # Bound the core reset input
 # rst_n is asynchronous and enters the three-flop synchronizer, or its bypass with test_mode high. One core_clk period keeps the wire to the synchronizer short and lets every flip-flop behind the bypass see a change within one cycle.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 889
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_clk_period
 set_false_path -hold -from [get_ports rst_n]
 
 # Bound the TAP reset input

@@ -1028,3 +1028,162 @@ and allows for the repair.
 The placement is not kept by the frozen check, because the clone sites and
 resized cells move a few released cells. Ports, pins, pin order and outline
 are kept.
+
+Speed grade 1.25 GHz
+--------------------
+
+Release 1.2 is revision 2 laid out anew with the core clock at 1.25 GHz
+(800 ps) at the slow corner, as a drop-in for the 1.125 GHz block in the same
+slot. Its function is revision 2 bit for bit, and it keeps the outline
+(173.772 x 108.0 um), ports, pin positions and order, bump array and feed
+points, SRAMs, scan ports and 16 chains. Every other target is the
+specification's, so only the core period changes. The grade builds in
+``build/1g25`` from ``1g25/grade.mk``, with its own flow settings
+(``flow/1g25/config.mk``), constraints (``constraints/1g25``), design file
+(``1g25/design.json``) and sign-off configuration
+(``signoff/guillemot_dfu_1g25.toml``). Releases 1.0 and 1.1 keep their files.
+
+Constraints
+~~~~~~~~~~~
+
+Each of the grade's mode files sets the core period once, as
+``core_clk_period``, and the crossing bounds of one core period (core to TAP,
+TAP to core and ``rst_n``) follow it through the shared exceptions. The shift
+mode keeps its 10 ns shift clock and its tester reference of 40% of that
+period. The stream budgets stay at 355 ps in and 400 ps out from the mean
+clock arrival, because the fabric's figures are absolute. The grade's design
+file is at 0.8 ns and its bench runs at ``+period_ns=0.8``, so that the
+virus's activity matches the signed-off period.
+
+Budget
+~~~~~~
+
+.. list-table:: Timing budgets at SS, 800 ps
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Path
+     - Derivation
+     - Left for logic and wire
+   * - Register to register
+     - 800 ps less 25 ps setup uncertainty and about 32 ps of 5% OCV
+     - about 743 ps
+   * - Combine stage, SRAM read to result register
+     - 743 ps less 305 ps SRAM clock-to-output (estimate) and setup
+     - about 415 ps for the forward mux, sector compare and 19-bit add
+   * - Stream inputs to input registers
+     - 800 ps less 355 ps input delay, uncertainty, setup and OCV
+     - about 380 ps
+   * - Output registers to stream outputs
+     - 800 ps less 400 ps output delay, uncertainty and OCV
+     - about 355 ps
+   * - TAP ports
+     - unchanged
+     - 10 ns
+
+The combine stage is a one-cycle loop at ``LANES`` = 4, because the same entry
+can recur on consecutive cycles and the result register forwards into the next
+combine, so no stage can be added inside it (design review, G1). Its repair is
+planned ahead: SLVT on its cone, a faster adder where the report shows the
+add, and the early SRAM clock that the tree already gives. Elsewhere the
+levers are taken in this order: synthesis and repair against 800 ps, a Vt swap
+on the critical cones (SLVT shares the LVT and RVT footprints, so it costs no
+area), upsizing paid for by downsizing elsewhere, and last the latency's three
+spare cycles outside the combine loop. A stage between ingress and the output
+FIFO would lengthen the 20-cycle credit loop, so it must bring one more FIFO
+entry and credit with it (G3).
+
+Release 1.1 at 800 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+The routed 1.1 database was timed against the grade's functional constraints
+with its sign-off parasitics at SS (``scripts/path_classes.tcl``, the worst
+path to each of 26,534 endpoints, sorted by class).
+
+.. list-table:: Release 1.1 setup slack by path class at SS
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst at 889 ps
+     - Worst at 800 ps
+     - Failing at 800 ps
+   * - Lane datapath (variance multipliers)
+     - 7,885
+     - +25.7 ps
+     - -63.3 ps
+     - 278
+   * - Output FIFO and egress (32-bit status counts)
+     - 10,705
+     - +53.3 ps
+     - -35.7 ps
+     - 5
+   * - Combine loop (SRAM read to result register)
+     - 1,219
+     - +75.6 ps
+     - -13.4 ps
+     - 3
+   * - Ingress and configuration (credit count)
+     - 5,474
+     - +111.8 ps
+     - +22.8 ps
+     - 0
+   * - Memory test and TAP
+     - 190
+     - +161.9 ps
+     - +72.9 ps
+     - 0
+   * - SRAM inputs
+     - 614
+     - +212.6 ps
+     - +123.6 ps
+     - 0
+   * - Stream inputs
+     - 215
+     - +204.0 ps
+     - +115.0 ps
+     - 0
+   * - Stream outputs
+     - 211
+     - +256.8 ps
+     - +167.8 ps
+     - 0
+
+Every class loses exactly the 89 ps of the period. The variance multipliers
+are the hardest paths, ahead of the 32-bit carry of revision 2's status counts
+and the combine loop, which misses by far less than the plan's budget feared.
+All 286 failing endpoints lie inside register-to-register logic, so the Vt
+swap and sizing are expected to close them. The stream ports keep over 100 ps.
+
+IR drop and power estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock and the SRAMs' 2.0 mW each does not. Of
+1.1's 56.9 mW virus power, 16 mW are SRAMs, so at 800 ps the rest grows from
+about 40.9 to 45.4 mW, about 61.4 mW in all before the SLVT leakage. The drop
+of 2.31% of VDD at 1.1's power then becomes about 2.5%, against the limit of
+2.4% (3% at 1.25 times the power). The grade therefore needs about 5% less
+drop for the same current. 1.1's worst instances are in the channels between
+the northern SRAMs and along the north edge, farthest from the bumps at
+y = 74 um. The plan adds straps on M5 and M6 there, away from the south pin
+field and the lanes' tracks, and recovers power off the critical paths
+(downsizing, no SLVT where slack allows).
+
+Area ledger
+~~~~~~~~~~~
+
+1.1's layout fills 64.7% of the core (11,367 um2 of cells, taps and SRAMs)
+against the 65% limit, about 50 um2 of headroom (G4). The grade's synthesis at
+800 ps gives 9,358.1 um2 (45,246 cells), 67.1 um2 more than revision 2's
+synthesis at 889 ps (9,291.0 um2, 45,966 cells), before any layout repair. The
+ledger in the grade's run records counts what each repair adds and
+what downsizing returns. A Vt swap moves no area. An upsizing is paid for by
+downsizing elsewhere, and a FIFO entry (about 74 um2 with its credit) would
+need recovered area first. If the rows cannot hold the repaired design, the
+cause is found before any change to the floorplan, and the outline does not
+grow.
+
+Outcome
+~~~~~~~
+
+The outcome is added when the grade is signed off.
