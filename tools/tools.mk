@@ -41,7 +41,7 @@ equiv_views:
 # Equivalence of the synthesized netlist with the RTL (RTL_FILES for another RTL)
 .PHONY: equiv_synth
 equiv_synth:
-	WORK_DIR=$(BUILD)/equiv_synth THREADS=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
+	WORK_DIR=$(BUILD)/equiv_synth$(WORK_SUFFIX) THREADS=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
 	tools/eqcheck/run.sh $(BUILD)/synth/$(DESIGN).v $(BUILD)/synth/stages
 
 # Simulator commands of the own sign-off checks
