@@ -1,7 +1,7 @@
 # Placed design checks
 
 set libs $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {LVT RVT} {
+foreach vt {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     read_liberty [glob $libs/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
   }

@@ -8,7 +8,8 @@ OWN_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
 OWN_SPEF ?= $(RESULTS)/6_final.spef
 OWN_WORK ?= build/own
 OWN_MODES ?= constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
-OWN_CHECKS := own_scan_shift own_reset_x own_clock_skew own_clock_window own_vt_share \
+OWN_FUNC_SDC ?= $(firstword $(OWN_MODES))
+OWN_CHECKS := own_scan_shift own_reset_x own_clock_skew own_clock_insertion own_clock_window own_vt_share \
 	own_utilization own_pins own_clock_slew
 
 OWN = python3 scripts/signoff
@@ -26,8 +27,18 @@ own_reset_x:
 	$(OWN)/reset_x.py --netlist $(OWN_NETLIST) --work $(OWN_WORK)/reset_x --simulator "$(SIM_FOUR_STATE)"
 
 own_clock_skew:
-	$(OWN)/clock_skew.py --def $(OWN_DEF) --sdc constraints/func.sdc --spef-dir $(OWN_SPEF_DIR) \
+	$(OWN)/clock_skew.py --def $(OWN_DEF) --sdc $(OWN_FUNC_SDC) --spef-dir $(OWN_SPEF_DIR) \
 	  --spef $(OWN_SPEF) --work $(OWN_WORK)/clock_skew
+
+# The chip's tree for the slot is balanced to release 1.1's mean insertion delay,
+# measured by this check on the 1.1 layout with its sign-off parasitics (run 013)
+INSERTION_SLOW_PS := 246.9
+INSERTION_FAST_PS := 144.2
+
+own_clock_insertion:
+	$(OWN)/clock_insertion.py --def $(OWN_DEF) --sdc $(OWN_FUNC_SDC) --spef-dir $(OWN_SPEF_DIR) \
+	  --spef $(OWN_SPEF) --work $(OWN_WORK)/clock_insertion \
+	  --reference-slow-ps $(INSERTION_SLOW_PS) --reference-fast-ps $(INSERTION_FAST_PS)
 
 # The layout's own window check serves here too
 own_clock_window:
@@ -59,8 +70,11 @@ own_checks_faults:
 	  --simulator "$(SIM_FOUR_STATE)" --mutate scan-enable,scan_shift with one scan enable tied low)
 	@$(call OWN_FAULT,$(OWN)/reset_x.py --netlist $(OWN_NETLIST) --work $(OWN_WORK)/faults/reset_x \
 	  --simulator "$(SIM_FOUR_STATE)" --mutate open-tdo,reset_x with tdo cut from its driver)
-	@$(call OWN_FAULT,$(OWN)/clock_skew.py --def $(OWN_DEF) --sdc constraints/func.sdc --spef-dir $(OWN_SPEF_DIR) \
+	@$(call OWN_FAULT,$(OWN)/clock_skew.py --def $(OWN_DEF) --sdc $(OWN_FUNC_SDC) --spef-dir $(OWN_SPEF_DIR) \
 	  --spef $(OWN_SPEF) --work $(OWN_WORK)/faults/clock_skew --mutate late-sram,clock_skew with 200 fF on one SRAM clock net)
+	@$(call OWN_FAULT,$(OWN)/clock_insertion.py --def $(OWN_DEF) --sdc $(OWN_FUNC_SDC) --spef-dir $(OWN_SPEF_DIR) \
+	  --spef $(OWN_SPEF) --work $(OWN_WORK)/faults/clock_insertion --reference-slow-ps $(INSERTION_SLOW_PS) \
+	  --reference-fast-ps $(INSERTION_FAST_PS) --mutate late-root,clock_insertion with 100 fF on the clock's root net)
 	@$(call OWN_FAULT,CLOCK_WINDOW_DB=$(OWN_ODB) CLOCK_WINDOW_FAULT=1 $(OPENROAD_EXE) -exit -no_init -threads 4 flow/clock_window.tcl,clock_window with five clock cells in one window)
 	@$(call OWN_FAULT,$(OWN)/vt_share.py --def $(OWN_DEF) --mutate slvt,vt_share with a third more SLVT cells)
 	@$(call OWN_FAULT,$(OWN)/utilization.py --def $(OWN_DEF) --synth $(OWN_SYNTH) --config flow/config.mk --freeze-area $(OWN_FREEZE_AREA) \

@@ -16,23 +16,32 @@ foreach pin [concat [get_pins -hierarchical */rclk] [get_pins -hierarchical */wc
   incr macro_pins
 }
 
-# Load one SRAM clock net with 200 fF, to see the check fail
-if {[info exists ::env(CHECK_MUTATE)] && $::env(CHECK_MUTATE) ne ""} {
+# Load one SRAM clock net with 200 fF, or the clock's root net with 100 fF, to see the checks fail
+set mutation [expr {[info exists ::env(CHECK_MUTATE)] ? $::env(CHECK_MUTATE) : ""}]
+if {$mutation eq "late-sram"} {
   set pin [lindex [get_pins -hierarchical */rclk] 0]
   set_load 200 [get_nets -of_objects $pin]
   puts "mutation: 200 fF on the clock net of [get_full_name $pin]"
+} elseif {$mutation eq "late-root"} {
+  set_load 100 [get_nets -of_objects [get_ports clk]]
+  puts "mutation: 100 fF on the clock's root net"
+} elseif {$mutation ne ""} {
+  puts "mutation: $mutation unknown"
+  exit 1
 }
 
 # Report each sink's late rising arrival
 set earliest ""
 set latest ""
 set unreached 0
+set total 0.0
 foreach {name pin} $sinks {
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq "" || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
     incr unreached
     continue
   }
+  set total [expr {$total + $arrival}]
   if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
     set earliest [list $arrival $name]
   }
@@ -48,5 +57,7 @@ if {$earliest eq ""} {
 }
 puts [format "earliest: %.1f ps at %s" {*}$earliest]
 puts [format "latest: %.1f ps at %s" {*}$latest]
-puts [format "ARRIVAL corner %s sinks %d unreached %d min %.2f max %.2f" \
-  $corner [dict size $sinks] $unreached [lindex $earliest 0] [lindex $latest 0]]
+set mean [expr {$total / ([dict size $sinks] - $unreached)}]
+puts [format "mean: %.1f ps" $mean]
+puts [format "ARRIVAL corner %s sinks %d unreached %d min %.2f max %.2f mean %.2f" \
+  $corner [dict size $sinks] $unreached [lindex $earliest 0] [lindex $latest 0] $mean]

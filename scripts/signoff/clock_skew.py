@@ -41,6 +41,48 @@ def is_routed(def_path):
     return False
 
 
+def corner_arrivals(name, args):
+    """Time the core clock at every sink, one session a corner, and return each corner's spread figures."""
+    sessions = {}
+    routed = is_routed(args.def_path)
+    for corner in CORNERS:
+        spef = find_spef(args.spef_dir, corner) or (args.spef if os.path.isfile(args.spef) else "")
+        rules = ""
+        if routed and not spef:
+            rules = netlist.require_file(os.path.join(netlist.PLATFORM, "rcx_patterns.rules"), "extraction rules")
+        environment = dict(os.environ, CHECK_CORNER=corner, CHECK_DEF=os.path.abspath(args.def_path),
+                           CHECK_SDC=os.path.abspath(args.sdc), CHECK_SPEF=os.path.abspath(spef) if spef else "",
+                           CHECK_RCX=rules, CHECK_WORK=args.work, CHECK_MUTATE=args.mutate or "", PLATFORM_DIR=netlist.PLATFORM)
+        log_path = os.path.join(args.work, f"{corner}.log")
+        print(f"{name}: timing the {corner} corner, log {log_path}", flush=True)
+        log = open(log_path, "w")
+        sessions[corner] = (subprocess.Popen(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "2",
+                                              SCRIPT], stdout=log, stderr=subprocess.STDOUT,
+                                             env=environment, cwd=netlist.PROJECT), log_path)
+
+    figures = {}
+    for corner, (process, log_path) in sessions.items():
+        try:
+            code = process.wait(timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            raise netlist.CheckError(f"the {corner} corner ran past {args.timeout} s")
+        text = open(log_path).read()
+        for line in text.splitlines():
+            if line.startswith(("mutation:", "parasitics:", "sinks:", "earliest:", "latest:", "mean:")):
+                print(f"{name}: {corner}: {line}")
+        match = re.search(r"ARRIVAL corner \w+ sinks (\d+) unreached (\d+) min (\S+) max (\S+) mean (\S+)", text)
+        if code != 0 or not match:
+            print("\n".join(text.splitlines()[-10:]))
+            raise netlist.CheckError(f"the {corner} corner gave no arrivals (exit {code})")
+        sinks, unreached = int(match.group(1)), int(match.group(2))
+        if unreached:
+            raise netlist.CheckError(f"{unreached} of {sinks} sinks have no clock arrival at the {corner} corner")
+        figures[corner] = {"sinks": sinks, "min": float(match.group(3)), "max": float(match.group(4)),
+                           "mean": float(match.group(5))}
+    return figures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
@@ -58,47 +100,14 @@ def main():
     netlist.require_file(SCRIPT, "arrival script")
     args.work = os.path.abspath(args.work)
     os.makedirs(args.work, exist_ok=True)
-    routed = is_routed(args.def_path)
-    print(f"{NAME}: {args.def_path} ({'routed' if routed else 'not routed'}), limit {args.limit_ps:.0f} ps",
-          flush=True)
+    print(f"{NAME}: {args.def_path} ({'routed' if is_routed(args.def_path) else 'not routed'}), "
+          f"limit {args.limit_ps:.0f} ps", flush=True)
 
-    # Start one timing session a corner, so that corners never mix
-    sessions = {}
-    for corner in CORNERS:
-        spef = find_spef(args.spef_dir, corner) or (args.spef if os.path.isfile(args.spef) else "")
-        rules = ""
-        if routed and not spef:
-            rules = netlist.require_file(os.path.join(netlist.PLATFORM, "rcx_patterns.rules"), "extraction rules")
-        environment = dict(os.environ, CHECK_CORNER=corner, CHECK_DEF=os.path.abspath(args.def_path),
-                           CHECK_SDC=os.path.abspath(args.sdc), CHECK_SPEF=os.path.abspath(spef) if spef else "",
-                           CHECK_RCX=rules, CHECK_WORK=args.work, CHECK_MUTATE=args.mutate or "", PLATFORM_DIR=netlist.PLATFORM)
-        log_path = os.path.join(args.work, f"{corner}.log")
-        print(f"{NAME}: timing the {corner} corner, log {log_path}", flush=True)
-        log = open(log_path, "w")
-        sessions[corner] = (subprocess.Popen(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "2",
-                                              SCRIPT], stdout=log, stderr=subprocess.STDOUT,
-                                             env=environment, cwd=netlist.PROJECT), log_path)
-
+    figures = corner_arrivals(NAME, args)
     spreads = {}
-    for corner, (process, log_path) in sessions.items():
-        try:
-            code = process.wait(timeout=args.timeout)
-        except subprocess.TimeoutExpired:
-            process.kill()
-            raise netlist.CheckError(f"the {corner} corner ran past {args.timeout} s")
-        text = open(log_path).read()
-        for line in text.splitlines():
-            if line.startswith(("mutation:", "parasitics:", "sinks:", "earliest:", "latest:")):
-                print(f"{NAME}: {corner}: {line}")
-        match = re.search(r"ARRIVAL corner \w+ sinks (\d+) unreached (\d+) min (\S+) max (\S+)", text)
-        if code != 0 or not match:
-            print("\n".join(text.splitlines()[-10:]))
-            raise netlist.CheckError(f"the {corner} corner gave no arrivals (exit {code})")
-        sinks, unreached = int(match.group(1)), int(match.group(2))
-        if unreached:
-            raise netlist.CheckError(f"{unreached} of {sinks} sinks have no clock arrival at the {corner} corner")
-        spreads[corner] = float(match.group(4)) - float(match.group(3))
-        print(f"{NAME}: {corner}: spread {spreads[corner]:.1f} ps over {sinks} sinks", flush=True)
+    for corner in CORNERS:
+        spreads[corner] = figures[corner]["max"] - figures[corner]["min"]
+        print(f"{NAME}: {corner}: spread {spreads[corner]:.1f} ps over {figures[corner]['sinks']} sinks", flush=True)
 
     worst = max(spreads, key=spreads.get)
     figures = ", ".join(f"{corner} {spreads[corner]:.1f} ps" for corner in CORNERS)
