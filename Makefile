@@ -73,7 +73,9 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) $(SDC)
 # and from the clock tree when a later hook changes, because the flow's own
 # rules do not follow most of them
 LATE_HOOKS := flow/cts.tcl flow/clock_tree.tcl flow/clock_plan.py flow/post_cts.tcl flow/clock_window.tcl flow/vt_mix.tcl flow/route_report.tcl flow/layer_rc.tcl
-$(BUILD)/layout_scripts.stamp: $(filter-out $(LATE_HOOKS) flow/views.tcl flow/picture.tcl,$(wildcard flow/*.tcl)) $(FLOW_CONFIG)
+LAYOUT_EXTRA_SCRIPTS ?=
+$(BUILD)/layout_scripts.stamp: $(filter-out $(LATE_HOOKS) flow/views.tcl flow/picture.tcl,$(wildcard flow/*.tcl)) $(FLOW_CONFIG) \
+	$(LAYOUT_EXTRA_SCRIPTS)
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	touch $@
@@ -225,8 +227,9 @@ check_clock_window_fault:
 	@echo "check_clock_window_fault: stacked window caught"
 
 # Continuous integration: model, bench, coverage and mutants, the revision 2
-# patch with its model, bench and counter proof, then the flow through
-# placement with its checks, equivalence and the early sign-off run
+# patch with its model, bench and counter proof, the 1.25 GHz grade's bench and
+# ready watch, then the flow through placement with its checks, equivalence and
+# the early sign-off run
 ci: check-tools
 	python3 -m pytest -q model/test_model.py
 	python3 model/gen_cases.py --check
@@ -236,6 +239,8 @@ ci: check-tools
 	python3 -m pytest -q build/eco/src/model/test_model.py
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/signoff/eco_function -j $(NUM_CORES)
 	$(MAKE) formal_counter formal_counter_fault
+	$(MAKE) grade_src grade_ready_watch
+	signoff run signoff/$(DESIGN)_1g25.toml --only lock,design,bench --out build/signoff/grade_function -j $(NUM_CORES)
 	$(MAKE) place
 	$(MAKE) check_floorplan
 	$(MAKE) check_floorplan_faults

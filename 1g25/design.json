@@ -53,23 +53,23 @@
     ],
     "inc": [],
     "data": [
-      "build/1g25/src/tests/cases"
+      "build/eco/src/tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=subframe_major +period_ns=0.8 +cases=build/1g25/src/tests/cases/",
-      "+test=pixel_major +period_ns=0.8 +cases=build/1g25/src/tests/cases/",
-      "+test=backpressure +seed=7 +period_ns=0.8 +cases=build/1g25/src/tests/cases/",
-      "+test=config +period_ns=0.8 +cases=build/1g25/src/tests/cases/",
-      "+test=vote +period_ns=0.8 +cases=build/1g25/src/tests/cases/",
-      "+test=status +period_ns=0.8 +cases=build/1g25/src/tests/cases/",
-      "+test=resets +period_ns=0.8 +cases=build/1g25/src/tests/cases/",
-      "+test=bist +period_ns=0.8 +cases=build/1g25/src/tests/cases/",
-      "+test=tap +period_ns=0.8 +cases=build/1g25/src/tests/cases/",
-      "+test=virus +period_ns=0.8 +cases=build/1g25/src/tests/cases/",
-      "+test=capture +period_ns=0.8 +cases=build/1g25/src/tests/cases/",
-      "+test=carry +period_ns=0.8 +cases=build/1g25/src/tests/cases/"
+      "+test=subframe_major +period_ns=0.8",
+      "+test=pixel_major +period_ns=0.8",
+      "+test=backpressure +seed=7 +period_ns=0.8",
+      "+test=config +period_ns=0.8",
+      "+test=vote +period_ns=0.8",
+      "+test=status +period_ns=0.8",
+      "+test=resets +period_ns=0.8",
+      "+test=bist +period_ns=0.8",
+      "+test=tap +period_ns=0.8",
+      "+test=virus +period_ns=0.8",
+      "+test=capture +period_ns=0.8",
+      "+test=carry +period_ns=0.8"
     ]
   },
   "spec": "doc/interface.rst",

@@ -20,7 +20,8 @@ GRADE_DONT_USE := $(filter-out *xp*_ASAP7*,$(DONT_USE)) $(addsuffix _ASAP7*,$(GR
 
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) NUM_CORES=$(GRADE_CORES) ROUTE_CORES=$(GRADE_CORES) \
 	SDC=$(CURDIR)/constraints/1g25/flow.sdc FLOW_CONFIG=$(CURDIR)/flow/1g25/config.mk \
-	VIEW_CONSTRAINTS=$(CURDIR)/constraints/1g25 DONT_USE='$(GRADE_DONT_USE)'
+	VIEW_CONSTRAINTS=$(CURDIR)/constraints/1g25 DONT_USE='$(GRADE_DONT_USE)' \
+	LAYOUT_EXTRA_SCRIPTS='$(wildcard flow/1g25/*.tcl)'
 
 .PHONY: grade_src grade_synth grade_place grade_cts grade_grt grade_route grade_final grade_views \
 	grade_check_views grade_equiv_synth grade_equiv_rev2 own_checks_1g25 signoff_1g25

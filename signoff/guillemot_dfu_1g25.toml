@@ -76,7 +76,7 @@ to = ["u_tap.dr_shift"]
 reason = "the fail mask and passed change only when done changes, and the TAP captures them only while its synchronized done is high"
 
 [power]
-workload = "test=virus"
+workload = "test=virus,period_ns=0.8"
 
 # the grade is laid out anew in the same slot as release 1.0
 [frozen]

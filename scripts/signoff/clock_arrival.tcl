@@ -23,7 +23,7 @@ if {$mutation eq "late-sram"} {
   set_load 200 [get_nets -of_objects $pin]
   puts "mutation: 200 fF on the clock net of [get_full_name $pin]"
 } elseif {$mutation eq "late-root"} {
-  set_load 100 [get_nets -of_objects [get_ports clk]]
+  set_load 100 [get_ports clk]
   puts "mutation: 100 fF on the clock's root net"
 } elseif {$mutation ne ""} {
   puts "mutation: $mutation unknown"
