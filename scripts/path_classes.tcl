@@ -1,8 +1,13 @@
 # Setup slack by path class
 
 # Propagate the clock before the constraints are read, so that port budgets count from the mean arrival
-set ::clock_tree_built 1
+# Before the tree, CLASS_IDEAL_CLOCKS=1 keeps the clocks ideal instead.
+set ideal [expr {[info exists ::env(CLASS_IDEAL_CLOCKS)] && $::env(CLASS_IDEAL_CLOCKS)}]
+set ::clock_tree_built [expr {!$ideal}]
 source [file join [file dirname [info script]] signoff read_layout.tcl]
+if {$ideal} {
+  unset_propagated_clock [all_clocks]
+}
 
 # Name the classes by endpoint and startpoint, first match wins
 set classes {
