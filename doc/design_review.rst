@@ -7,8 +7,9 @@ whole design (ordinary operation, then limits, errors and mode changes, then
 the budgets), worked concrete cases through it step by step and reported only
 faults that they could show with a failing case. The plan was then fixed.
 Rows S1 to S4 come from a second review of the fixed plan, rows F1 to F6
-from the review of the first full layout (run 005), and rows E1 to E5 from
-the review of revision 2, the status-count ECO. A serious finding
+from the review of the first full layout (run 005), rows E1 to E5 from
+the review of revision 2, the status-count ECO, and rows G1 to G5 from the
+review of the 1.25 GHz speed grade. A serious finding
 breaks a requirement, and a minor one a budget or margin. Testbench runs are
 named as test=NAME. A later change to the architecture is reviewed the same
 way and added to this table.
@@ -290,3 +291,72 @@ way and added to this table.
      - Beat 1 bits [23:20] of the status packet read 2.
      - Every status packet of every run checks the field; test=tap checks
        IDCODE 0x2DF00001
+   * - G1
+     - serious
+     - The plan gave the accumulate loop two cycles. At ``LANES`` = 4 the
+       same entry recurs on consecutive cycles, so the combine stage (SRAM
+       read, forward from the result register, sector compare, 19-bit add)
+       is a one-cycle loop, and at 800 ps it keeps about 415 ps once the
+       SRAM's 305 ps and setup are taken, 17% less than at 889 ps. No added
+       stage fits inside it.
+     - The combine stage is budgeted at about 415 ps and its repair was
+       planned before the first run (SLVT on its cone, a faster adder, the
+       early SRAM clock). Release 1.1 timed at 800 ps missed there by only
+       13.4 ps, and the grade's repair closed it without an RTL change.
+     - The grade's budget table in the specification; the combine loop's
+       worst path, +69.3 ps at placement with ideal clocks and +67.3 ps at
+       sign-off parasitics on the grade's layout (runs/016)
+   * - G2
+     - serious
+     - A shorter clock tree was a lever for the stream outputs, but the
+       chip's tree for the slot stays balanced to 1.1's insertion delay.
+       A tree 25 ps shorter at FF launches outputs before the fabric's 0 ps
+       hold allows, and a longer one eats the inputs' hold margin. Sign-off
+       counts port budgets from the block's own mean arrival, so neither
+       shows.
+     - The lever is dropped. The grade builds its tree with release 1.0's
+       lattice and settings, and an own check holds the mean insertion delay
+       at SS and FF within 10 ps of 1.1's.
+     - ``own_clock_insertion`` against 246.9 ps (SS) and 144.2 ps (FF),
+       measured on 1.1's layout; it fails with 100 fF on the clock's root
+       net (``make own_checks_faults``)
+   * - G3
+     - serious
+     - A pipeline stage between ingress and the output FIFO lengthens the
+       20-cycle credit loop while the FIFO keeps 20 entries. The 128 output
+       beats that end each frequency of a subframe-major tile then take
+       about 147 cycles and ``s_axis_tready`` drops, and the bench's bar of
+       2.0 cycles per beat does not catch it.
+     - Each added stage inside the loop brings one more FIFO entry and
+       credit, or goes after the FIFO's head register. The grade needed no
+       RTL change, so the loop is unchanged.
+     - Throughput 1.0 cycles per beat in the grade's bench; ``make
+       grade_ready_watch`` packs the subframe-major source back to back and
+       fails if ``s_axis_tready`` drops after the first beat, and it fails
+       on a copy with 19 FIFO entries and credits, whose bench still passes
+   * - G4
+     - serious
+     - 1.1's layout fills 64.7% of the core against the 65% limit, about
+       50 um2 of headroom, and the plan counted SLVT as an area cost. A few
+       hundred upsized cells or one FIFO entry (about 74 um2) overruns it.
+     - The Vt swap comes first (same footprints), 65% is held as a hard
+       limit, and area is recovered before anything is added. The first
+       grade layout filled 65.2%, of which 568 um2 were hold buffers, three
+       quarters of them ahead of scan inputs. The kit's HB delay cells, freed
+       for hold repair only, brought it to 64.2%.
+     - ``own_utilization`` on the grade's layout; the area ledger in
+       runs/016
+   * - G5
+     - serious
+     - The 889 ps period was written into constraints and design files that
+       1.0 and 1.1 share. Editing them rebuilds 1.0 at 800 ps, copying them
+       keeps the reset and TAP crossing bounds at 889 ps, and a bench left
+       at 0.889 ns fails sign-off's power check against an 800 ps SDC.
+     - Each of the grade's mode files sets the core period once
+       (``core_clk_period``), and the shared exceptions take their crossing
+       bounds from it. The grade has its own mode files, design file at
+       0.8 ns and bench runs at ``+period_ns=0.8``. 1.0's and 1.1's mode,
+       layout constraint and design files are unchanged, and the shared
+       exceptions keep 889 ps where a mode file sets no period.
+     - ``make signoff`` rebuilds 1.0 byte for byte and 1.1 beside the grade;
+       sign-off's sdc and power checks read the grade at 800 ps

@@ -25,11 +25,15 @@ def sdc_text(path, seen=None):
     seen.add(path)
     text = re.sub(r"#[^\n]*", "", open(path).read())
     folder = os.path.dirname(path)
+    folders = {}
+    for name, relative in re.findall(
+            r"^\s*set\s+(\w+)\s+\[file normalize \[file join \[file dirname \[info script\]\] (\S+)\]\]", text, re.M):
+        folders[name] = os.path.normpath(os.path.join(folder, relative))
     parts = [text]
     for target in re.findall(r"^\s*source\s+(.+?)\s*$", text, re.M):
-        joined = re.match(r"\[file join \$\w+ (\S+)\]", target)
+        joined = re.match(r"\[file join \$(\w+) (\S+)\]", target)
         if joined:
-            parts.append(sdc_text(os.path.join(folder, joined.group(1)), seen))
+            parts.append(sdc_text(os.path.join(folders.get(joined.group(1), folder), joined.group(2)), seen))
         elif re.match(r"^[\w./-]+$", target):
             candidate = target if os.path.isabs(target) else os.path.join(netlist.PROJECT, target)
             parts.append(sdc_text(candidate, seen))
