@@ -13,7 +13,7 @@ budget=${BUDGET_S:-1800}
 if [[ -z "${LIB_FILES:-}" ]]; then
   nldm=$FLOW_HOME/platforms/asap7/lib/NLDM
   LIB_FILES=""
-  for vt in LVT RVT; do
+  for vt in LVT RVT SLVT; do
     for group in INVBUF SIMPLE AO OA; do
       LIB_FILES+=" $(ls "$nldm"/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz | head -n 1)"
     done
