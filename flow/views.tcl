@@ -11,7 +11,7 @@ set spef $views/${design}_$corner.spef
 # Where the kit holds two releases of a library, the older one is read, as in the flow.
 set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 set libs $platform/lib/NLDM
-foreach vt {LVT RVT} {
+foreach vt {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     read_liberty [lindex [lsort [glob $libs/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_2*.lib*]] 0]
   }
