@@ -67,9 +67,10 @@ eco_views: $(ECO)/layout.stamp
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) write_views
 
 # The read-back includes the ECO netlist against the patched RTL itself, with the
-# tree's clones folded. That proof ends without an answer (runs/012), so the
-# synthesized patched netlist is also proved against the patched RTL, which with
-# sign-off's equiv check of the ECO netlist against that netlist closes the chain.
+# tree's clones folded and test_mode free. On the netlist of run 013 that proof
+# gave no answer, because seven copied count cells read the reset ahead of the
+# test-mode bypass (runs/015). The synthesized patched netlist is also proved
+# against the patched RTL.
 eco_check_views:
 	status=0; \
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" check_views || status=1; \

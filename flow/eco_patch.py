@@ -290,8 +290,10 @@ def main():
     patched = Netlist(read_netlist(args.patched), cells, "patched")
     print(f"eco patch: routed netlist {len(routed.instances)} instances, patched {len(patched.instances)}")
 
-    # Test inputs are held in functional mode
-    constants = {"scan_en": 0, "test_mode": 0}
+    # Hold scan_en low, as the equivalence proofs do
+    # test_mode stays free: the core reset equals the reset synchronizer's last stage only while test_mode is low,
+    # and with it held the match took that stage for the reset of seven count bits (runs/015).
+    constants = {"scan_en": 0}
     seeds = {}
     routed_value, _ = simulate(routed, seeds, constants)
     patched_value, _ = simulate(patched, seeds, constants)
