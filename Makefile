@@ -282,6 +282,7 @@ signoff: views $(MACRO_VIEW)
 
 # Revision 2, an ECO on the routed database of release 1.0, and the formal proofs
 include eco/eco.mk
+include tests/test_mode_reset/test_mode_reset.mk
 
 # Release 1.2, the 1.25 GHz speed grade of revision 2
 include 1g25/grade.mk

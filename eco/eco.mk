@@ -93,5 +93,6 @@ signoff_eco: eco_views $(MACRO_VIEW)
 	  > build/signoff/bump_currents_eco.md || status=1; \
 	$(MAKE) --no-print-directory own_checks_eco || status=1; \
 	$(MAKE) --no-print-directory eco_check_views || status=1; \
+	$(MAKE) --no-print-directory eco_test_mode_reset eco_test_mode_reset_fault || status=1; \
 	$(MAKE) --no-print-directory formal_counter formal_counter_fault || status=1; \
 	exit $$status

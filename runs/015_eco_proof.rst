@@ -53,7 +53,7 @@ hides that from the ports. The status packet shows the difference when
 ``test_mode`` rises within three clock edges of a short reset pulse: the rest
 of the core is then never reset, while these bits are cleared.
 
-A short testbench, kept outside the repository, showed this at the ports. It
+A short testbench, now ``tests/test_mode_reset``, showed this at the ports. It
 resets the block in functional use, sets the saturation threshold to 0, sends
 20 pixel beats with every tap at 4095 (80 gated subframes) and reads status.
 It then holds ``rst_n`` low for two clock edges, raises ``test_mode`` as
@@ -188,6 +188,14 @@ The project's proof of the new hand-off netlist against the patched RTL, with
 eco_check_views`` ended with exit 0. The hand-off netlist of run 013 differs
 from the RTL as described above, so release 1.1's views from that run must be
 replaced by those of the corrected ECO.
+
+The testbench of the pulse is now ``tests/test_mode_reset`` (``make
+eco_test_mode_reset``). It fills both counts to 0x7fff and checks them
+before and after the pulse, so all seven bits are set when it comes. It passes
+on the patched RTL (1.0 s) and on the rebuilt ECO netlist (5.5 s), and fails
+on the netlist of run 013 and on a copy of the rebuilt netlist with the seven
+pins moved back (``make eco_test_mode_reset_fault``), with 0x377f and 0x35bf
+read after the pulse.
 
 Not done here: a proof that gives the trace against the RTL itself. The paired
 comparison finds the difference against the synthesized patched netlist,
