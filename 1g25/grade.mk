@@ -24,7 +24,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) NUM_CORES=$(GRADE
 	LAYOUT_EXTRA_SCRIPTS='$(wildcard flow/1g25/*.tcl)'
 
 .PHONY: grade_src grade_synth grade_place grade_cts grade_grt grade_route grade_final grade_views \
-	grade_check_views grade_equiv_synth grade_equiv_rev2 own_checks_1g25 signoff_1g25
+	grade_check_views grade_equiv_synth grade_equiv_rev2 own_checks_1g25 own_checks_faults_1g25 signoff_1g25
 
 # Copy revision 2's sources and apply the grade's timing patches on top
 grade_src: $(GRADE)/src.stamp
@@ -54,11 +54,16 @@ grade_equiv_synth:
 grade_equiv_rev2:
 	$(GRADE_MAKE) RTL_FILES="$(ECO_RTL)" WORK_SUFFIX=_rev2 equiv_synth
 
-# Own checks on the grade's layout, with its constraints and sign-off parasitics
+# Own checks on the grade's layout, with its constraints and sign-off parasitics,
+# and each check seen to fail on a broken input
+OWN_1G25 = BUILD=$(GRADE_BUILD) OWN_WORK=build/own_1g25 OWN_SPEF_DIR=build/signoff/$(DESIGN)_1g25/parasitics \
+	OWN_MODES="constraints/1g25/func.sdc constraints/1g25/shift.sdc constraints/1g25/bist.sdc"
+
 own_checks_1g25:
-	$(MAKE) --no-print-directory -k BUILD=$(GRADE_BUILD) OWN_WORK=build/own_1g25 \
-	  OWN_SPEF_DIR=build/signoff/$(DESIGN)_1g25/parasitics \
-	  OWN_MODES="constraints/1g25/func.sdc constraints/1g25/shift.sdc constraints/1g25/bist.sdc" own_checks
+	$(MAKE) --no-print-directory -k $(OWN_1G25) own_checks
+
+own_checks_faults_1g25:
+	$(MAKE) --no-print-directory $(OWN_1G25) own_checks_faults
 
 # Sign off the grade with the same reports as releases 1.0 and 1.1
 signoff_1g25: grade_views $(MACRO_VIEW)
@@ -69,6 +74,8 @@ signoff_1g25: grade_views $(MACRO_VIEW)
 	python3 scripts/bump_currents.py --ir-dir build/signoff/$(DESIGN)_1g25/ir --bumps signoff/$(DESIGN).bumps.toml \
 	  > build/signoff/bump_currents_1g25.md || status=1; \
 	$(MAKE) --no-print-directory own_checks_1g25 || status=1; \
+	$(MAKE) --no-print-directory own_checks_faults_1g25 || status=1; \
+	$(MAKE) --no-print-directory grade_ready_watch || status=1; \
 	$(MAKE) --no-print-directory grade_check_views || status=1; \
 	$(MAKE) --no-print-directory grade_equiv_synth || status=1; \
 	$(MAKE) --no-print-directory grade_equiv_rev2 || status=1; \
