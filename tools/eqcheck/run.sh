@@ -63,7 +63,7 @@ fi
 # The checker pairs no register that sits behind a copy of its clock gate. Each clone is
 # folded only if its enable and test enable trace back to its gate's and its clock to clk.
 if [[ -n "${FOLD_GATES:-}" ]]; then
-  python3 "$root/tools/eqcheck/fold_gates.py" "$netlist" "$work/in/folded.v"
+  FOLD_LIBS="$LIB_FILES" python3 "$root/tools/eqcheck/fold_gates.py" "$netlist" "$work/in/folded.v"
   netlist="$work/in/folded.v"
 fi
 
