@@ -15,19 +15,35 @@ guillemot_dfu,setup_slack_ns,0.025671
 guillemot_dfu,synth_cells,46166
 guillemot_dfu,timed_endpoints,79381
 guillemot_dfu,wire_length_um,272277
+guillemot_dfu_1g25,bench_cycles,21733
+guillemot_dfu_1g25,bench_cycles_per_beat,1
+guillemot_dfu_1g25,bench_latency_cycles,19
+guillemot_dfu_1g25,cell_area_um2,8961.25
+guillemot_dfu_1g25,core_area_um2,17568.8
+guillemot_dfu_1g25,die_area_um2,18767.4
+guillemot_dfu_1g25,excepted_endpoints,4704
+guillemot_dfu_1g25,exceptions,17
+guillemot_dfu_1g25,hold_slack_ns,0.002766
+guillemot_dfu_1g25,max_delays_ns,16.8
+guillemot_dfu_1g25,period_ns,0.8
+guillemot_dfu_1g25,power_mw,60.9511
+guillemot_dfu_1g25,setup_slack_ns,0.023712
+guillemot_dfu_1g25,synth_cells,45238
+guillemot_dfu_1g25,timed_endpoints,79582
+guillemot_dfu_1g25,wire_length_um,289505
 guillemot_dfu_eco,bench_cycles,21731
 guillemot_dfu_eco,bench_cycles_per_beat,1
 guillemot_dfu_eco,bench_latency_cycles,19
-guillemot_dfu_eco,cell_area_um2,9057.59
+guillemot_dfu_eco,cell_area_um2,9057.27
 guillemot_dfu_eco,core_area_um2,17568.8
 guillemot_dfu_eco,die_area_um2,18767.4
-guillemot_dfu_eco,excepted_endpoints,4690
+guillemot_dfu_eco,excepted_endpoints,4704
 guillemot_dfu_eco,exceptions,17
 guillemot_dfu_eco,hold_slack_ns,0.003779
 guillemot_dfu_eco,max_delays_ns,16.889
 guillemot_dfu_eco,period_ns,0.889
-guillemot_dfu_eco,power_mw,56.9294
-guillemot_dfu_eco,setup_slack_ns,0.025696
+guillemot_dfu_eco,power_mw,56.9298
+guillemot_dfu_eco,setup_slack_ns,0.025681
 guillemot_dfu_eco,synth_cells,45958
 guillemot_dfu_eco,timed_endpoints,79573
-guillemot_dfu_eco,wire_length_um,285303
+guillemot_dfu_eco,wire_length_um,285335
