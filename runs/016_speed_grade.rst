@@ -195,5 +195,19 @@ same placement the open timer's estimate read the variance multipliers
 of that gap was not traced. No violation was left after routing, so no closure
 ECO stage was run on the grade's database.
 
-Not run here: coverage, mutants, equivalence, DRC and LVS, which the grade's
-whole sign-off run judged later.
+The whole sign-off then ran on trial 3 with ``--record`` (not a release run),
+which wrote the grade's rows of runs/signoff.csv::
+
+    PASS  coverage     3 of 3 items passed, 798 s
+    PASS  gatesim      24 of 24 items passed, 1023 s
+    PASS  ir           2 of 2 items passed, 1084 s
+    figures: ... synth_cells=45238 ... cell_area_um2=8961.2 wire_length_um=2.895e+05 power_mw=60.951 period_ns=0.8 setup_slack_ns=0.023712 hold_slack_ns=0.002766 ...
+    SIGNOFF PASS guillemot_dfu_1g25: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The grade's views, written from trial 3, first gave no port path to
+``s_axis_tready`` and ``m_axis_tvalid``, whose port buffers the repair had
+made SLVT HB cells, because the view script read no SLVT library; it reads
+them now. The proof of the grade's hand-off netlist then stopped at seven
+gate clones whose enables the repair had rebuilt into other gates. The fold
+now evaluates both enable cones over every value of their leaves, and the
+proof passed in 15 s with 259 clones folded onto 28 gates.

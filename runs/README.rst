@@ -171,6 +171,28 @@ SRAMs, in um2.
      - n/a
      - n/a
      - n/a
+   * - 015
+     - 7fd7c88
+     - proof of the 1.1 hand-off netlist: a test-mode fault found and the ECO
+       rebuilt, proof passes
+     - 57,139 placed (ECO)
+     - +25.7
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 9,057
+   * - 016
+     - a22f489
+     - 1.25 GHz grade, three layouts; timing, power and IR of the third, then
+       its whole sign-off (not release)
+     - 56,161 placed
+     - +23.7
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 8,961
 
 The cell counts of run 001 come from synthesis of the whole top with a
 clocks-and-ports constraint file and include the clock gates and SRAM wrappers.
