@@ -282,7 +282,12 @@ way and added to this table.
      - The ECO netlist is proved against the patched RTL itself, and the
        bench runs on it.
      - The sign-off's rtl check on the ECO configuration, the equivalence
-       step of ``make eco_check_views``, and the gate-level runs
+       step of ``make eco_check_views``, and the gate-level runs. The
+       equivalence step gave no answer on the netlist of run 013, whose seven
+       count bits took their reset ahead of the test-mode bypass; sign-off's
+       checks, which hold ``test_mode`` low, passed it. The ECO stage was
+       mended, the proof passes, and ``make eco_test_mode_reset`` checks the
+       case at the ports (runs/015)
    * - E5
      - minor
      - The revision was visible only in the IDCODE, which the status driver

@@ -971,9 +971,11 @@ the revision 2 layout into ``build/eco/flow/results``:
 #. The patched RTL is synthesized with the release's script and constraints.
 #. ``flow/eco_patch.py`` simulates the routed netlist and the new netlist on
    the same random register states, inputs and macro outputs (biased slices
-   find rare states such as a count one step short of its wrap). It lists the
-   register data pins whose function changed, and copies the new netlist's
-   cone of each one until it meets a routed net of the same function. Cells
+   find rare states such as a count one step short of its wrap). Only
+   ``scan_en`` is held low. ``test_mode`` stays free, because the core reset
+   equals the reset synchronizer's last stage only while it is low (runs/015).
+   It lists the register data pins whose function changed, and copies the new
+   netlist's cone of each one until it meets a routed net of the same function. Cells
    that the RTL instantiates by name are always copied. The result is a
    script of kit cells connected by net name.
 #. ``flow/eco.tcl`` applies the script, clocks the new registers, links them
@@ -1186,4 +1188,45 @@ grow.
 Outcome
 ~~~~~~~
 
-The outcome is added when the grade is signed off.
+The grade met 800 ps without an RTL change, so its RTL is revision 2's and
+its latency stays at 19 cycles. The repair swapped 2.9% of the cells to SLVT
+and closed every class. The worst path is in the lane datapath at +23.7 ps,
+and the combine loop keeps +67.3 ps at sign-off, on a path that starts at the
+result register rather than at an SRAM. Its paths from the SRAM outputs kept
++69.3 ps after placement (runs/016).
+
+Two estimates were missed at the first layout. The hold repair, not the setup
+repair, filled the rows: 7,083 hold buffers (568 um2) took the core to 65.2%.
+The kit's HB delay cells, freed for hold repair only, brought it to 64.2%. The
+drop reached 2.60% on VDD at 61.9 mW, about the estimated 2.5%, but the worst
+instances were the clock cells on their lattice and the SRAM clock buffers,
+where the M2 rails run 5.4 um between M5 vias. M5 straps every 2.7 um outside
+the south band took it to 1.96% on VDD and 2.16% on VSS at 61.0 mW, and an
+added strap that would cover a stream pin's M5 track stops at the band's top.
+No power recovery was needed. The mean clock insertion delay stays within
+4 ps of 1.1's at SS and FF.
+
+.. list-table:: The grade against its estimates
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Outcome (run 017)
+   * - Worst setup slack at SS
+     - 286 endpoints to repair, worst -63.3 ps before repair
+     - +23.7 ps
+   * - Combine loop at SS
+     - about 415 ps for logic, -13.4 ps before repair
+     - +67.3 ps
+   * - Virus power
+     - 61 to 63 mW and the SLVT leakage
+     - 61.0 mW
+   * - IR drop at the virus power
+     - about 2.5% on 1.0's grid
+     - 2.60% on 1.0's grid, 1.96% on the grade's
+   * - Utilization
+     - 64.7% and the repair's growth
+     - 64.2%
+   * - SLVT share
+     - within 32%
+     - 2.9%
