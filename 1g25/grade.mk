@@ -93,3 +93,20 @@ grade_ready_watch: grade_src
 	fi
 	@grep "^ready watch:" $(GRADE)/ready_watch_fault.log | tail -3
 	@echo "grade_ready_watch: the short FIFO was caught"
+
+# Port timing of revision 2 at 1.125 GHz and of the grade, for the integration notes
+.PHONY: port_timing
+port_timing:
+	python3 scripts/views/port_summary.py --names "1.1 (889 ps)" "1.2 (800 ps)" \
+	  --slow $(ECO_BUILD)/views/$(DESIGN)_slow_ports.rpt $(GRADE_BUILD)/views/$(DESIGN)_slow_ports.rpt \
+	  --fast $(ECO_BUILD)/views/$(DESIGN)_fast_ports.rpt $(GRADE_BUILD)/views/$(DESIGN)_fast_ports.rpt \
+	  --out doc/port_timing.rst
+
+# DRC over every window of the grade's layout: the default draws leave windows
+# 17, 66 and 96, which seed 747 draws (runs/018)
+GRADE_DRC_SEEDS := 1 12063 25613 36818 90808 94640 122321 151197 157200 170399 171200 747
+
+.PHONY: grade_drc_coverage
+grade_drc_coverage:
+	$(MAKE) --no-print-directory drc_coverage CONFIG=signoff/$(DESIGN)_1g25.toml RESULTS_DIR=$(GRADE_RESULTS) \
+	  SEEDS="$(GRADE_DRC_SEEDS)"
