@@ -45,6 +45,80 @@ clock skew of 33.2 ps, and a mean clock latency of 224.4 ps at SS against
 224.2 ps in 1.0, since its tree gained only two leaf clones sized to the
 leaves they copy.
 
+Correction to the revision 2 views
+----------------------------------
+
+The revision 2 hand-off netlist of run 013 differs from the RTL in one case.
+Seven bits of the status counts (``rejected_count`` bits 7, 11 and 14 and
+``saturated_count`` bits 6, 9, 11 and 14) took their synchronous reset from the
+reset synchronizer's third stage instead of the core reset behind the
+test-mode bypass. The two are equal while ``test_mode`` is low, so functional
+use is not affected, but with ``test_mode`` raised within three clock edges
+of a short ``rst_n`` pulse these bits were cleared while the rest of the core
+was not (runs/015). The ECO stage now matches nets with ``test_mode`` free,
+and the corrected revision 2 netlist is proved equal to the RTL with
+``test_mode`` free. Take the revision 2 views of run 017 in place of those of
+run 013. Pins, timing models and the abstract are unchanged by the
+correction.
+
+Speed grade 1.25 GHz
+--------------------
+
+Release 1.2 is revision 2 laid out anew for 1.25 GHz (800 ps) at SS, and it
+drops into the slot of the 1.125 GHz block. Its function, ports, pins, pin
+order, outline, bumps, feed points, SRAMs, scan ports and 16 chains are those
+of release 1.1, and sign-off's frozen check holds its ports, pins, pin order
+and outline against release 1.0's routed database. For a chip team it changes
+the following:
+
+* The Liberty models, at 800 ps, with new arcs at every corner. The table
+  below gives the port timing of both releases.
+* The netlists, the SPEF, the GDS and the scan chain file, since the layout
+  is new. The chains are 789 and 790 flops long, as in 1.1.
+* The mode SDC, whose core period is 800 ps and whose crossing bounds of one
+  core period follow it. The stream budgets stay at 355 ps in and 400 ps out
+  from the mean clock arrival.
+* Nothing else. The LEF has the same pins and obstructions, and the mean
+  clock insertion delay stays within 4 ps of 1.1's, so a chip tree balanced
+  to 1.1 stays balanced.
+
+The views of the grade are built by ``make grade_views`` into
+``build/1g25/flow/views``. In run 017 the grade has setup slack of +23.7 ps at
+SS and hold slack of +2.8 ps at FF in every mode, 2.9% SLVT cells, and 61.0 mW
+on the virus with 1.96% drop on VDD and 2.16% on VSS.
+
+.. list-table:: Mean clock insertion delay, ``clk`` to the register clock pins, from the views
+   :header-rows: 1
+
+   * - Corner
+     - 1.1 (run 013)
+     - 1.2 (run 017)
+   * - SS 0.63 V 100 C
+     - 207.6 ps
+     - 205.9 ps
+   * - TT 0.7 V 25 C
+     - 157.3 ps
+     - 155.8 ps
+   * - FF 0.77 V 0 C
+     - 129.7 ps
+     - 128.3 ps
+
+Both figures of each corner come from the same view writer. The project's own
+insertion check, which drives ``clk`` as sign-off does and takes the late
+arrival, reads 243.6 ps at SS and 142.0 ps at FF for the grade against 246.9
+and 144.2 ps for 1.1, and it fails if either moves by more than 10 ps.
+
+The port timing below is the block's own, from an ideal edge at the ``clk``
+pin with the extracted wires, as the models carry it. An input must arrive
+after the least time, for hold at FF, and before the latest, for setup at SS.
+An output changes no earlier and no later than the times given.
+
+.. include:: port_timing.rst
+
+The grade's standby leakage, at sign-off's typical power corner and without
+the SRAMs, is 0.057 mW against 0.043 mW for 1.1; 0.015 mW of it comes from the
+SLVT cells. At SS the kit's leakage is about seven times that at TT.
+
 Pins
 ----
 
@@ -319,6 +393,12 @@ falls on them, or run the IR analysis again with the real positions.
 In release 1.1 (run 013) the bump currents move by at most 0.05 mA: from
 16.07 mA at bump B to 25.20 mA at bump G, 31.50 mA at 1.25 times, at a virus
 power of 56.9 mW with the same worst drop of 2.31% (16.2 mV, VSS).
+The corrected 1.1 of run 017 gives the same currents. In release 1.2 (run
+017) the currents run from 17.27 mA at bump B to 26.60 mA at bump G, 33.25 mA
+at 1.25 times, at a virus power of 61.0 mW. Its worst drop is 2.16% (15.1 mV)
+on VSS and 1.96% (13.7 mV) on VDD, since its grid has M5 straps at twice the
+density of 1.0's outside the south band. The bumps and feed points are the
+same.
 
 Each bump joins the three M9 straps of its own net under its 16 um pad. The
 virus power of run 010 is 56.8 mW, of which the eight
@@ -451,8 +531,10 @@ Delivered views
 ---------------
 
 ``make views`` builds every view from a clean checkout into
-``build/flow/views``. Release 1.0 and its open items are listed in Release
-notes.
+``build/flow/views``, ``make eco_views`` those of revision 2 (release 1.1)
+into ``build/eco/flow/views``, and ``make grade_views`` those of the 1.25 GHz
+grade (release 1.2) into ``build/1g25/flow/views``. Each release and its open
+items are listed in Release notes.
 
 .. list-table::
    :header-rows: 1
@@ -502,4 +584,11 @@ Known limitations
   typical-only view.
 * The Liberty models cover mode func only. Time shift and bist from the
   netlist, the SPEF and the mode's SDC.
+* Sign-off's equiv and rtl checks hold ``test_mode`` low. The project's own
+  proof of each hand-off netlist against its RTL leaves it free, which is how
+  the fault of the 1.1 views of run 013 was found (Correction to the
+  revision 2 views).
+* The grade's hold slack at FF is +2.8 ps inside the block. Flat timing at
+  the top can read hold inside a block a few ps worse than the block alone,
+  so time the grade flat before tape-out.
 * Open items of the sign-off are listed in Release notes, Open items.

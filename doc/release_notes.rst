@@ -1,6 +1,76 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is a 1.25 GHz speed grade of revision 2: the same function (IDCODE
+0x2DF00001, status revision field 2) laid out anew with the core clock at
+800 ps at SS, 0.63 V, 100 C, as a drop-in for the 1.125 GHz block. It was
+signed off by run 017 in the run table: ``make signoff`` from a clean checkout
+of commit dda79ec with an empty build folder, which also rebuilt and signed off
+releases 1.0 and 1.1. ``signoff run signoff/guillemot_dfu_1g25.toml --release``
+printed ``SIGNOFF PASS`` with the pending list empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Change
+     - Effect
+   * - Core clock
+     - 800 ps at SS in func and bist, with every other target of the
+       specification unchanged. Setup slack +23.7 ps at SS and hold slack
+       +2.8 ps at FF in every mode.
+   * - Ports, pins, pin order, outline, bumps, feed points, scan ports and
+       chains
+     - unchanged; sign-off's frozen check holds ports, pins, pin order and
+       outline against release 1.0's routed database
+   * - Function, latency and throughput
+     - revision 2 bit for bit; 19 cycles and 1.0 cycles per beat, as in 1.1.
+       The grade's RTL is revision 2's, with no patch of its own.
+   * - Liberty models and mode SDC
+     - new, at 800 ps; the mean clock insertion delay is within 4 ps of 1.1's
+       at SS and FF
+   * - Power grid
+     - M5 straps at twice the density of 1.0's outside the south band, for a
+       drop of 1.96% on VDD and 2.16% on VSS at 61.0 mW on the virus
+   * - Cells
+     - 2.9% SLVT from the repair's Vt swaps; hold repair may use the kit's HB
+       delay cells; 64.2% of the core
+
+The views of release 1.2 are built by ``make grade_views`` into
+``build/1g25/flow/views``, as listed in Integration notes, Speed grade
+1.25 GHz. Every DRC window of the grade's layout was checked by extra
+sign-off draws (runs/018).
+
+Open items of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No sign-off item was open when release 1.2 was signed off. Items that stay
+open outside the sign-off are listed in the README; those of releases 1.0 and
+1.1 below apply to 1.2 too, apart from the proof of the ECO netlist, which the
+grade does not have.
+
+Release 1.1, corrected
+----------------------
+
+The hand-off netlist of release 1.1 from run 013 differs from the patched RTL
+in seven status count bits (``rejected_count`` bits 7, 11 and 14,
+``saturated_count`` bits 6, 9, 11 and 14), which took their synchronous reset
+from the reset synchronizer's third stage instead of the core reset behind the
+test-mode bypass. The two are equal with ``test_mode`` low, so functional use
+is unaffected. With ``test_mode`` raised during a reset of two edges, those
+bits were cleared while the rest of the core was not (runs/015). The ECO
+stage matched nets with ``test_mode`` held low, which sign-off's equiv and rtl
+checks also hold. It now leaves ``test_mode`` free. The corrected ECO added
+786 cells, removed 439, resized 27 and moved 18 of the 1.0
+layout, its netlist is proved equal to the patched RTL with ``test_mode``
+free, and ``make eco_test_mode_reset`` checks the case at the ports. Run 017
+signed it off with ``--release``, and the default extra draws checked every
+DRC window of the corrected layout (runs/018). Replace the views of run 013
+with those of run 017; pins, abstract and timing models are unchanged.
+
 Release 1.1
 -----------
 
@@ -42,11 +112,9 @@ No sign-off item was open when release 1.1 was signed off. These items stay
 open outside the sign-off.
 
 * The project's own proof of the revision 2 hand-off netlist against the
-  patched RTL gives no answer (runs/012), so ``make eco_check_views``, and
-  with it ``make signoff``, ends with a failure. Sign-off's rtl check proved
-  that netlist against the patched RTL (508 points on random cycles, as in
-  1.0), and the chain of sign-off's equiv check and ``make equiv_synth``
-  proves it in full.
+  patched RTL gave no answer (runs/012), so ``make eco_check_views``, and
+  with it ``make signoff``, ended with a failure. Its cause was a real
+  difference in test mode, found and mended later (Release 1.1, corrected).
 * A mutant of the new logic, a high-half toggle term of the gated count
   stuck at 0, survives the bench, because the bench cannot reach a high half
   of 16. The counter proof finds it (runs/012).

@@ -193,6 +193,28 @@ SRAMs, in um2.
      - 0
      - 0
      - 8,961
+   * - 017
+     - dda79ec
+     - make signoff from a clean checkout, releases 1.0, 1.1 (corrected) and
+       1.2: SIGNOFF PASS three times
+     - 56,161 placed (1.2)
+     - +23.7
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 8,961
+   * - 018
+     - 283e024
+     - DRC draws over every window of the grade's and the corrected ECO's
+       layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
 
 The cell counts of run 001 come from synthesis of the whole top with a
 clocks-and-ports constraint file and include the clock gates and SRAM wrappers.

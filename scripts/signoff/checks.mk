@@ -87,9 +87,9 @@ own_checks_faults:
 # DRC over the whole die. Sign-off's drc check runs its deck on a draw of the
 # die's windows, 40 of 198 on this layout, and favours windows with many signal
 # wires. Each seed gives a fixed draw, and the default seeds together cover every
-# window of the 1.0 layout and of the revision 2 ECO layout (runs/011). Another
-# layout may need other seeds, and drc_windows.py lists the windows that its
-# draws leave unchecked.
+# window of the 1.0 layout and of the revision 2 ECO layout (runs/011 and
+# runs/018). Another layout may need other seeds, as the grade does (1g25/grade.mk),
+# and drc_windows.py lists the windows that its draws leave unchecked.
 RESULTS_DIR ?= $(RESULTS)
 CONFIG ?= signoff/$(DESIGN).toml
 SEEDS ?= 1 12063 25613 36818 90808 94640 122321 151197 157200 170399 171200
