@@ -23,7 +23,7 @@ dda79ec with an empty build folder. It rebuilt each release and printed
 `signoff/guillemot_dfu.toml`, `signoff/guillemot_dfu_eco.toml` and
 `signoff/guillemot_dfu_1g25.toml`, each with the pending list empty, and every
 own check passed on all three layouts. The commits after dda79ec change only
-documents, the tools' README and two make targets that the sign-off does not
+documents, comments, the tools' README and two make targets that the sign-off does not
 run (the port timing table and the grade's DRC draws). See
 [doc/release_notes.rst](doc/release_notes.rst) and the
 [integration notes](doc/integration.rst).
