@@ -51,7 +51,12 @@ Own checks, on each layout
 
 Every own check passed on all three layouts, and the project's proof of the
 corrected revision 2 hand-off netlist against the patched RTL passed with
-``test_mode`` free (runs/015).
+``test_mode`` free (runs/015). The grade's RTL folder equals revision 2's
+byte for byte (``diff -r build/1g25/src/rtl build/eco/src/rtl`` prints
+nothing), since the grade has no RTL patch, so the proofs of its synthesized
+and hand-off netlists against its RTL are proofs against revision 2's RTL;
+``make grade_equiv_rev2`` also proves the synthesized netlist against the
+files of ``build/eco/src`` themselves.
 
 .. list-table:: Releases 1.0, 1.1 and 1.2, from this run
    :header-rows: 1
