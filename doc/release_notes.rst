@@ -65,7 +65,9 @@ bits were cleared while the rest of the core was not (runs/015). The ECO
 stage matched nets with ``test_mode`` held low, which sign-off's equiv and rtl
 checks also hold. It now leaves ``test_mode`` free. The corrected ECO added
 786 cells, removed 439, resized 27 and moved 18 of the 1.0
-layout, its netlist is proved equal to the patched RTL with ``test_mode``
+layout, as sign-off's frozen check counts them (the ECO stage's own log says
+784 added, because it counts only cells of the LEF class CORE and leaves out
+the patch's two tie cells), its netlist is proved equal to the patched RTL with ``test_mode``
 free, and ``make eco_test_mode_reset`` checks the case at the ports. Run 017
 signed it off with ``--release``, and the default extra draws checked every
 DRC window of the corrected layout (runs/018). Replace the views of run 013

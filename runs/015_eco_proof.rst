@@ -183,6 +183,13 @@ bypassed reset, and the IDCODE capture term reuses an existing net::
     eco: 784 cells added, 439 removed, 27 resized and 18 moved against the released layout
     eco: 1877 nets to route again
 
+The ECO stage's count of added cells takes only cells of the LEF class CORE
+(and antenna cells), before routing and fill. Sign-off's frozen check counts
+every instance of the final DEF that the 1.0 DEF lacks, fill and taps aside,
+which adds the two tie cells (class CORE TIEHIGH) that the patch placed
+(``eco_cell_480`` and ``u_egress.g_high[0].u_saturated_flip_11609``): 786
+added against the stage's 784. The removed, resized and moved counts agree.
+
 The project's proof of the new hand-off netlist against the patched RTL, with
 ``test_mode`` free and the clones folded, then passed in 17 s, and ``make
 eco_check_views`` ended with exit 0. The hand-off netlist of run 013 differs

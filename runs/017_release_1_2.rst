@@ -40,14 +40,14 @@ Own checks, on each layout
     utilization: PASS ... 64.7% in the layout (limit 65)                                          (1.1)
     utilization: PASS ... 64.2% in the layout (limit 65)                                          (1.2)
     clock window: PASS, check_floorplan: PASS, read back: slow, typical and fast PASS             (all)
-    eqcheck: PASS                                                                                 (each hand-off netlist against its RTL)
+    equiv_views: proved equal                                                                     (each hand-off netlist against its RTL)
     eco_test_mode_reset_fault: fault shown
     formal_counter: PASS 32-bit counts proved
     fault shown: clock_insertion with 100 fF on the clock's root net                              (1.2, each own check's fault shown)
     ready watch: s_axis_tready low with s_axis_tvalid high after the first beat in 0 cycles, 0 in bursts (first at cycle -1)
     grade_ready_watch: the short FIFO was caught
     fold_gates: 259 gate clones folded onto 28 gates, each with the enable and test enable of its gate, traced or of the same function, and clocked from clk
-    eqcheck: PASS                                                                                 (1.2: hand-off, synthesized, and against revision 2's RTL)
+    equiv_views, equiv_synth, grade_equiv_rev2: proved equal                                      (1.2: hand-off, synthesized, and against revision 2's RTL)
 
 Every own check passed on all three layouts, and the project's proof of the
 corrected revision 2 hand-off netlist against the patched RTL passed with
