@@ -1230,3 +1230,177 @@ No power recovery was needed. The mean clock insertion delay stays within
    * - SLVT share
      - within 32%
      - 2.9%
+
+Recovery and spare cells (release 1.3)
+--------------------------------------
+
+Release 1.3 is the 1.25 GHz grade laid out again once its timing was closed,
+with less area, less virus power and less standby leakage, and with spare
+cells in the base layers so that later fixes can be made in metal alone. It is
+the same drop-in as 1.2: revision 2 cycle for cycle, 800 ps at SS, the
+outline, ports, pin positions and order, bumps and feed points, scan ports and
+16 chains, port budgets, and a mean clock insertion delay within 10 ps of
+1.1's at SS and FF. Its RTL is revision 2's with no patch. It builds in
+``build/1g25r`` from ``1g25r/release.mk`` with its own flow settings
+(``flow/1g25r/config.mk``), reads ``constraints/1g25`` unchanged, and is signed
+off with ``signoff/guillemot_dfu_1g25r.toml``. Releases 1.0, 1.1 and 1.2 keep
+their files and rebuild byte for byte.
+
+Where the area and power are
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1.2 (run 017) places 56,161 cells with 8,961.2 um2 of cell area. Hold repair
+put in 6,816 of them (416.9 um2), and 5,746 of those sit on scan links. The
+chains were stitched by location after global placement, before the clock tree
+existed, so neighbours in a chain often hang on different leaves, whose
+arrivals spread by up to 67.4 ps at SS and 41.7 ps at FF. Sign-off's power
+check gives, per instance on the virus at 800 ps, 25.8 mW in the flip-flops,
+12.1 mW in logic, 6.4 mW in clock cells, 0.7 mW in hold cells and 16 mW in the
+SRAMs. Leakage at the typical corner is 0.057 mW, of which 0.033 mW is in the
+flip-flops, all LVT by the Vt plan, and 0.015 mW in 1,629 SLVT logic cells.
+An RVT scan flip-flop leaks about a tenth of an LVT one.
+
+At the clock tree of 1.2, before any repair, 12,076 of the 12,693 registers
+had at least 50 ps of setup slack at SS on every timed pin (placement
+estimate). These are the candidates for RVT.
+
+Steps
+~~~~~
+
+The recovery runs after the clock tree, in this order, and the hold repair
+comes last because a lighter load on a QN net speeds the scan link that the
+same net drives (design review, P3).
+
+1. Restitch the 16 chains by clock leaf (``flow/1g25r/scan_restitch.tcl``).
+   The flip-flops of a leaf are consecutive. The leaves are cut into 16
+   bands of about equal flop count, south to north, and each band runs east
+   along its lower leaves and back west along its upper ones, as the
+   location order did, so the chains still start and end near the west edge
+   and the links between leaves stay short. Inside each 10 um column the
+   leaves go from the latest fast-corner arrival to the earliest, so a link
+   into the next leaf leaves a later clock for an earlier one wherever the
+   column allows. The sequence is then cut into chains that differ by one
+   flip-flop at most, and the scan enable tree is built again in the new
+   order. The tree itself is not touched.
+2. Swap to RVT every LVT register whose timed pins all keep 50 ps of setup
+   slack at SS (``flow/1g25r/vt_recovery.tcl``). The margin covers the
+   longer clock-to-output and setup time of both registers of a path. Setup
+   repair follows, and may use SLVT on logic as in 1.2.
+3. Recover power with the layout tool's repair, its power corner named
+   (``report_power -corner slow``), keeping 40 ps of setup slack by the
+   placement estimate. It downsizes and moves logic to a higher Vt off the
+   critical paths, SLVT cells included.
+4. Repair hold at SS and FF with ``scan_en`` free, as in 1.2.
+
+No path class may fall below +10 ps of setup slack at SS by sign-off's timer
+on the routed design, which also covers the SRAM's typical-only view.
+
+Spare islands
+~~~~~~~~~~~~~
+
+Each island holds one fixed mix of 13 RVT kit cells (1.691 um2), named
+``spare_<island>_<cell>``:
+
+.. list-table:: Spare island mix
+   :header-rows: 1
+
+   * - Cells
+     - Kit cell
+     - Inputs
+   * - ``ff0``, ``ff1``
+     - SDFHx1
+     - D, SI and SE tied low, CLK on the clock tree
+   * - ``nand0``, ``aoi0``, ``inv1``
+     - NAND2x1, AOI22x1, INVx1
+     - tied high
+   * - ``nor0``, ``oai0``, ``xor0``, ``inv0``, ``buf0``, ``buf1``
+     - NOR2x1, OAI22x1, XOR2x1, INVx1, BUFx2
+     - tied low
+   * - ``tiehi``, ``tielo``
+     - TIEHIx1, TIELOx1
+     - drive the nets ``spare_<island>_hi`` and ``spare_<island>_lo``
+
+Outputs are left open. Thirty-six islands are placed after global placement,
+before the clock tree: an 8 x 4 grid over the field below the SRAMs (islands
+``r<row>c<column>``, about 21 x 17 um apart) and one at mid-height in the
+middle of each SRAM channel (``ch0`` to ``ch3``), away from the SRAM pins and
+their hold buffers along the channel's sides (design review, P4). No standard
+cell then lies more than about 20 um from an island centre, the corners of the
+channels' top rows being the farthest. That is 468 cells and 60.9 um2, about
+0.8% of the cells. A fix within 20 um of any point can draw on about three
+islands, six flip-flops and some thirty gates.
+
+The spare flip-flops are clocked from the tree, so that sign-off's constraint
+check finds every register pin clocked, at about 72 clock pins of load. They
+stay out of the scan chains. A trial on a copy of 1.2's routed database
+(runs/019) showed sign-off's equivalence check leaving a chained spare
+register undecided, while one with SI and SE tied low passed the logic group.
+The own scan check is told to expect the spares outside the chains. The gates,
+tie cells and tie nets are marked dont_touch as they are built, and the
+flip-flops once the tree and the restitch have connected them, so no repair
+changes them. They count in the area and power figures.
+
+Estimates and goals
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Area ledger against 1.2 (cell area as sign-off counts it)
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - 1.2's cell area (run 017)
+     - 8,961.2 um2
+   * - Scan-link hold cells, 5,746 to about 300 at 0.061 um2 each
+     - about -330 um2
+   * - Downsizing by power recovery
+     - about -40 um2
+   * - RVT registers and reverted SLVT (same footprints)
+     - 0
+   * - Spare islands (36 x 1.691 um2)
+     - +60.9 um2
+   * - Estimate
+     - about 8,650 um2, 63% of the core with taps and SRAMs
+
+.. list-table:: Recovery goals
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (run 017)
+     - Estimate
+     - Goal
+     - Judged by
+   * - Cell area, spares included
+     - 8,961.2 um2
+     - about 8,650 um2
+     - at most 8,750 um2
+     - sign-off goal ``cell_area_um2``, utilization beside it
+   * - Virus power
+     - 61.0 mW
+     - about 59.9 mW (hold cells -0.5, RVT clock pins -0.3, downsizing -0.5, clocked spares +0.2 at most)
+     - at most 60.3 mW
+     - sign-off goal ``power_mw``
+   * - Leakage at the typical corner, without the SRAMs
+     - 0.057 mW
+     - about 0.025 mW (RVT registers -0.028, half the SLVT reverted -0.007)
+     - at most 0.040 mW
+     - sign-off goal ``leakage_power_mw``
+   * - Hold cells
+     - 6,816
+     - about 1,400
+     - at most 2,500
+     - own check ``own_hold_cells``
+   * - Hold cells on scan links
+     - 5,746
+     - about 300
+     - at most 800
+     - own check ``own_hold_cells``
+   * - Worst setup slack of any path class at SS
+     - +23.7 ps
+     - +10 ps or more
+     - +10 ps or more
+     - sign-off's timer, by class (``scripts/path_classes.tcl``)
+
+Sign-off's ``leakage_power_mw`` leaves the SRAMs out because their view
+carries no leakage. The scan link wire is reported before and after
+(``scripts/signoff/scan_links.py``), since links between leaves can add wire
+that the power estimate does not count (P5).
