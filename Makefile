@@ -80,7 +80,8 @@ $(BUILD)/layout_scripts.stamp: $(filter-out $(LATE_HOOKS) flow/views.tcl flow/pi
 	rm -f $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	touch $@
 
-$(BUILD)/late_scripts.stamp: $(LATE_HOOKS)
+LAYOUT_LATE_SCRIPTS ?=
+$(BUILD)/late_scripts.stamp: $(LATE_HOOKS) $(LAYOUT_LATE_SCRIPTS)
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	touch $@
@@ -286,4 +287,7 @@ include tests/test_mode_reset/test_mode_reset.mk
 
 # Release 1.2, the 1.25 GHz speed grade of revision 2
 include 1g25/grade.mk
+
+# Release 1.3, the grade's recovery with spare cells
+include 1g25r/release.mk
 -include tests/formal/formal.mk

@@ -162,6 +162,10 @@ vt_mix "after the clock tree"
 clock_window_check "after the clock tree"
 
 # Repair setup, then hold at both corners
+# Release 1.3 runs its own recovery between the two and sets ::post_cts_own_repair.
+if {[info exists ::post_cts_own_repair]} {
+  return
+}
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement

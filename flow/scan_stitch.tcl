@@ -6,41 +6,15 @@ set chain_count 16
 set scan_en_fanout 24
 set scan_en_buffer [$db findMaster BUFx4_ASAP7_75t_L]
 
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Return the net of a port, seen from inside any buffer that buffer_ports put on it
-proc inner_net {block port_name} {
-  set bterm [$block findBTerm $port_name]
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $port_name]
-    $bterm connect $net
-    return [list $net $bterm]
-  }
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 1} {
-    set iterm [lindex $iterms 0]
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      set other [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]
-      set inner [[$inst findITerm $other] getNet]
-      if {$inner eq "NULL"} {
-        set inner [odb::dbNet_create $block ${port_name}_inner]
-        [$inst findITerm $other] connect $inner
-      }
-      return [list $inner [$inst findITerm $other]]
-    }
-  }
-  return [list $net $bterm]
-}
+source $::env(FLOW_SCRIPTS)/scan_procs.tcl
 
 # Collect the scan flops with their placed centers
+# Spare flip-flops stay out of the chains with SI and SE tied low, because
+# sign-off's equivalence check leaves a chained register with no RTL partner
+# undecided (release 1.3).
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lassign [center $inst] x y
     lappend flops [list $inst $x $y]
   }
@@ -129,34 +103,5 @@ dict for {chain order} $chain_orders {
     lappend sinks $iterm
   }
 }
-set level 0
-set buffer_count 0
-while {[llength $sinks] > $scan_en_fanout} {
-  set drivers {}
-  for {set first 0} {$first < [llength $sinks]} {incr first $scan_en_fanout} {
-    set group [lrange $sinks $first [expr {$first + $scan_en_fanout - 1}]]
-    set name scan_en_buffer_${level}_[llength $drivers]
-    set buffer [odb::dbInst_create $block $scan_en_buffer $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    [$buffer findITerm Y] connect $net
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $net
-      lassign [center [$iterm getInst]] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    lappend drivers [$buffer findITerm A]
-    incr buffer_count
-  }
-  set sinks $drivers
-  incr level
-}
-foreach iterm $sinks {
-  $iterm connect $root_net
-}
+lassign [scan_en_tree $block $sinks $root_net $scan_en_buffer $scan_en_fanout] buffer_count level
 puts "scan stitch: scan_en tree of $buffer_count buffers in $level levels"

@@ -1,0 +1,247 @@
+# Scan restitch by clock leaf
+
+source $::env(FLOW_SCRIPTS)/scan_procs.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count 16
+set scan_en_fanout 24
+set scan_en_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+set bucket [expr {$::env(SCAN_LEAF_BUCKET_UM) * $dbu}]
+
+# Return the fast corner's late clock arrival at a pin, in ps
+proc fast_clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene fast -digits 3 $pin]
+  if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return $late
+  }
+  return ""
+}
+
+# Drop buffers and inverters left with no load, and scan link nets left idle
+proc drop_idle {block names} {
+  set dropped 0
+  while {[llength $names] > 0} {
+    set next {}
+    foreach name [lsort -unique $names] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set loads 0
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+          incr loads
+        } else {
+          set driver $iterm
+        }
+      }
+      if {$loads > 0} {
+        continue
+      }
+      if {$driver eq ""} {
+        odb::dbNet_destroy $net
+        continue
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master] && ![string match spare_* [$inst getName]] && [$net getSigType] ne "CLOCK"} {
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        if {$input ne "NULL"} {
+          lappend next [$input getName]
+        }
+        incr dropped
+      } elseif {[string match scan_link_* $name]} {
+        odb::dbNet_destroy $net
+      }
+    }
+    set names $next
+  }
+  return $dropped
+}
+
+# Group the chained flops by the net on their clock pin
+set leaves [dict create]
+set total 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+  incr total
+}
+
+# Measure each leaf's centre and its clock arrival at the fast corner
+set leaf_table {}
+foreach leaf [dict keys $leaves] {
+  set members [dict get $leaves $leaf]
+  set sum_x 0
+  set sum_y 0
+  foreach inst $members {
+    lassign [center $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set arrival [fast_clock_arrival [get_pins [[lindex $members 0] getName]/CLK]]
+  if {$arrival eq ""} {
+    utl::error FLW 61 "no core_clk arrival at [[lindex $members 0] getName]/CLK"
+  }
+  lappend leaf_table [list $leaf [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] \
+    $arrival [llength $members]]
+}
+
+# Cut the leaves into 16 bands of about equal flop count, south to north
+set leaf_table [lsort -integer -index 2 $leaf_table]
+set bands [lrepeat $chain_count {}]
+set counted 0
+foreach entry $leaf_table {
+  set middle [expr {$counted + [lindex $entry 4] / 2}]
+  set band [expr {min($chain_count - 1, $middle * $chain_count / $total)}]
+  lset bands $band [concat [lindex $bands $band] [list $entry]]
+  incr counted [lindex $entry 4]
+}
+
+# Order each band east along its lower leaves and back west along its upper ones
+# Inside each column of the bucket's width the leaves go from the latest clock
+# arrival to the earliest, so that the link into the next leaf leaves a later
+# clock for an earlier one wherever the column allows.
+set sequence {}
+set previous ""
+foreach band_leaves $bands {
+  if {[llength $band_leaves] == 0} {
+    continue
+  }
+  set heights [lsort -integer [lmap entry $band_leaves {lindex $entry 2}]]
+  set median [lindex $heights [expr {[llength $heights] / 2}]]
+  set lower {}
+  set upper {}
+  foreach entry $band_leaves {
+    set column [expr {int([lindex $entry 1] / $bucket)}]
+    set key [list $column [expr {-[lindex $entry 3]}] $entry]
+    if {[lindex $entry 2] < $median || [llength $band_leaves] == 1} {
+      lappend lower $key
+    } else {
+      lappend upper $key
+    }
+  }
+  set lower [lsort -real -index 1 $lower]
+  set lower [lsort -integer -stable -index 0 $lower]
+  set upper [lsort -real -index 1 $upper]
+  set upper [lsort -integer -decreasing -stable -index 0 $upper]
+
+  # Walk each leaf's flops from the one nearest the previous flop, nearest neighbour next
+  foreach key [concat $lower $upper] {
+    set members [dict get $leaves [lindex $key 2 0]]
+    set pending [lmap inst $members {list $inst {*}[center $inst]}]
+    if {$previous eq ""} {
+      lassign [lindex $pending 0] - px py
+    } else {
+      lassign [center $previous] px py
+    }
+    while {[llength $pending] > 0} {
+      set best 0
+      set best_distance 1e18
+      set index 0
+      foreach item $pending {
+        set distance [expr {abs([lindex $item 1] - $px) + abs([lindex $item 2] - $py)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $index
+        }
+        incr index
+      }
+      lassign [lindex $pending $best] inst px py
+      set pending [lreplace $pending $best $best]
+      lappend sequence $inst
+      set previous $inst
+    }
+  }
+}
+
+# Cut the sequence into chains that differ by one flop at most, matched to scan_in by height
+set ports {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+  lappend ports [list $chain [$box yMin]]
+}
+set ports [lsort -integer -index 1 $ports]
+set chain_orders [dict create]
+for {set piece 0} {$piece < $chain_count} {incr piece} {
+  set first [expr {$piece * $total / $chain_count}]
+  set last [expr {($piece + 1) * $total / $chain_count - 1}]
+  dict set chain_orders [lindex $ports $piece 0] [lrange $sequence $first $last]
+}
+
+# Take every chained flop off its old link and scan enable
+set released {}
+foreach inst $sequence {
+  foreach pin {SI SE} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      $iterm disconnect
+      lappend released [$net getName]
+    }
+  }
+}
+
+# Find the scan_en net ahead of the old tree, then take the old tree out
+lassign [inner_net $block scan_en] root_net
+foreach inst [$block getInsts] {
+  if {[string match scan_en_buffer_* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && $net ne $root_net && [$iterm getSigType] eq "SIGNAL"} {
+        lappend released [$net getName]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+
+# Wire scan_in to SI, QN to the next SI, and the last QN to scan_out
+set lengths {}
+set leaf_changes 0
+set later_links 0
+dict for {chain order} $chain_orders {
+  lassign [inner_net $block "scan_in\[$chain\]"] previous_net
+  set index 0
+  set previous ""
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous_net
+    set output [$inst findITerm QN]
+    set previous_net [$output getNet]
+    if {$previous_net eq "NULL"} {
+      set previous_net [odb::dbNet_create $block scan_link_${chain}_$index]
+      $output connect $previous_net
+    }
+    if {$previous ne "" && [[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+      incr leaf_changes
+    }
+    set previous $inst
+    incr index
+  }
+  lassign [inner_net $block "scan_out\[$chain\]"] old_net sink
+  if {$old_net ne $previous_net} {
+    $sink disconnect
+    $sink connect $previous_net
+    lappend released [$old_net getName]
+  }
+  lappend lengths [llength $order]
+}
+
+# Build the scan_en tree again in the new chain order
+set sinks {}
+dict for {chain order} $chain_orders {
+  foreach inst $order {
+    lappend sinks [$inst findITerm SE]
+  }
+}
+lassign [scan_en_tree $block $sinks $root_net $scan_en_buffer $scan_en_fanout] buffer_count level
+set dropped [drop_idle $block $released]
+puts "scan restitch: $total flops of [dict size $leaves] clock leaves in $chain_count chains of\
+ [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $leaf_changes links between leaves"
+puts "scan restitch: scan_en tree of $buffer_count buffers in $level levels, $dropped idle buffers dropped"
