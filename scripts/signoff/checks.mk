@@ -108,3 +108,32 @@ drc_coverage:
 	  signoff run $(CONFIG) -D results=$(RESULTS_DIR) --only drc --seed @ --out $(DRC_COVERAGE)/seed@ \
 	    -j $(DRC_CORES) > $$log 2>&1; echo "drc_coverage: seed @ exited $$?: $$(grep -E "^(PASS|FAIL|ERROR) +drc" $$log)"'
 	python3 scripts/drc_windows.py --def $(RESULTS_DIR)/6_final.def $(addprefix $(DRC_COVERAGE)/seed,$(SEEDS))
+
+# Recovery checks and figures of release 1.3. The fault of the hold cell check
+# is release 1.2's own netlist, whose hold cells are over both limits.
+OWN_RECOVERY_CHECKS := own_hold_cells own_spare_distance
+OWN_FAULT_NETLIST ?= build/1g25/flow/results/6_final.v
+OWN_POWER_TSV ?= $(patsubst %/parasitics,%,$(OWN_SPEF_DIR))/power/instances.tsv
+
+.PHONY: own_recovery_checks own_recovery_faults recovery_figures $(OWN_RECOVERY_CHECKS)
+
+own_recovery_checks:
+	$(MAKE) --no-print-directory -k $(OWN_RECOVERY_CHECKS)
+
+own_hold_cells:
+	$(OWN)/hold_cells.py --netlist $(OWN_NETLIST)
+
+own_spare_distance:
+	$(OWN)/spare_distance.py --def $(OWN_DEF)
+
+own_recovery_faults:
+	@$(call OWN_FAULT,$(OWN)/hold_cells.py --netlist $(OWN_FAULT_NETLIST),hold_cells on release 1.2's netlist)
+	@$(call OWN_FAULT,$(OWN)/spare_distance.py --def $(OWN_DEF) --mutate one-island,spare_distance with one island left)
+
+# Write the power by cell class and the scan link figures of a layout
+recovery_figures:
+	mkdir -p $(OWN_WORK)/recovery
+	$(OWN)/power_classes.py --power $(OWN_POWER_TSV) --def $(OWN_DEF) \
+	  --rst $(OWN_WORK)/recovery/power_classes.rst --csv $(OWN_WORK)/recovery/power_classes.csv
+	$(OWN)/scan_links.py --def $(OWN_DEF) --rst $(OWN_WORK)/recovery/scan_links.rst \
+	  --csv $(OWN_WORK)/recovery/scan_links.csv

@@ -14,6 +14,11 @@ NAME = "scan_shift"
 CHAINS = 16
 SHIFT_PERIOD_NS = 10
 PASS_THROUGH = {"BUF": False, "HB": False, "INV": True}
+SPARE_PREFIX = "spare_"
+TIE_OUTPUTS = {"TIEHI": "H", "TIELO": "L"}
+LITERAL = re.compile(r"\d*'[bhdBHD][0-9a-fA-F]+$")
+SPARE_REASON = ("spare flip-flops are left out of the chains because sign-off's equivalence check leaves "
+                "a chained register with no RTL partner undecided")
 
 
 def trace_chains(instances, assigns, chain_count):
@@ -72,6 +77,44 @@ def trace_chains(instances, assigns, chain_count):
         chains.append({"chain": chain, "length": len(flops), "flops": flops, "invert": int(inverted),
                        "error": error})
     return chains
+
+
+def constant_nets(instances, assigns):
+    """Nets that hold a constant: literals, tie cell outputs, and assigns from either."""
+    constants = set()
+    for master, _, pins in instances:
+        for prefix, pin in TIE_OUTPUTS.items():
+            if master.startswith(prefix) and pin in pins:
+                constants.add(pins[pin])
+    for target, source in assigns.items():
+        if is_constant(source, constants):
+            constants.add(target)
+    return constants
+
+
+def is_constant(net, constants):
+    return net in constants or bool(LITERAL.match(net or ""))
+
+
+def flops_outside(instances, assigns, chains):
+    """Sort the scan flops that no chain reaches into tied spares and faults."""
+    chained = {name for chain in chains for name in chain["flops"]}
+    constants = constant_nets(instances, assigns)
+    spares = []
+    faults = []
+    for master, name, pins in instances:
+        if not master.startswith("SDF") or name in chained:
+            continue
+        if not name.startswith(SPARE_PREFIX):
+            faults.append(f"{name} is in no chain and is not a spare")
+            continue
+        loose = [pin for pin in ("SE", "SI") if not is_constant(pins.get(pin), constants)]
+        if loose:
+            faults.append(f"spare {name} has {' and '.join(loose)} on {', '.join(str(pins.get(p)) for p in loose)}, "
+                          f"not a constant")
+        else:
+            spares.append(name)
+    return spares, faults
 
 
 def patterns(chains, seed):
@@ -193,6 +236,24 @@ def break_scan_enable(instances, chains, netlist_path, out_path):
     return out_path
 
 
+def free_spare_enable(instances, chains, netlist_path, out_path):
+    """Put the SE of the first spare flop outside the chains on scan_en, in a copy of the netlist."""
+    chained = {name for chain in chains for name in chain["flops"]}
+    spares = sorted(name for master, name, _ in instances
+                    if master.startswith("SDF") and name.startswith(SPARE_PREFIX) and name not in chained)
+    if not spares:
+        raise netlist.CheckError("no spare flop outside the chains to mutate")
+    text = open(netlist_path).read()
+    pattern = re.compile(r"(\\?" + re.escape(spares[0]) + r"\s*\((?:[^;])*?\.SE\()([^)]*)\)", re.S)
+    text, count = pattern.subn(r"\g<1>scan_en)", text, count=1)
+    if count != 1:
+        raise netlist.CheckError(f"could not move SE of {spares[0]}")
+    with open(out_path, "w") as handle:
+        handle.write(text)
+    print(f"mutation: SE of spare {spares[0]} moved onto scan_en")
+    return out_path
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -200,7 +261,8 @@ def main():
     parser.add_argument("--simulator", default=os.environ.get("SIM_FOUR_STATE", ""))
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--mutate", choices=["scan-enable"], help="break one flop's scan enable to see the check fail")
+    parser.add_argument("--mutate", choices=["scan-enable", "spare-enable"],
+                        help="tie one chained flop's scan enable low, or put one spare flop's on scan_en")
     args = parser.parse_args()
 
     args.work = os.path.abspath(args.work)
@@ -216,8 +278,21 @@ def main():
         netlist.finish(NAME, False, f"{len(broken)} chains could not be traced in the netlist")
 
     sim_netlist = args.netlist
-    if args.mutate:
+    if args.mutate == "scan-enable":
         sim_netlist = break_scan_enable(instances, chains, args.netlist, os.path.join(args.work, "mutated.v"))
+    elif args.mutate == "spare-enable":
+        sim_netlist = free_spare_enable(instances, chains, args.netlist, os.path.join(args.work, "mutated.v"))
+        instances, assigns = netlist.read_netlist(sim_netlist)
+
+    # Account for every scan flop that is in no chain
+    spares, faults = flops_outside(instances, assigns, chains)
+    if spares:
+        print(f"{NAME}: {len(spares)} spare flops left out of the chains, SE and SI tied to a constant", flush=True)
+        print(f"{NAME}: {SPARE_REASON}", flush=True)
+    for fault in faults[:10]:
+        print(f"{NAME}: {fault}")
+    if faults:
+        netlist.finish(NAME, False, f"{len(faults)} scan flops outside the chains are not tied spares")
 
     ports = read_ports(args.netlist)
     bits = patterns(chains, args.seed)
@@ -254,6 +329,7 @@ def main():
     lengths = [c["length"] for c in chains]
     netlist.finish(NAME, not failed, f"{CHAINS - len(failed)} of {CHAINS} chains shift {len(bits[0])} bits "
                    f"through {sum(lengths)} flops (lengths {min(lengths)} to {max(lengths)})"
+                   + (f", {len(spares)} spare flops outside" if spares else "")
                    + (f", failing chains {failed}" if failed else ""))
 
 

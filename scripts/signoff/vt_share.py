@@ -27,15 +27,22 @@ def main():
 
     # Count standard cells by flavour, leaving out taps, fill and decap
     counts = {}
+    flops = {}
+    spare_flops = {}
     unknown = []
-    for master, _, _, _ in design["components"].values():
+    for name, (master, _, _, _) in design["components"].items():
         if layout.is_physical_only(master) or master == "fakeregfile_128x64":
             continue
         match = re.search(r"_ASAP7_75t_(R|L|SL|SRAM)$", master)
         if not match:
             unknown.append(master)
             continue
-        counts[FLAVOURS[match.group(1)]] = counts.get(FLAVOURS[match.group(1)], 0) + 1
+        flavour = FLAVOURS[match.group(1)]
+        counts[flavour] = counts.get(flavour, 0) + 1
+        if netlist.is_flop(master):
+            flops[flavour] = flops.get(flavour, 0) + 1
+            if name.startswith("spare_"):
+                spare_flops[flavour] = spare_flops.get(flavour, 0) + 1
     if unknown:
         raise netlist.CheckError(f"{len(unknown)} cells of no known flavour, such as {unknown[0]}")
     total = sum(counts.values())
@@ -49,6 +56,9 @@ def main():
     for flavour in ("RVT", "LVT", "SLVT", "SRAM"):
         if flavour in counts:
             print(f"{NAME}: {flavour} {counts[flavour]} cells, {100.0 * counts[flavour] / total:.1f}%")
+    print(f"{NAME}: flip-flops " + ", ".join(f"{flavour} {flops.get(flavour, 0)}" for flavour in ("RVT", "LVT", "SLVT"))
+          + (", of which spares " + ", ".join(f"{flavour} {count}" for flavour, count in sorted(spare_flops.items()))
+             if spare_flops else ""))
     share = 100.0 * counts.get("SLVT", 0) / total
     if CEILING_PCT < share <= LIMIT_PCT:
         print(f"{NAME}: note: above the working ceiling of {CEILING_PCT:.0f}%")

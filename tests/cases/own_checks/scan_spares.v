@@ -1,0 +1,70 @@
+// Sixteen short chains and one spare island
+
+module guillemot_dfu (clk, rst_n, test_mode, scan_en, scan_in, scan_out);
+ input clk;
+ input rst_n;
+ input test_mode;
+ input scan_en;
+ input [15:0] scan_in;
+ output [15:0] scan_out;
+
+ wire data_lo;
+ wire spare_r1c1_hi;
+ wire spare_r1c1_lo;
+ wire chain_0_link;
+ wire chain_1_link;
+ wire chain_2_link;
+ wire chain_3_link;
+ wire chain_4_link;
+ wire chain_5_link;
+ wire chain_6_link;
+ wire chain_7_link;
+ wire chain_8_link;
+ wire chain_9_link;
+ wire chain_10_link;
+ wire chain_11_link;
+ wire chain_12_link;
+ wire chain_13_link;
+ wire chain_14_link;
+ wire chain_15_link;
+
+ TIELOx1_ASAP7_75t_L data_tie (.L(data_lo));
+ SDFHx1_ASAP7_75t_L chain_0_first (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(scan_in[0]), .QN(chain_0_link));
+ SDFHx1_ASAP7_75t_L chain_0_second (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(chain_0_link), .QN(scan_out[0]));
+ SDFHx1_ASAP7_75t_L chain_1_first (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(scan_in[1]), .QN(chain_1_link));
+ SDFHx1_ASAP7_75t_L chain_1_second (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(chain_1_link), .QN(scan_out[1]));
+ SDFHx1_ASAP7_75t_L chain_2_first (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(scan_in[2]), .QN(chain_2_link));
+ SDFHx1_ASAP7_75t_L chain_2_second (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(chain_2_link), .QN(scan_out[2]));
+ SDFHx1_ASAP7_75t_L chain_3_first (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(scan_in[3]), .QN(chain_3_link));
+ SDFHx1_ASAP7_75t_L chain_3_second (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(chain_3_link), .QN(scan_out[3]));
+ SDFHx1_ASAP7_75t_L chain_4_first (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(scan_in[4]), .QN(chain_4_link));
+ SDFHx1_ASAP7_75t_L chain_4_second (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(chain_4_link), .QN(scan_out[4]));
+ SDFHx1_ASAP7_75t_L chain_5_first (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(scan_in[5]), .QN(chain_5_link));
+ SDFHx1_ASAP7_75t_L chain_5_second (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(chain_5_link), .QN(scan_out[5]));
+ SDFHx1_ASAP7_75t_L chain_6_first (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(scan_in[6]), .QN(chain_6_link));
+ SDFHx1_ASAP7_75t_L chain_6_second (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(chain_6_link), .QN(scan_out[6]));
+ SDFHx1_ASAP7_75t_L chain_7_first (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(scan_in[7]), .QN(chain_7_link));
+ SDFHx1_ASAP7_75t_L chain_7_second (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(chain_7_link), .QN(scan_out[7]));
+ SDFHx1_ASAP7_75t_L chain_8_first (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(scan_in[8]), .QN(chain_8_link));
+ SDFHx1_ASAP7_75t_L chain_8_second (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(chain_8_link), .QN(scan_out[8]));
+ SDFHx1_ASAP7_75t_L chain_9_first (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(scan_in[9]), .QN(chain_9_link));
+ SDFHx1_ASAP7_75t_L chain_9_second (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(chain_9_link), .QN(scan_out[9]));
+ SDFHx1_ASAP7_75t_L chain_10_first (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(scan_in[10]), .QN(chain_10_link));
+ SDFHx1_ASAP7_75t_L chain_10_second (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(chain_10_link), .QN(scan_out[10]));
+ SDFHx1_ASAP7_75t_L chain_11_first (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(scan_in[11]), .QN(chain_11_link));
+ SDFHx1_ASAP7_75t_L chain_11_second (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(chain_11_link), .QN(scan_out[11]));
+ SDFHx1_ASAP7_75t_L chain_12_first (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(scan_in[12]), .QN(chain_12_link));
+ SDFHx1_ASAP7_75t_L chain_12_second (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(chain_12_link), .QN(scan_out[12]));
+ SDFHx1_ASAP7_75t_L chain_13_first (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(scan_in[13]), .QN(chain_13_link));
+ SDFHx1_ASAP7_75t_L chain_13_second (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(chain_13_link), .QN(scan_out[13]));
+ SDFHx1_ASAP7_75t_L chain_14_first (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(scan_in[14]), .QN(chain_14_link));
+ SDFHx1_ASAP7_75t_L chain_14_second (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(chain_14_link), .QN(scan_out[14]));
+ SDFHx1_ASAP7_75t_L chain_15_first (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(scan_in[15]), .QN(chain_15_link));
+ SDFHx1_ASAP7_75t_L chain_15_second (.CLK(clk), .D(data_lo), .SE(scan_en), .SI(chain_15_link), .QN(scan_out[15]));
+
+ TIEHIx1_ASAP7_75t_R spare_r1c1_tiehi (.H(spare_r1c1_hi));
+ TIELOx1_ASAP7_75t_R spare_r1c1_tielo (.L(spare_r1c1_lo));
+ SDFHx1_ASAP7_75t_R spare_r1c1_ff0 (.CLK(clk), .D(spare_r1c1_lo), .SE(spare_r1c1_lo), .SI(spare_r1c1_lo));
+ SDFHx1_ASAP7_75t_R spare_r1c1_ff1 (.CLK(clk), .D(spare_r1c1_lo), .SE(spare_r1c1_lo), .SI(spare_r1c1_lo));
+ NAND2x1_ASAP7_75t_R spare_r1c1_nand0 (.A(spare_r1c1_hi), .B(spare_r1c1_hi));
+endmodule
