@@ -19,13 +19,13 @@ proc fast_clock_arrival {pin} {
 }
 
 # Drop buffers and inverters left with no load, and scan link nets left idle
-proc drop_idle {block names} {
+proc drop_idle {block names keep} {
   set dropped 0
   while {[llength $names] > 0} {
     set next {}
     foreach name [lsort -unique $names] {
       set net [$block findNet $name]
-      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      if {$net eq "NULL" || $name eq $keep || [llength [$net getBTerms]] > 0} {
         continue
       }
       set loads 0
@@ -76,6 +76,7 @@ foreach inst [$block getInsts] {
 
 # Measure each leaf's centre and its clock arrival at the fast corner
 set leaf_table {}
+set leaf_arrivals [dict create]
 foreach leaf [dict keys $leaves] {
   set members [dict get $leaves $leaf]
   set sum_x 0
@@ -89,6 +90,7 @@ foreach leaf [dict keys $leaves] {
   if {$arrival eq ""} {
     utl::error FLW 61 "no core_clk arrival at [[lindex $members 0] getName]/CLK"
   }
+  dict set leaf_arrivals $leaf $arrival
   lappend leaf_table [list $leaf [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] \
     $arrival [llength $members]]
 }
@@ -127,10 +129,11 @@ foreach band_leaves $bands {
       lappend upper $key
     }
   }
+  # Tcl sorts are stable, so the column sort keeps the arrival order
   set lower [lsort -real -index 1 $lower]
-  set lower [lsort -integer -stable -index 0 $lower]
+  set lower [lsort -integer -index 0 $lower]
   set upper [lsort -real -index 1 $upper]
-  set upper [lsort -integer -decreasing -stable -index 0 $upper]
+  set upper [lsort -integer -decreasing -index 0 $upper]
 
   # Walk each leaf's flops from the one nearest the previous flop, nearest neighbour next
   foreach key [concat $lower $upper] {
@@ -218,8 +221,12 @@ dict for {chain order} $chain_orders {
       set previous_net [odb::dbNet_create $block scan_link_${chain}_$index]
       $output connect $previous_net
     }
-    if {$previous ne "" && [[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$previous ne "" && [[$previous findITerm CLK] getNet] ne $leaf} {
       incr leaf_changes
+      if {[dict get $leaf_arrivals $leaf] > [dict get $leaf_arrivals [[$previous findITerm CLK] getNet]]} {
+        incr later_links
+      }
     }
     set previous $inst
     incr index
@@ -233,6 +240,9 @@ dict for {chain order} $chain_orders {
   lappend lengths [llength $order]
 }
 
+# Clear what the old links and tree leave idle, so that the new tree can take their names
+set dropped [drop_idle $block $released [$root_net getName]]
+
 # Build the scan_en tree again in the new chain order
 set sinks {}
 dict for {chain order} $chain_orders {
@@ -241,7 +251,6 @@ dict for {chain order} $chain_orders {
   }
 }
 lassign [scan_en_tree $block $sinks $root_net $scan_en_buffer $scan_en_fanout] buffer_count level
-set dropped [drop_idle $block $released]
 puts "scan restitch: $total flops of [dict size $leaves] clock leaves in $chain_count chains of\
- [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $leaf_changes links between leaves"
+ [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $leaf_changes links between leaves, $later_links of them into a later leaf"
 puts "scan restitch: scan_en tree of $buffer_count buffers in $level levels, $dropped idle buffers dropped"

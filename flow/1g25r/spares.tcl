@@ -2,19 +2,17 @@
 #
 # Every island holds one fixed mix of RVT kit cells, named
 # spare_<island>_<cell>. Logic inputs are tied through the island's own tie
-# cells and outputs are left open. The two flip-flops are scan flip-flops:
-# their D is tied low, their clock pin is given a clock net, and the scan
-# stitch takes them into the chains like any other scan flip-flop, so that
-# every register pin is clocked and the chains test them. The gates, the tie
-# cells and the tie nets are marked dont_touch, so that no repair resizes,
-# removes or buffers them. The flip-flops cannot be marked before the clock
-# tree and the restitch have connected them, and are held instead by the
-# flow's DONT_USE list (SDF*), which leaves repair no other master for them.
+# cells and outputs are left open. The two flip-flops are scan flip-flops with
+# D tied low and their clock pin on the clock net, so that every register pin
+# is clocked. They stay out of the chains with SI and SE tied low by the
+# caller, because sign-off's equivalence check leaves a chained register with
+# no RTL partner undecided (runs/019). The gates, the tie cells and the tie
+# nets are marked dont_touch here. The flip-flops are marked once the clock
+# tree is built, since the tree connects their clock pins.
 
 set ::spare_prefix spare_
 
-# name, master, and the tie that each input takes (lo or hi); "D" of the
-# flip-flops is tied low, CLK, SI and SE are left to the tree and the stitch
+# Name, master, and the tie that each input takes (lo or hi)
 set ::spare_mix {
   ff0   SDFHx1_ASAP7_75t_R  {D lo}
   ff1   SDFHx1_ASAP7_75t_R  {D lo}
