@@ -229,8 +229,9 @@ check_clock_window_fault:
 
 # Continuous integration: model, bench, coverage and mutants, the revision 2
 # patch with its model, bench and counter proof, the 1.25 GHz grade's bench and
-# ready watch, then the flow through placement with its checks, equivalence and
-# the early sign-off run
+# ready watch, release 1.3's bench and the spare checks on small cases, then
+# the flow through placement with its checks, equivalence and the early
+# sign-off run
 ci: check-tools
 	python3 -m pytest -q model/test_model.py
 	python3 model/gen_cases.py --check
@@ -242,6 +243,8 @@ ci: check-tools
 	$(MAKE) formal_counter formal_counter_fault
 	$(MAKE) grade_src grade_ready_watch
 	signoff run signoff/$(DESIGN)_1g25.toml --only lock,design,bench --out build/signoff/grade_function -j $(NUM_CORES)
+	signoff run signoff/$(DESIGN)_1g25r.toml --only lock,design,bench --out build/signoff/recovery_function -j $(NUM_CORES)
+	$(MAKE) own_recovery_fixtures
 	$(MAKE) place
 	$(MAKE) check_floorplan
 	$(MAKE) check_floorplan_faults

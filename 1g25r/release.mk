@@ -38,3 +38,68 @@ spare_trial:
 	  signoff run signoff/$(DESIGN)_1g25.toml --only $$4 -D results=$(SPARE_TRIAL)/$$1 \
 	    --out build/signoff/spare_trial_$$1 -j $(NUM_CORES) | grep -E "^(PASS|FAIL|ERROR|SIGNOFF)|error" || true; \
 	done
+
+.PHONY: recovery_check_views recovery_equiv_synth own_checks_1g25r own_checks_faults_1g25r recovery_figures_1g25r \
+	recovery_test_mode_reset signoff_1g25r
+
+recovery_check_views:
+	$(RECOVERY_MAKE) RTL_FILES="$(GRADE_RTL)" check_views
+
+recovery_equiv_synth:
+	$(RECOVERY_MAKE) RTL_FILES="$(GRADE_RTL)" equiv_synth
+
+# Own checks on the recovery's layout, the recovery checks among them, each seen to fail once
+OWN_1G25R = BUILD=$(RECOVERY_BUILD) OWN_WORK=build/own_1g25r OWN_SPEF_DIR=build/signoff/$(DESIGN)_1g25r/parasitics \
+	OWN_MODES="constraints/1g25/func.sdc constraints/1g25/shift.sdc constraints/1g25/bist.sdc"
+
+own_checks_1g25r:
+	$(MAKE) --no-print-directory -k $(OWN_1G25R) own_checks own_recovery_checks
+
+own_checks_faults_1g25r:
+	$(MAKE) --no-print-directory $(OWN_1G25R) own_checks_faults own_recovery_faults
+
+# Power by cell class and scan link wire, of 1.2 and of 1.3, for the run records
+recovery_figures_1g25r:
+	$(MAKE) --no-print-directory $(OWN_1G25) OWN_WORK=build/own_1g25 recovery_figures
+	$(MAKE) --no-print-directory $(OWN_1G25R) recovery_figures
+
+# The test-mode reset test of revision 2 on the recovery's hand-off netlist
+recovery_test_mode_reset:
+	$(TEST_MODE_RESET) --netlist $(RECOVERY_BUILD)/views/$(DESIGN).v --work $(RECOVERY)/test_mode_reset
+
+# Sign off the recovery with the same reports as the grade
+signoff_1g25r: recovery_views $(MACRO_VIEW)
+	status=0; \
+	signoff run signoff/$(DESIGN)_1g25r.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_1g25r -j $(NUM_CORES) || status=1; \
+	python3 scripts/ir_map.py --ir-dir build/signoff/$(DESIGN)_1g25r/ir --picture build/signoff/ir_map_1g25r.png \
+	  --worst build/signoff/ir_worst_instances_1g25r.csv || status=1; \
+	python3 scripts/bump_currents.py --ir-dir build/signoff/$(DESIGN)_1g25r/ir --bumps signoff/$(DESIGN).bumps.toml \
+	  > build/signoff/bump_currents_1g25r.md || status=1; \
+	$(MAKE) --no-print-directory own_checks_1g25r || status=1; \
+	$(MAKE) --no-print-directory own_checks_faults_1g25r || status=1; \
+	$(MAKE) --no-print-directory recovery_figures_1g25r || status=1; \
+	$(MAKE) --no-print-directory grade_ready_watch || status=1; \
+	$(MAKE) --no-print-directory recovery_check_views || status=1; \
+	$(MAKE) --no-print-directory recovery_equiv_synth || status=1; \
+	$(MAKE) --no-print-directory recovery_test_mode_reset || status=1; \
+	exit $$status
+
+# Metal-only dry run, not released: one spare NAND2 in each of two islands
+# wired to existing nets on a copy of the routed database, routed again and
+# streamed, then judged by sign-off's frozen check with only the base layers
+# kept, and by its routing, DRC and LVS checks
+DRY_RUN := $(RECOVERY)/metal_dry_run
+DRY_RUN_ISLANDS := r1c2 r2c5
+
+.PHONY: metal_dry_run
+metal_dry_run:
+	rm -rf $(DRY_RUN)
+	mkdir -p $(DRY_RUN)/flow/results $(DRY_RUN)/flow/logs
+	cp $(RECOVERY_RESULTS)/1_synth.v $(RECOVERY_RESULTS)/6_final.sdc $(DRY_RUN)/flow/results/
+	cp $(RECOVERY_RESULTS)/6_final.sdc $(DRY_RUN)/flow/results/5_route.sdc
+	DRY_RUN_DB=$(RECOVERY_RESULTS)/6_final.odb DRY_RUN_RESULTS=$(DRY_RUN)/flow/results DRY_RUN_ISLANDS="$(DRY_RUN_ISLANDS)" \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT) flow/1g25r/metal_dry_run.tcl > $(DRY_RUN)/flow/logs/dry_run.log 2>&1 \
+	  || { tail -20 $(DRY_RUN)/flow/logs/dry_run.log; exit 1; }
+	grep "^metal dry run:" $(DRY_RUN)/flow/logs/dry_run.log
+	$(MAKE) --no-print-directory BUILD=$(DRY_RUN)/flow FLOW_CONFIG=$(CURDIR)/flow/1g25r/config.mk eco_finish
+	signoff run signoff/$(DESIGN)_1g25r_metal.toml --only frozen,routing,drc,lvs --out build/signoff/$(DESIGN)_1g25r_metal -j $(NUM_CORES)

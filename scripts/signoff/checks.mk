@@ -115,7 +115,7 @@ OWN_RECOVERY_CHECKS := own_hold_cells own_spare_distance
 OWN_FAULT_NETLIST ?= build/1g25/flow/results/6_final.v
 OWN_POWER_TSV ?= $(patsubst %/parasitics,%,$(OWN_SPEF_DIR))/power/instances.tsv
 
-.PHONY: own_recovery_checks own_recovery_faults recovery_figures $(OWN_RECOVERY_CHECKS)
+.PHONY: own_recovery_checks own_recovery_faults own_recovery_fixtures recovery_figures $(OWN_RECOVERY_CHECKS)
 
 own_recovery_checks:
 	$(MAKE) --no-print-directory -k $(OWN_RECOVERY_CHECKS)
@@ -137,3 +137,13 @@ recovery_figures:
 	  --rst $(OWN_WORK)/recovery/power_classes.rst --csv $(OWN_WORK)/recovery/power_classes.csv
 	$(OWN)/scan_links.py --def $(OWN_DEF) --rst $(OWN_WORK)/recovery/scan_links.rst \
 	  --csv $(OWN_WORK)/recovery/scan_links.csv
+
+# The spare checks on small cases, for continuous integration: each passes on
+# its case and fails on the case broken
+own_recovery_fixtures:
+	$(OWN)/spare_distance.py --def tests/cases/own_checks/spare_islands.def
+	@$(call OWN_FAULT,$(OWN)/spare_distance.py --def tests/cases/own_checks/spare_islands.def --mutate one-island,spare_distance with one island left)
+	$(OWN)/scan_shift.py --netlist tests/cases/own_checks/scan_spares.v --work $(OWN_WORK)/fixtures/scan_spares \
+	  --simulator "$(SIM_FOUR_STATE)"
+	@$(call OWN_FAULT,$(OWN)/scan_shift.py --netlist tests/cases/own_checks/scan_spares.v \
+	  --work $(OWN_WORK)/fixtures/scan_spares_fault --simulator "$(SIM_FOUR_STATE)" --mutate spare-enable,scan_shift with a spare's scan enable on scan_en)

@@ -2,6 +2,7 @@
 """Distance from every unit to its nearest spare island"""
 
 import argparse
+import math
 import os
 import sys
 
@@ -111,7 +112,7 @@ def main():
     distances = {}
     for name, component in logic.items():
         x, y = cells.centre(component, sizes, design["units"])
-        best, island = min((abs(x - cx) + abs(y - cy), island) for island, (cx, cy) in centres.items())
+        best, island = min((math.hypot(x - cx, y - cy), island) for island, (cx, cy) in centres.items())
         served[island] += 1
         distances.setdefault(units[name], []).append(best)
 
