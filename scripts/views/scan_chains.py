@@ -47,6 +47,8 @@ def main():
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--chains', type=int, required=True)
     parser.add_argument('--out', required=True)
+    parser.add_argument('--spares', default='spare_',
+                        help='name prefix of spare flops, which stay out of the chains')
     args = parser.parse_args()
 
     print(f'scan chains: reading {args.netlist}')
@@ -120,9 +122,12 @@ def main():
         print(f'scan chains: chain {chain}: {len(order)} flops, {inversions} inversions')
 
     # Write the chains
+    spares = {name for name in scan_flops - on_chain if name.startswith(args.spares)}
     with open(args.out, 'w') as out:
         out.write(f'# Scan chains of {args.netlist.split("/")[-1]}, traced from scan_in to scan_out\n')
         out.write('# Each flop is listed from scan_in on. Inversions count the QN outputs and inverters on the way.\n')
+        if spares:
+            out.write(f'# {len(spares)} spare flops ({args.spares}*) stay out of the chains with SI and SE tied low.\n')
         for chain, order, inversions in chains:
             out.write(f'\nchain {chain} scan_in scan_in[{chain}] scan_out scan_out[{chain}] '
                       f'length {len(order)} inversions {inversions}\n')
@@ -130,9 +135,11 @@ def main():
                 out.write(f'  {instance}\n')
 
     lengths = [len(order) for _, order, _ in chains]
-    missing = scan_flops - on_chain
+    missing = scan_flops - on_chain - spares
     print(f'scan chains: {len(on_chain)} of {len(scan_flops)} scan flops on {args.chains} chains '
           f'of {min(lengths)} to {max(lengths)}, written to {args.out}')
+    if spares:
+        print(f'scan chains: {len(spares)} spare flops ({args.spares}*) left out of the chains, as planned')
     if missing:
         sys.exit(f'scan chains: {len(missing)} scan flops on no chain, such as {sorted(missing)[:3]}')
 
