@@ -7,8 +7,9 @@ constraint checks treat registers that have no RTL partner (design review,
 P1). ``make spare_trial`` repeats both cases. The island is the mix of the
 specification (two SDFHx1 and eleven gates and tie cells, all RVT) at
 (60, 30) um, and both flip-flops take their clock from the leaf net of the
-nearest scan flip-flop, ``clock_leaf_2_net``. The trial was run at commit
-bedcf7a on the build of run 017.
+nearest scan flip-flop, ``clock_leaf_2_net``. The trial ran on the build of
+run 017, with the trial script that commit 9155bf9 holds, before that
+commit was made.
 
 Chained, unrouted
 -----------------
