@@ -266,8 +266,8 @@ clean:
 
 # Sign-off: rebuild to GDS and the views, run the whole sign-off, then the IR
 # map, the bump currents, the own checks and the read-back of the views, for
-# release 1.0, revision 2 (1.1) and the 1.25 GHz grade (1.2); the target fails
-# if any of them does
+# release 1.0, revision 2 (1.1), the 1.25 GHz grade (1.2) and its recovery
+# (1.3); the target fails if any of them does
 .PHONY: signoff
 SIGNOFF_FLAGS ?= --release
 
@@ -282,6 +282,7 @@ signoff: views $(MACRO_VIEW)
 	$(MAKE) --no-print-directory check_views || status=1; \
 	$(MAKE) --no-print-directory signoff_eco || status=1; \
 	$(MAKE) --no-print-directory signoff_1g25 || status=1; \
+	$(MAKE) --no-print-directory signoff_1g25r || status=1; \
 	exit $$status
 
 # Revision 2, an ECO on the routed database of release 1.0, and the formal proofs

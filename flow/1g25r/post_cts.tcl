@@ -28,8 +28,14 @@ repair_timing_helper -setup
 vt_mix "after the register swap and setup repair"
 
 # Recover power off the critical paths, with the power corner named
+# The layout tool's recovery takes itself back here when it saves no area
+# (runs/020), so the scripted pass that follows does the downsizing and the
+# Vt moves, and setup and electrical repair mend what it costs.
 report_power -corner slow
 repair_timing -recover_power $::env(RECOVER_POWER_PERCENT) -setup_margin $::env(RECOVER_POWER_MARGIN) -verbose
+recover_logic $::env(LOGIC_SIZE_SLACK) $::env(LOGIC_VT_SLACK) $::env(LOGIC_VT_FLAVOURS) $::env(DONT_USE_CELLS)
+repair_design
+repair_timing_helper -setup
 detailed_placement
 estimate_parasitics -placement
 report_power -corner slow

@@ -209,6 +209,7 @@ foreach inst [$block getInsts] {
 set lengths {}
 set leaf_changes 0
 set later_links 0
+set new_port_buffers 0
 dict for {chain order} $chain_orders {
   lassign [inner_net $block "scan_in\[$chain\]"] previous_net
   set index 0
@@ -231,11 +232,34 @@ dict for {chain order} $chain_orders {
     set previous $inst
     incr index
   }
-  lassign [inner_net $block "scan_out\[$chain\]"] old_net sink
-  if {$old_net ne $previous_net} {
-    $sink disconnect
-    $sink connect $previous_net
-    lappend released [$old_net getName]
+  # Feed scan_out through a buffer of its own
+  # The port buffer that the tree step put in also drives the functional loads
+  # of the old last flop where it had any, so it can only be reused when the
+  # port is its one load.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set port_net [$port getNet]
+  set port_buffer ""
+  set port_loads [$port_net getITerms]
+  if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    set port_buffer [[lindex $port_loads 0] getInst]
+  }
+  if {$port_buffer ne ""} {
+    set input [$port_buffer findITerm A]
+    lappend released [[$input getNet] getName]
+    $input disconnect
+    $input connect $previous_net
+  } else {
+    $port disconnect
+    lappend released [$port_net getName]
+    set port_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$chain]
+    set output_net [odb::dbNet_create $block scan_out_net_$chain]
+    $port connect $output_net
+    [$port_buffer findITerm Y] connect $output_net
+    [$port_buffer findITerm A] connect $previous_net
+    set pin_box [$port getBBox]
+    $port_buffer setLocation [expr {[$pin_box xMin] + round(1.0 * $dbu)}] [expr {[$pin_box yMin]}]
+    $port_buffer setPlacementStatus PLACED
+    incr new_port_buffers
   }
   lappend lengths [llength $order]
 }
@@ -253,4 +277,5 @@ dict for {chain order} $chain_orders {
 lassign [scan_en_tree $block $sinks $root_net $scan_en_buffer $scan_en_fanout] buffer_count level
 puts "scan restitch: $total flops of [dict size $leaves] clock leaves in $chain_count chains of\
  [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $leaf_changes links between leaves, $later_links of them into a later leaf"
-puts "scan restitch: scan_en tree of $buffer_count buffers in $level levels, $dropped idle buffers dropped"
+puts "scan restitch: scan_en tree of $buffer_count buffers in $level levels, $dropped idle buffers dropped,\
+ $new_port_buffers scan_out buffers added"
