@@ -8,8 +8,9 @@ the budgets), worked concrete cases through it step by step and reported only
 faults that they could show with a failing case. The plan was then fixed.
 Rows S1 to S4 come from a second review of the fixed plan, rows F1 to F6
 from the review of the first full layout (run 005), rows E1 to E5 from
-the review of revision 2, the status-count ECO, and rows G1 to G5 from the
-review of the 1.25 GHz speed grade. A serious finding
+the review of revision 2, the status-count ECO, rows G1 to G5 from the
+review of the 1.25 GHz speed grade, and rows P1 to P5 from the review of the
+recovery and spare cells (release 1.3). A serious finding
 breaks a requirement, and a minor one a budget or margin. Testbench runs are
 named as test=NAME. A later change to the architecture is reviewed the same
 way and added to this table.
@@ -365,3 +366,64 @@ way and added to this table.
        exceptions keep 889 ps where a mode file sets no period.
      - ``make signoff`` rebuilds 1.0 byte for byte and 1.1 beside the grade;
        sign-off's sdc and power checks read the grade at 800 ps
+   * - P1
+     - serious
+     - Spare flip-flops with the clock pin tied low are unclocked registers,
+       which sign-off's constraint check rejects, spare scan flip-flops
+       outside the chains break the chain count of the floorplan and scan
+       checks, and registers with no RTL partner may not pass the
+       equivalence and rtl checks.
+     - A trial on a copy of 1.2's routed database (runs/019) found a chained
+       spare undecided in sign-off's equivalence check and an unchained one,
+       clocked from the tree with D, SI and SE tied low, passing the logic
+       group and the constraint check. The spares are therefore clocked from
+       the tree and stay out of the chains, and the own scan check and the
+       views' chain listing accept flip-flops named ``spare_*`` outside the
+       chains only with SI and SE tied. No RTL patch was needed.
+     - ``make spare_trial`` (runs/019); sign-off's logic group and
+       constrained check on 1.3's layout (runs/021);
+       ``make own_recovery_fixtures``
+   * - P2
+     - serious
+     - A leakage goal reached only by reverting SLVT cells cannot be met,
+       because 0.033 of 1.2's 0.057 mW is in the flip-flops, all LVT.
+     - After the tree, every LVT register whose timed pins keep 50 ps of
+       setup slack at SS is swapped to RVT (12,020 of 12,693). SLVT and LVT
+       logic with 60 ps moves one Vt up and logic with 250 ps drops one size,
+       since the layout tool's own power recovery took itself back on this
+       netlist. The estimate by Vt and cell class is in the specification.
+     - Leakage by Vt and cell class from sign-off's power check, before and
+       after (``make recovery_figures_1g25r``, runs/020)
+   * - P3
+     - serious
+     - Power recovery after the last hold repair downsizes a gate on a
+       flip-flop's QN net, the lighter load speeds the scan link that the
+       same net drives, and a link left without a hold cell by the restitch
+       fails hold at FF in shift mode.
+     - The order after the tree is restitch, register Vt swap, setup repair,
+       power recovery with setup and electrical repair, then hold repair
+       last, with ``scan_en`` free. The repair after global routing repairs
+       hold again.
+     - Sign-off's hold slack in every mode at SS and FF (runs/020 and
+       runs/021)
+   * - P4
+     - serious
+     - Keeping spare islands out of the SRAM channels leaves the accumulate,
+       vote and memory test compare logic more than 20 um from any spare.
+     - One island at mid-height in the middle of each of the four channels,
+       away from the SRAM pins and their hold buffers along the sides, and
+       an 8 x 4 grid over the field below.
+     - The placement picture and ``own_spare_distance``, the straight-line
+       distance from every unit's cells to the nearest island (limit 20 um)
+   * - P5
+     - serious
+     - The area and utilization goals were one figure, the area goal had no
+       margin for the spares without a downsizing estimate, and links
+       between clock leaves could add scan wire that the power estimate did
+       not count.
+     - One area goal (sign-off's ``cell_area_um2`` at most 8,750 um2) with
+       utilization reported beside it, the area ledger and the island count
+       and mix in the specification before the first run, and leaves taken
+       in bands so that the links stay short.
+     - The ledger in the specification and runs/020; scan link wire before
+       and after (``scan_links.py``, runs/020)

@@ -1289,7 +1289,12 @@ same net drives (design review, P3).
 3. Recover power with the layout tool's repair, its power corner named
    (``report_power -corner slow``), keeping 40 ps of setup slack by the
    placement estimate. It downsizes and moves logic to a higher Vt off the
-   critical paths, SLVT cells included.
+   critical paths, SLVT cells included. (On the first layout the tool's
+   recovery took itself back, saving no area, so a scripted pass was added
+   after that run: logic with 60 ps of slack at its outputs moves one Vt up,
+   SLVT to LVT and LVT to RVT, and logic with 250 ps drops one drive
+   strength, followed by electrical and setup repair. The margins were set
+   from trials on the first layout's database, runs/020.)
 4. Repair hold at SS and FF with ``scan_en`` free, as in 1.2.
 
 No path class may fall below +10 ps of setup slack at SS by sign-off's timer
