@@ -103,3 +103,24 @@ metal_dry_run:
 	grep "^metal dry run:" $(DRY_RUN)/flow/logs/dry_run.log
 	$(MAKE) --no-print-directory BUILD=$(DRY_RUN)/flow FLOW_CONFIG=$(CURDIR)/flow/1g25r/config.mk eco_finish
 	signoff run signoff/$(DESIGN)_1g25r_metal.toml --only frozen,routing,drc,lvs --out build/signoff/$(DESIGN)_1g25r_metal -j $(NUM_CORES)
+
+# Setup slack by path class at SS with sign-off's parasitics, of 1.2 and of 1.3
+.PHONY: path_classes_1g25r
+path_classes_1g25r:
+	mkdir -p $(RECOVERY)/path_classes
+	for release in 1g25:$(GRADE_RESULTS) 1g25r:$(RECOVERY_RESULTS); do \
+	  set -- $$(echo $$release | tr : ' '); \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CORNER=slow CHECK_DEF=$$2/6_final.def CHECK_SDC=constraints/1g25/func.sdc \
+	  CHECK_SPEF=build/signoff/$(DESIGN)_$$1/parasitics/SS.spef CHECK_RCX= CHECK_WORK=$(RECOVERY)/path_classes \
+	  $(LAYOUT) scripts/path_classes.tcl > $(RECOVERY)/path_classes/$$1.log 2>&1 || { tail -20 $(RECOVERY)/path_classes/$$1.log; exit 1; }; \
+	  echo "== $$1"; grep "^path classes:" $(RECOVERY)/path_classes/$$1.log; \
+	done
+
+# DRC over every window of the recovery's layout: the default draws leave
+# windows 17, 66 and 126, which seed 747 draws (runs/022)
+RECOVERY_DRC_SEEDS := 1 12063 25613 36818 90808 94640 122321 151197 157200 170399 171200 747
+
+.PHONY: recovery_drc_coverage
+recovery_drc_coverage:
+	$(MAKE) --no-print-directory drc_coverage CONFIG=signoff/$(DESIGN)_1g25r.toml RESULTS_DIR=$(RECOVERY_RESULTS) \
+	  SEEDS="$(RECOVERY_DRC_SEEDS)"

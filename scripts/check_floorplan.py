@@ -320,7 +320,12 @@ def check_chains(design, check):
     if lengths:
         check(max(lengths) - min(lengths) <= 1,
               f"chain lengths {min(lengths)} to {max(lengths)} flops")
-    check(chained == scan_flops, f"{len(chained)} of {len(scan_flops)} scan flops on a chain")
+    # Spare flip-flops stay out of the chains with SI and SE on their island's low tie
+    spares = {name for name in scan_flops - chained if name.startswith("spare_")
+              and all(net_of.get((name, pin), "").startswith("spare_") and net_of.get((name, pin), "").endswith("_lo")
+                      for pin in ("SI", "SE"))}
+    note = f", {len(spares)} spare flops outside with SI and SE tied low" if spares else ""
+    check(chained == scan_flops - spares, f"{len(chained)} of {len(scan_flops) - len(spares)} scan flops on a chain{note}")
     unscanned = [name for name in chained if any(re.search(p, name) for p in UNSCANNED)]
     check(not unscanned, f"{len(unscanned)} TAP or synchronizer flops on a chain")
 

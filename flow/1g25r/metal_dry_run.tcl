@@ -26,7 +26,7 @@ proc nearby_nets {block inst count} {
     }
     set other_box [$other getBBox]
     set distance [expr {abs(([$other_box xMin] + [$other_box xMax]) / 2 - $x) + abs(([$other_box yMin] + [$other_box yMax]) / 2 - $y)}]
-    if {$distance < 10 * $dbu} {
+    if {$distance < 10 * [$block getDbUnitsPerMicron]} {
       lappend ranked [list $other $distance]
     }
   }
@@ -57,13 +57,19 @@ foreach island $::env(DRY_RUN_ISLANDS) {
   if {[llength $nets] < 2} {
     utl::error FLW 71 "fewer than two signal nets near spare_${island}_nand0"
   }
+  # The spares and their tie nets are held dont_touch against repair, so the hold is lifted for the edit
+  $gate setDoNotTouch 0
   foreach pin {A B} net $nets {
     set iterm [$gate findITerm $pin]
-    lappend touched [$iterm getNet] $net
+    set tie [$iterm getNet]
+    lappend touched $tie $net
+    $tie setDoNotTouch 0
     $iterm disconnect
+    $tie setDoNotTouch 1
     $iterm connect $net
     puts "metal dry run: spare_${island}_nand0/$pin moved to [$net getName]"
   }
+  $gate setDoNotTouch 1
 }
 
 # Route the touched nets again, every cell left where it stands

@@ -63,6 +63,39 @@ proc drop_idle {block names keep} {
   return $dropped
 }
 
+# Shorten a walk through a leaf by reversing any stretch whose ends cross
+# The nearest-neighbour walk leaves long jumps back at its end. The first flop
+# stays first, since it is the one nearest the previous leaf.
+proc untangle {walk} {
+  set count [llength $walk]
+  set improved 1
+  set passes 0
+  while {$improved && $passes < 20} {
+    set improved 0
+    incr passes
+    for {set first 1} {$first < $count - 1} {incr first} {
+      for {set last [expr {$first + 1}]} {$last < $count} {incr last} {
+        lassign [lindex $walk [expr {$first - 1}]] - ax ay
+        lassign [lindex $walk $first] - bx by
+        lassign [lindex $walk $last] - cx cy
+        set before [expr {abs($ax - $bx) + abs($ay - $by)}]
+        set after [expr {abs($ax - $cx) + abs($ay - $cy)}]
+        if {$last < $count - 1} {
+          lassign [lindex $walk [expr {$last + 1}]] - dx dy
+          set before [expr {$before + abs($cx - $dx) + abs($cy - $dy)}]
+          set after [expr {$after + abs($bx - $dx) + abs($by - $dy)}]
+        }
+        if {$after < $before} {
+          set walk [concat [lrange $walk 0 [expr {$first - 1}]] [lreverse [lrange $walk $first $last]] \
+            [lrange $walk [expr {$last + 1}] end]]
+          set improved 1
+        }
+      }
+    }
+  }
+  return $walk
+}
+
 # Group the chained flops by the net on their clock pin
 set leaves [dict create]
 set total 0
@@ -144,6 +177,7 @@ foreach band_leaves $bands {
     } else {
       lassign [center $previous] px py
     }
+    set walk {}
     while {[llength $pending] > 0} {
       set best 0
       set best_distance 1e18
@@ -158,10 +192,22 @@ foreach band_leaves $bands {
       }
       lassign [lindex $pending $best] inst px py
       set pending [lreplace $pending $best $best]
-      lappend sequence $inst
-      set previous $inst
+      lappend walk [list $inst $px $py]
+    }
+    foreach item [untangle $walk] {
+      lappend sequence [lindex $item 0]
+      set previous [lindex $item 0]
     }
   }
+}
+set link_length 0
+set last ""
+foreach inst $sequence {
+  lassign [center $inst] x y
+  if {$last ne ""} {
+    set link_length [expr {$link_length + abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+  }
+  set last [list $x $y]
 }
 
 # Cut the sequence into chains that differ by one flop at most, matched to scan_in by height
@@ -276,6 +322,7 @@ dict for {chain order} $chain_orders {
 }
 lassign [scan_en_tree $block $sinks $root_net $scan_en_buffer $scan_en_fanout] buffer_count level
 puts "scan restitch: $total flops of [dict size $leaves] clock leaves in $chain_count chains of\
- [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $leaf_changes links between leaves, $later_links of them into a later leaf"
+ [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $leaf_changes links between leaves, $later_links of them into a later leaf,\
+ [format %.0f [expr {$link_length / double($dbu)}]] um of links from flop to flop"
 puts "scan restitch: scan_en tree of $buffer_count buffers in $level levels, $dropped idle buffers dropped,\
  $new_port_buffers scan_out buffers added"
