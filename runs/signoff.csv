@@ -34,19 +34,19 @@ guillemot_dfu_1g25,wire_length_um,289505
 guillemot_dfu_1g25r,bench_cycles,21733
 guillemot_dfu_1g25r,bench_cycles_per_beat,1
 guillemot_dfu_1g25r,bench_latency_cycles,19
-guillemot_dfu_1g25r,cell_area_um2,8669.72
+guillemot_dfu_1g25r,cell_area_um2,8647.38
 guillemot_dfu_1g25r,core_area_um2,17568.8
 guillemot_dfu_1g25r,die_area_um2,18767.4
 guillemot_dfu_1g25r,excepted_endpoints,4704
 guillemot_dfu_1g25r,exceptions,17
-guillemot_dfu_1g25r,hold_slack_ns,0.00796
+guillemot_dfu_1g25r,hold_slack_ns,0.008291
 guillemot_dfu_1g25r,max_delays_ns,16.8
 guillemot_dfu_1g25r,period_ns,0.8
-guillemot_dfu_1g25r,power_mw,59.4284
-guillemot_dfu_1g25r,setup_slack_ns,0.024645
+guillemot_dfu_1g25r,power_mw,59.3114
+guillemot_dfu_1g25r,setup_slack_ns,0.022047
 guillemot_dfu_1g25r,synth_cells,45238
 guillemot_dfu_1g25r,timed_endpoints,79585
-guillemot_dfu_1g25r,wire_length_um,292407
+guillemot_dfu_1g25r,wire_length_um,293865
 guillemot_dfu_eco,bench_cycles,21731
 guillemot_dfu_eco,bench_cycles_per_beat,1
 guillemot_dfu_eco,bench_latency_cycles,19
