@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Port timing of two releases, side by side, from the views' port reports"""
+"""Port timing of several releases, side by side, from the views' port reports"""
 
 import argparse
 import re
@@ -51,11 +51,13 @@ def figures(paths, direction, pattern):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--names", nargs=2, required=True, help="the two releases' names")
-    parser.add_argument("--slow", nargs=2, required=True, help="the two releases' slow port reports")
-    parser.add_argument("--fast", nargs=2, required=True, help="the two releases' fast port reports")
+    parser.add_argument("--names", nargs="+", required=True, help="the releases' names")
+    parser.add_argument("--slow", nargs="+", required=True, help="the releases' slow port reports, in the same order")
+    parser.add_argument("--fast", nargs="+", required=True, help="the releases' fast port reports, in the same order")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if not len(args.names) == len(args.slow) == len(args.fast):
+        sys.exit("port summary: give one name, one slow and one fast report for each release")
 
     slow = [read_report(path) for path in args.slow]
     fast = [read_report(path) for path in args.fast]
@@ -71,7 +73,7 @@ def main():
     lines += [f"     - {name}" for name in args.names]
     for label, direction, pattern in GROUPS:
         rows = []
-        for release in range(2):
+        for release in range(len(args.names)):
             late, _ = figures(slow[release], direction, pattern)
             _, early = figures(fast[release], direction, pattern)
             rows.append((late, early))
