@@ -117,7 +117,7 @@ path_classes_1g25r:
 	done
 
 # DRC over every window of the recovery's layout: the default draws leave
-# windows 17, 66 and 126, which seed 747 draws (runs/022)
+# windows 11, 17, 66 and 96, which seed 747 draws (runs/022)
 RECOVERY_DRC_SEEDS := 1 12063 25613 36818 90808 94640 122321 151197 157200 170399 171200 747
 
 .PHONY: recovery_drc_coverage
