@@ -119,6 +119,74 @@ The grade's standby leakage, at sign-off's typical power corner and without
 the SRAMs, is 0.057 mW against 0.043 mW for 1.1; 0.015 mW of it comes from the
 SLVT cells. At SS the kit's leakage is about seven times that at TT.
 
+Recovery and spare cells (release 1.3)
+--------------------------------------
+
+Release 1.3 is the 1.25 GHz grade laid out again with less area, power and
+leakage and with spare cells for metal-only fixes. It is the same drop-in as
+1.2: function, ports, pins, pin order, outline, bumps and feed points, SRAMs,
+scan ports and 16 chains are unchanged, sign-off's frozen check holds ports,
+pins, pin order and outline against 1.0's routed database, and the mean clock
+insertion delay stays within 4 ps of 1.1's. For a chip team it changes the
+following:
+
+* The Liberty models, at 800 ps. Most flip-flops are now RVT, so clock to
+  output is a few ps longer at the stream outputs (see the port timing table)
+  and the standby leakage falls from 0.057 mW to 0.020 mW at sign-off's
+  typical corner, without the SRAMs.
+* The netlists, the SPEF, the GDS and the scan chain file. The chains are
+  still 789 and 790 flops long from the same ports, but their order is new:
+  the flops of each clock leaf are consecutive. Take the order from the new
+  scan chain file, which also lists the spare flip-flops outside the chains.
+* Nothing else. The LEF has the same pins and obstructions, and a chip tree
+  balanced to 1.1 stays balanced.
+
+The views are built by ``make recovery_views`` into ``build/1g25r/flow/views``.
+
+Spare cells
+~~~~~~~~~~~
+
+Thirty-six islands of 13 RVT cells each (468 cells, 60.9 um2) lie in the base
+layers: an 8 x 4 grid over the standard-cell field below the SRAMs, named
+``r<row>c<column>`` from the south-west corner (row 0 is the southernmost,
+column 0 the westernmost), and one island at mid-height in each SRAM channel,
+``ch0`` to ``ch3`` from the west. No standard cell lies more than 20 um from
+an island centre (``own_spare_distance``).
+
+.. list-table:: Cells of each island ``spare_<island>_<cell>``
+   :header-rows: 1
+
+   * - Cell
+     - Kit cell
+     - Inputs in the released layout
+   * - ``ff0``, ``ff1``
+     - SDFHx1 (scan flip-flop, QN output)
+     - CLK on the nearest clock leaf; D, SI and SE on ``spare_<island>_lo``
+   * - ``nand0``, ``aoi0``, ``inv1``
+     - NAND2x1, AOI22x1, INVx1
+     - on ``spare_<island>_hi``
+   * - ``nor0``, ``oai0``, ``xor0``, ``inv0``, ``buf0``, ``buf1``
+     - NOR2x1, OAI22x1, XOR2x1, INVx1, BUFx2
+     - on ``spare_<island>_lo``
+   * - ``tiehi``, ``tielo``
+     - TIEHIx1, TIELOx1
+     - drive ``spare_<island>_hi`` and ``spare_<island>_lo``
+
+Every output is open. The spare flip-flops are clocked by the core clock, so
+every register pin of the block is clocked, and they stay out of the scan
+chains. They cost about 0.1 mW on the virus. The spares and their tie nets are
+marked dont_touch in the database, so no repair changes them.
+
+A metal-only fix takes the spare cells it needs from the islands nearest the
+change, lifts the dont_touch of those cells and of the tie nets it cuts, moves
+their input pins from the tie nets to the signals of the fix, connects their
+outputs, and routes the changed nets again with every cell left in place.
+Sign-off's frozen check with ``keep = ["base_layers"]`` then shows that only
+wires changed. A spare flip-flop that takes part in a fix keeps its clock, and
+its SI and SE may stay tied, so the chains are unchanged. The dry run of runs/022
+wired the inputs of one NAND2 in each of two islands to existing nets this way
+and passed that check, routing, DRC and LVS.
+
 Pins
 ----
 
@@ -588,7 +656,7 @@ Known limitations
   proof of each hand-off netlist against its RTL leaves it free, which is how
   the fault of the 1.1 views of run 013 was found (Correction to the
   revision 2 views).
-* The grade's hold slack at FF is +2.8 ps inside the block. Flat timing at
-  the top can read hold inside a block a few ps worse than the block alone,
-  so time the grade flat before tape-out.
+* The grade's hold slack at FF is +2.8 ps inside the block (1.3: +7.6 ps).
+  Flat timing at the top can read hold inside a block a few ps worse than the
+  block alone, so time the grade flat before tape-out.
 * Open items of the sign-off are listed in Release notes, Open items.

@@ -1409,3 +1409,55 @@ Sign-off's ``leakage_power_mw`` leaves the SRAMs out because their view
 carries no leakage. The scan link wire is reported before and after
 (``scripts/signoff/scan_links.py``), since links between leaves can add wire
 that the power estimate does not count (P5).
+
+Outcome
+~~~~~~~
+
+Every goal was met on the first layout, and the third (runs/020, run C) is
+the release. Two changes were made after the first layout: each ``scan_out``
+gets a buffer of its own after the restitch, and the scripted logic recovery
+stands in for the layout tool's, which changed no cell. The walk through each
+leaf was then shortened. The margins of the scripted recovery (60 ps for a Vt
+move, 250 ps for a size step) were set by trials on the first layout's
+database, after the goals.
+
+.. list-table:: Release 1.3 against its estimates and goals (runs/020, run C)
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Goal
+     - Outcome
+   * - Cell area
+     - about 8,650 um2
+     - at most 8,750 um2
+     - 8,648.2 um2, 62.4% utilization
+   * - Virus power
+     - about 59.9 mW
+     - at most 60.3 mW
+     - 59.26 mW
+   * - Leakage, typical, without SRAMs
+     - about 0.025 mW
+     - at most 0.040 mW
+     - 0.0199 mW
+   * - Hold cells, on scan links
+     - about 1,400, about 300
+     - at most 2,500, 800
+     - 967, 204
+   * - Worst path class at SS
+     - +10 ps or more
+     - +10 ps or more
+     - +17.3 ps (lane datapath)
+   * - Spare islands
+     - 36, 60.9 um2, 20 um reach
+     - every unit within about 20 um
+     - 36, all complete, 19.8 um worst
+
+The ledger closed mainly on the hold cells, which fell from 416.9 to
+68.1 um2. The RVT registers' longer clock to output helps hold on every scan
+link, so fewer links needed a hold cell than estimated. Downsizing at a
+margin that kept the worst slack gave about 19 um2 rather than 40. The scan
+link wire grew from 20.5 to 27.0 mm, since the flops of one leaf lie among
+those of other leaves and gates; its power is inside the virus figure, and
+the total wire length equals 1.2's. The mean clock insertion delay is 3.5 ps
+later than 1.1's at SS and 1.7 ps at FF.
