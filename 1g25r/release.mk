@@ -124,3 +124,8 @@ RECOVERY_DRC_SEEDS := 1 12063 25613 36818 90808 94640 122321 151197 157200 17039
 recovery_drc_coverage:
 	$(MAKE) --no-print-directory drc_coverage CONFIG=signoff/$(DESIGN)_1g25r.toml RESULTS_DIR=$(RECOVERY_RESULTS) \
 	  SEEDS="$(RECOVERY_DRC_SEEDS)"
+
+# Picture of the spare islands and their 20 um reach over the placed cells (design review P4)
+.PHONY: spare_map_1g25r
+spare_map_1g25r:
+	python3 scripts/spare_map.py --def $(RECOVERY_RESULTS)/6_final.def --picture $(RECOVERY)/spare_map.png
