@@ -23,16 +23,11 @@ repair put in 342 cells where 1.2 needed about 7,000::
 The layout tool's power recovery ran with its power corner named
 (``report_power -corner slow``), so the multi-corner stop of 1.2 (STA-0103)
 did not recur, but it changed no cell: its table ended with no cell removed,
-resized or inserted, and the power report was the same before and after::
-
-        final |       0 |       0 |        0 |      0 |     0 |    +0.0% |   16.334 |        0.0 |      0 | g_lane\[0\].u_lane.u_variance.time_low_6\[19\]$_DFF_P_/D
-
+resized or inserted, and the power report was the same before and after.
 Trials on the saved database, with the layout's own constraints and setup
-margins of 0 and 10 ps, ended the same way and said why::
-
-    [INFO RSZ-9930] The repair is taken back (WNS 15.899, TNS 0.0, area +0.0%): it saved no area, or it cost slack.
-
-It trades slack for area, and the repaired netlist had none to give. Sign-off
+margins of 0 and 10 ps, ended the same way, and the tool reported that it took
+the repair back because it saved no area (the lines are in the tools' log
+excerpts). It trades slack for area, and the repaired netlist had none to give. Sign-off
 failed one item::
 
     FAIL  electrical   18 of 19 items passed
