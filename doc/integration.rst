@@ -494,8 +494,11 @@ synchronizer are not on the chains.
 ``build/flow/views/guillemot_dfu_scan_chains.txt``: for each chain, its
 ``scan_in`` and ``scan_out`` ports,
 its length and its flip-flops in shift order. The chains of release 1.0
-(run 010) hold 787 or 788 flip-flops, and those of release 1.1 hold 789 or
-790 (``make eco_views`` writes them into ``build/eco/flow/views``).
+(run 010) hold 787 or 788 flip-flops, and those of releases 1.1, 1.2 and 1.3
+hold 789 or 790 (``make eco_views``, ``make grade_views`` and ``make
+recovery_views`` write them into their own folders). In release 1.3 the
+flops of each clock leaf are consecutive, and the file also counts the 72
+spare flip-flops, which are on no chain.
 
 Memory test and TAP
 ~~~~~~~~~~~~~~~~~~~
@@ -600,9 +603,10 @@ Delivered views
 
 ``make views`` builds every view from a clean checkout into
 ``build/flow/views``, ``make eco_views`` those of revision 2 (release 1.1)
-into ``build/eco/flow/views``, and ``make grade_views`` those of the 1.25 GHz
-grade (release 1.2) into ``build/1g25/flow/views``. Each release and its open
-items are listed in Release notes.
+into ``build/eco/flow/views``, ``make grade_views`` those of the 1.25 GHz
+grade (release 1.2) into ``build/1g25/flow/views``, and ``make recovery_views``
+those of release 1.3 into ``build/1g25r/flow/views``. Each release and its
+open items are listed in Release notes.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,70 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is the 1.25 GHz grade laid out again with less area, virus power
+and standby leakage, and with spare cells in the base layers for metal-only
+fixes. Its function is revision 2 cycle for cycle, its RTL revision 2's with
+no patch, and it is the same drop-in as 1.2. It was signed off by run 021 in
+the run table: ``make signoff`` from a clean checkout of commit f94e609 with
+an empty build folder, which also rebuilt and signed off releases 1.0, 1.1
+and 1.2. ``signoff run signoff/guillemot_dfu_1g25r.toml --release`` printed
+``SIGNOFF PASS`` with the pending list empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Change
+     - Effect
+   * - Cell area
+     - 8,648.2 um2 against 8,961.2 um2 in 1.2 (goal at most 8,750 um2),
+       62.4% of the core against 64.2%, spare cells included
+   * - Virus power
+     - 59.26 mW against 60.95 mW (goal at most 60.3 mW)
+   * - Leakage at sign-off's typical corner, without the SRAMs
+     - 0.0199 mW against 0.0566 mW (goal at most 0.040 mW); 12,017 of the
+       12,693 flip-flops are RVT, and SLVT is 1.8% of the cells
+   * - Hold cells
+     - 967, 204 of them on scan links, against 6,816 and 5,656 (goals 2,500
+       and 800)
+   * - Scan chains
+     - the same ports, 16 chains of 789 and 790 flops, stitched again after
+       the clock tree so that each clock leaf's flops are consecutive; a new
+       scan chain file
+   * - Spare cells
+     - 36 islands of 13 RVT cells (468 cells, 60.9 um2), every standard cell
+       within 20 um of one; two clocked spare flip-flops per island outside
+       the chains
+   * - Timing
+     - setup +17.7 ps at SS and hold +7.6 ps at FF in every mode; no path
+       class under +17 ps
+   * - Liberty models and mode SDC
+     - new models at 800 ps; the mean clock insertion delay is 3.5 ps later
+       than 1.1's at SS and 1.7 ps at FF
+   * - Ports, pins, pin order, outline, bumps, feed points and scan ports
+     - unchanged; sign-off's frozen check holds ports, pins, pin order and
+       outline against release 1.0's routed database
+
+The views of release 1.3 are built by ``make recovery_views`` into
+``build/1g25r/flow/views``, as listed in Integration notes, Recovery and spare
+cells. Every DRC window of the layout was checked by extra sign-off draws, and
+a metal-only dry run on a copy of the layout passed sign-off's frozen check
+with the base layers kept, routing, DRC and LVS (runs/022). The counters of
+sign-off's frozen check count every instance of the final DEF against 1.0's,
+and the own hold-cell count counts instances named ``hold<N>``.
+
+Open items of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No sign-off item was open when release 1.3 was signed off. The scan link wire
+grew from 20.5 to 27.0 mm, where the plan hoped to keep it near 1.2's. The
+layout tool's own power recovery changed no cell, and a scripted pass stands
+in for it, with margins set by trials after the goals were written. The items
+of releases 1.0 to 1.2 below apply to 1.3 too.
+
 Release 1.2
 -----------
 

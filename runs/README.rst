@@ -215,6 +215,70 @@ SRAMs, in um2.
      - n/a
      - 0
      - n/a
+   * - 019
+     - 9155bf9
+     - spare-cell trial on a copy of 1.2: a chained spare undecided in
+       equiv, an unchained clocked one passes the logic and constraint checks
+     - 13 cells added
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+   * - 020 A
+     - 29bc343
+     - first recovery layout, sign-off: electrical fails on two scan_out
+       ports
+     - 50,638 placed
+     - +24.6
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 8,670
+   * - 020 B
+     - bd42a1a
+     - scan_out buffers and scripted power recovery: SIGNOFF PASS
+     - 50,638 placed
+     - +22.0
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 8,647
+   * - 020 C
+     - c94939a
+     - walk through each leaf shortened: SIGNOFF PASS, every own check passes
+     - 50,550 placed
+     - +17.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 8,648
+   * - 021
+     - f94e609
+     - make signoff from a clean checkout, releases 1.0, 1.1, 1.2 and 1.3:
+       SIGNOFF PASS four times
+     - 50,550 placed (1.3)
+     - +17.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 8,648
+   * - 022
+     - f94e609
+     - DRC draws over every window of 1.3's layout, and the metal-only dry
+       run on a copy of it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
 
 The cell counts of run 001 come from synthesis of the whole top with a
 clocks-and-ports constraint file and include the clock gates and SRAM wrappers.

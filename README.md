@@ -11,21 +11,23 @@ one flat level, `guillemot_dfu`, in ASAP7 at 1.125 GHz (889 ps) at the slow corn
 and as a 1.25 GHz (800 ps) speed grade, with four pixel lanes (`LANES` = 4), on a
 173.772 x 108.0 um die.
 
-Three releases are signed off from one checkout. Release 1.0 is the block at
+Four releases are signed off from one checkout. Release 1.0 is the block at
 1.125 GHz. Release 1.1 is revision 2 of the block, made as an ECO on the routed
 database of release 1.0: the status packet's rejected and gated counts are 32
 bits and wrap, the packet carries a revision field reading 2, and the IDCODE
 reads 0x2DF00001. Release 1.2 is revision 2 laid out anew at 1.25 GHz (800 ps)
 at SS, a drop-in for the 1.125 GHz block with the same outline, pins, bumps and
-scan ports. Run 017 is `make signoff` from a clean checkout of commit
-dda79ec with an empty build folder. It rebuilt each release and printed
-`SIGNOFF PASS` for `signoff run` with `--release` on
-`signoff/guillemot_dfu.toml`, `signoff/guillemot_dfu_eco.toml` and
-`signoff/guillemot_dfu_1g25.toml`, each with the pending list empty, and every
-own check passed on all three layouts. The commits after dda79ec change only
-documents, comments, the tools' README and two make targets that the sign-off does not
-run (the port timing table and the grade's DRC draws). See
-[doc/release_notes.rst](doc/release_notes.rst) and the
+scan ports. Release 1.3 is the 1.25 GHz grade laid out again with less area,
+virus power and leakage, its scan chains stitched again by clock leaf, and 36
+islands of spare cells for metal-only fixes. Run 021 is `make signoff` from a
+clean checkout of commit f94e609 with an empty build folder. It rebuilt each
+release and printed `SIGNOFF PASS` for `signoff run` with `--release` on
+`signoff/guillemot_dfu.toml`, `signoff/guillemot_dfu_eco.toml`,
+`signoff/guillemot_dfu_1g25.toml` and `signoff/guillemot_dfu_1g25r.toml`, each
+with the pending list empty, and every own check passed on all four layouts.
+The commits after f94e609 change only documents, pictures, a comment, the
+tools' README and log excerpts, and make targets that the sign-off does not
+run (the port timing table with its script, and the spare island picture). See [doc/release_notes.rst](doc/release_notes.rst) and the
 [integration notes](doc/integration.rst).
 
 Release 1.1 as handed off in run 013 had a fault in its netlist: seven status
@@ -34,59 +36,70 @@ with `test_mode` raised during a short reset (runs/015). The ECO stage was
 mended, and release 1.1 in this README is the corrected ECO of run 017. Its
 views replace those of run 013.
 
-![Final placement of the 1.25 GHz grade (run 017): the eight SRAMs along the north edge, each unit in its own colour, clock cells in blue, the stream pins along the south edge](doc/images/placement_1_2.png)
+![Final placement of release 1.3 (run 021): the eight SRAMs along the north edge, each unit in its own colour, clock cells in blue, the stream pins along the south edge](doc/images/placement_1_3.png)
 
-![Routed layout of the 1.25 GHz grade (run 017)](doc/images/layout_1_2.png)
+![Spare islands of release 1.3 (run 021): spare flip-flops red, spare gates yellow, a 20 um circle round each island centre, the placed cells grey and the SRAMs olive](doc/images/spares_1_3.png)
+
+![Routed layout of release 1.3 (run 021)](doc/images/layout_1_3.png)
+
+![Final placement of the 1.25 GHz grade, release 1.2 (run 017)](doc/images/placement_1_2.png)
 
 ![Final placement of run 010 (release 1.0): ingress green, lanes 0 to 3 yellow, cyan, magenta and red, output FIFO purple](doc/images/placement.png)
 
 ## Targets and results
 
-Every column comes from run 017 (commit dda79ec): the whole `signoff run
+Every column comes from run 021 (commit f94e609): the whole `signoff run
 --release` on each routed GDS, and the own checks in `scripts/signoff/` on the
-same layouts. Excerpts of its reports are in
-[runs/017_release_1_2.rst](runs/017_release_1_2.rst), and every run that
-decided something is in [runs/](runs/README.rst). The limits of 1.2 are
-those of 1.0 with the core clock at 800 ps.
+same layouts; the hold cell counts of 1.0 and 1.2 come from the recovery
+check run on their netlists, and 1.1's were not counted. Excerpts of its
+reports are in
+[runs/021_release_1_3.rst](runs/021_release_1_3.rst), and every run that
+decided something is in [runs/](runs/README.rst). The limits of 1.2 and 1.3
+are those of 1.0 with the core clock at 800 ps, and 1.3 adds the recovery
+goals of its specification section. The layouts of 1.0, 1.1 and 1.2 in run 021
+are those of run 017.
 
-| Target | Limit | 1.0 | 1.1 | 1.2 (800 ps) | Met |
-| --- | --- | --- | --- | --- | --- |
-| Core clock at SS, setup (func, shift, bist) | 889 ps (1.2: 800 ps), 25 ps uncertainty, 5% OCV | +25.7 ps | +25.7 ps | +23.7 ps | yes |
-| Hold at FF (func, shift, bist) | 0 ps slack, 8 ps uncertainty | +4.1 ps | +3.8 ps | +2.8 ps | yes |
-| Throughput | at most 2.0 cycles per input beat | 1.0 | 1.0 | 1.0 | yes |
-| Latency, last-subframe beat to fused beat | at most 22 cycles | 19 | 19 | 19 | yes |
-| `s_axis_tready` through a subframe-major output burst (G3, own check) | never low after the first beat | n/a | n/a | never low | yes |
-| Static IR drop at the virus power (3% at 1.25 times) | 2.4% | 2.31% (VSS), 56.8 mW | 2.31% (VSS), 56.9 mW | 2.16% (VSS), 1.96% (VDD), 61.0 mW | yes |
-| Clock skew (sign-off) / with the SRAM clock pins (own check) | 80 ps | 33.8 ps / 64.0 ps SS, 39.3 ps FF | 33.0 ps / 64.4 ps SS, 40.0 ps FF | 40.0 ps / 67.4 ps SS, 41.7 ps FF | yes |
-| Mean clock insertion delay against 1.1 (own check, G2) | within 10 ps at SS and FF | 246.7 ps SS, 144.1 ps FF | 246.9 ps SS, 144.2 ps FF (the reference, measured on run 013's layout) | 243.6 ps SS (-3.3), 142.0 ps FF (-2.2) | yes |
-| Clock slew at TT | 60 ps | 49.3 ps | 49.4 ps | 49.7 ps | yes |
-| Clock buffers in any 10 x 10 um window (own check) | 4 | 4 | 4 | 4 | yes |
-| SLVT share of cells (own check) | 32% | 0% | 0% | 2.9% | yes |
-| Leakage at sign-off's typical power corner, without SRAMs | stated | 0.042 mW | 0.043 mW | 0.057 mW | n/a |
-| Utilization of the frozen core (own check) | 65% | 64.5% | 64.7% | 64.2% | yes |
-| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | yes |
-| Outline, pins and pin order | 1.0's, kept by 1.1 and 1.2 | 169.452 x 103.68 um core, 1.63:1 | unchanged (frozen check) | unchanged (frozen check) | yes |
-| Die area (goal) | at most 18,770 um2 | 18,767.4 um2 | 18,767.4 um2 | 18,767.4 um2 | yes |
-| Router violations, DRC, LVS | none | 0, 0, pass | 0, 0, pass | 0, 0, pass | yes |
-| DRC windows checked by sign-off draws | the whole die | 40 of 198 in the run; 198 of 198 with eleven more draws (runs/011) | 40 of 198 in the run; 198 of 198 with eleven more draws (runs/018) | 40 of 198 in the run; 198 of 198 with twelve more draws (runs/018) | yes |
-| Memory test of all eight macros on the final netlist | pass | pass | pass | pass | yes |
-| Coverage, lines and branches | 90% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | yes |
-| Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | yes |
-| Proof of the hand-off netlist against the RTL, `test_mode` free (own check) | pass | pass | pass (corrected ECO, runs/015) | pass | yes |
-| ECO against 1.0: cells added, removed, resized, moved; nets rerouted (goals) | 900, 550, 60, 40; 3,000 | n/a | 786, 439, 27, 18; 2,430 | n/a | yes |
-| Placed cells | about 47,000 | 56,792 at `LANES` = 4 | 57,139 | 56,161 | see below |
+| Target | Limit | 1.0 | 1.1 | 1.2 (800 ps) | 1.3 (800 ps) | Met |
+| --- | --- | --- | --- | --- | --- | --- |
+| Core clock at SS, setup (func, shift, bist) | 889 ps (1.2, 1.3: 800 ps), 25 ps uncertainty, 5% OCV | +25.7 ps | +25.7 ps | +23.7 ps | +17.7 ps, no path class under +17.3 ps (guard band +10 ps) | yes |
+| Hold at FF (func, shift, bist) | 0 ps slack, 8 ps uncertainty | +4.1 ps | +3.8 ps | +2.8 ps | +7.6 ps | yes |
+| Throughput | at most 2.0 cycles per input beat | 1.0 | 1.0 | 1.0 | 1.0 | yes |
+| Latency, last-subframe beat to fused beat | at most 22 cycles | 19 | 19 | 19 | 19 | yes |
+| `s_axis_tready` through a subframe-major output burst (G3, own check) | never low after the first beat | n/a | n/a | never low | never low | yes |
+| Static IR drop at the virus power (3% at 1.25 times) | 2.4% | 2.31% (VSS), 56.8 mW | 2.31% (VSS), 56.9 mW | 2.16% (VSS), 1.96% (VDD), 61.0 mW | 2.08% (VSS), 1.92% (VDD), 59.26 mW | yes |
+| Clock skew (sign-off) / with the SRAM clock pins (own check) | 80 ps | 33.8 ps / 64.0 ps SS, 39.3 ps FF | 33.0 ps / 64.4 ps SS, 40.0 ps FF | 40.0 ps / 67.4 ps SS, 41.7 ps FF | 42.6 ps / 73.0 ps SS, 48.0 ps FF | yes |
+| Mean clock insertion delay against 1.1 (own check, G2) | within 10 ps at SS and FF | 246.7 ps SS, 144.1 ps FF | 246.9 ps SS, 144.2 ps FF (the reference, measured on run 013's layout) | 243.6 ps SS (-3.3), 142.0 ps FF (-2.2) | 250.4 ps SS (+3.5), 145.9 ps FF (+1.7) | yes |
+| Clock slew at TT | 60 ps | 49.3 ps | 49.4 ps | 49.7 ps | 49.1 ps | yes |
+| Clock buffers in any 10 x 10 um window (own check) | 4 | 4 | 4 | 4 | 4 | yes |
+| SLVT share of cells (own check) | 32% | 0% | 0% | 2.9% | 1.8% | yes |
+| Cell area, spares included (1.3 goal) | at most 8,750 um2 | 9,015.8 um2 | 9,057.3 um2 | 8,961.2 um2 | 8,648.2 um2 | yes |
+| Virus power (1.3 goal) | at most 60.3 mW | 56.8 mW | 56.9 mW | 60.95 mW | 59.26 mW | yes |
+| Leakage at sign-off's typical power corner, without SRAMs (1.3 goal) | at most 0.040 mW | 0.042 mW | 0.043 mW | 0.057 mW | 0.0199 mW (12,017 RVT flip-flops) | yes |
+| Hold cells, and on scan links (1.3 own check) | at most 2,500 and 800 | 6,985, 5,255 | not counted | 6,816, 5,656 | 967, 204 | yes |
+| Spare islands, reach (1.3 own check) | every cell within about 20 um | none | none | none | 36 islands of 13 cells, 19.8 um worst | yes |
+| Utilization of the frozen core (own check) | 65% | 64.5% | 64.7% | 64.2% | 62.4% | yes |
+| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | yes |
+| Outline, pins and pin order | 1.0's, kept by 1.1, 1.2 and 1.3 | 169.452 x 103.68 um core, 1.63:1 | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) | yes |
+| Die area (goal) | at most 18,770 um2 | 18,767.4 um2 | 18,767.4 um2 | 18,767.4 um2 | 18,767.4 um2 | yes |
+| Router violations, DRC, LVS | none | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass | yes |
+| DRC windows checked by sign-off draws | the whole die | 40 of 198 in the run; 198 of 198 with eleven more draws (runs/011) | 40 of 198 in the run; 198 of 198 with eleven more draws (runs/018) | 40 of 198 in the run; 198 of 198 with twelve more draws (runs/018) | 40 of 198 in the run; 198 of 198 with twelve more draws (runs/022) | yes |
+| Memory test of all eight macros on the final netlist | pass | pass | pass | pass | pass | yes |
+| Coverage, lines and branches | 90% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | yes |
+| Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | yes |
+| Proof of the hand-off netlist against the RTL, `test_mode` free (own check) | pass | pass | pass (corrected ECO, runs/015) | pass | pass | yes |
+| ECO against 1.0: cells added, removed, resized, moved; nets rerouted (goals) | 900, 550, 60, 40; 3,000 | n/a | 786, 439, 27, 18; 2,430 | n/a | n/a | yes |
+| Placed cells | about 47,000 | 56,792 at `LANES` = 4 | 57,139 | 56,161 | 50,550 | see below |
 
-The static IR drop map of the grade at the virus power, with every clock gate
-held open, shows the worse of the two rails in 2 um bins from blue (no drop)
-to red (the worst drop); the bumps sit at y = 34 and 74 um. The grade's grid
-has M5 straps at twice the density of 1.0's outside the south band, which took
-its worst drop from 2.60% to 1.96% on VDD (runs/016). The worst 20 logic
-instances of each rail are in
-[doc/ir/worst_instances_1_2.csv](doc/ir/worst_instances_1_2.csv), with those
-of 1.0 and 1.1 beside it, and the current through each bump is in the
+The static IR drop map of release 1.3 at the virus power, with every clock
+gate held open, shows the worse of the two rails in 2 um bins from blue (no
+drop) to red (the worst drop); the bumps sit at y = 34 and 74 um. Release 1.3
+keeps the grade's grid, with M5 straps at twice the density of 1.0's outside
+the south band (runs/016). The worst 20 logic instances of each rail are in
+[doc/ir/worst_instances_1_3.csv](doc/ir/worst_instances_1_3.csv), with those
+of 1.0, 1.1 and 1.2 beside it, and the current through each bump is in the
 integration notes.
 
-![IR drop map of the 1.25 GHz grade (run 017)](doc/images/ir_map_1_2.png)
+![IR drop map of release 1.3 (run 021)](doc/images/ir_map_1_3.png)
 
 ## Status
 
@@ -105,7 +118,12 @@ the test-mode reset test, and review cases E1 to E5. For the 1.25 GHz grade:
 its constraints, design file, flow settings and sign-off configuration, the
 budget and estimates in the specification, the layout with its denser grid,
 the insertion-delay check against 1.1, the ready watch of G3, the port timing
-table, and review cases G1 to G5.
+table, and review cases G1 to G5. For release 1.3: its specification section
+with the estimates, ledger and goals, the spare-cell trial, the spare islands,
+the restitch by clock leaf, the RVT registers and the scripted power recovery,
+hold repair last, the recovery goals in its sign-off configuration, the own
+checks of hold cells and spare reach, the power and scan link figures, the DRC
+draws over the whole die, the metal-only dry run, and review cases P1 to P5.
 
 Open, and not part of the sign-off:
 
@@ -124,11 +142,20 @@ Open, and not part of the sign-off:
   equivalent (runs/014); survivor 96 rests on a written argument from ingress
   and lane 0 up to the block.
 - The grade's hold slack is +2.8 ps at FF, against +4.1 ps in 1.0; it meets
-  the limit with the 8 ps uncertainty inside it.
-- No power recovery ran on the grade. The flow's own setting stopped on the
-  layout tool's multi-corner power report (STA-0103), and the drop met its
-  limit without it (runs/016). No closure ECO stage was needed either, since
-  no violation was left after routing.
+  the limit with the 8 ps uncertainty inside it. Release 1.3 has +7.6 ps.
+- No power recovery ran on the grade (1.2). The flow's own setting stopped on
+  the layout tool's multi-corner power report (STA-0103), and the drop met its
+  limit without it (runs/016). On 1.3 the layout tool's recovery ran with its
+  power corner named and changed no cell, so a scripted pass stands in for it;
+  its margins were set by trials after the goals were written (runs/020). No
+  closure ECO stage was needed on 1.2 or 1.3, since no violation was left
+  after routing.
+- Release 1.3's scan link wire grew from 20.5 to 27.0 mm, where the plan hoped
+  to keep it near 1.2's: the flops of one clock leaf lie among those of other
+  leaves (review case P5, runs/020). Its power is inside the virus figure.
+- The spare flip-flops stay out of the scan chains, because sign-off's
+  equivalence check leaves a chained register with no RTL partner undecided
+  (runs/019). They are tested only once a metal fix wires them into use.
 - On the grade's placement the open timer's estimate read the variance
   multipliers 65.9 ps short where the layout tool's read +14.6 ps; the cause of
   that gap was not traced (runs/016).
@@ -142,8 +169,8 @@ Open, and not part of the sign-off:
 
 `LANES` is 4. At the first synthesis `LANES` = 2 gave 29,216 cells and
 `LANES` = 4 gave 43,798; only 4 comes near the planned 47,000 placed cells
-(runs/001). The layouts hold about 57,000 placed cells, taps, hold buffers and
-clock cells included.
+(runs/001). The layouts hold about 57,000 placed cells (1.3: 50,550, with far
+fewer hold buffers), taps, hold buffers and clock cells included.
 
 The block is flat, so no flat-timing script across a hierarchy is needed. No
 SDC limits the clock-path slew, so that own check reports not applicable.
