@@ -294,4 +294,7 @@ include 1g25/grade.mk
 
 # Release 1.3, the grade's recovery with spare cells
 include 1g25r/release.mk
+
+# Release 1.4, revision 3 as a metal-only ECO on release 1.3
+include 1g25m/release.mk
 -include tests/formal/formal.mk

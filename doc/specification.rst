@@ -1461,3 +1461,171 @@ link wire grew from 20.5 to 27.0 mm, since the flops of one leaf lie among
 those of other leaves and gates; its power is inside the virus figure, and
 the total wire length equals 1.2's. The mean clock insertion delay is 3.5 ps
 later than 1.1's at SS and 1.7 ps at FF.
+
+Revision 3 as a metal-only ECO (release 1.4)
+--------------------------------------------
+
+Revision 3 is the first fix made after the base layers of release 1.3 are
+taped out. It is made in metal alone on 1.3's routed database: every cell,
+fill included, stays where 1.3 put it, and only wires and vias change, so that
+the chip needs new metal masks and no new base masks. Ports, pins, budgets,
+latency (19 cycles), throughput (1.0 cycles per beat), the 800 ps clock at SS
+and every other target of 1.3 stay. The release builds in ``build/1g25m``
+from ``1g25m/release.mk``, reads ``constraints/1g25`` unchanged, and is signed
+off with ``signoff/guillemot_dfu_1g25m.toml``, whose design file
+``1g25m/design.json`` names revision 3's sources and cases. Releases 1.0 to
+1.3 keep their files and rebuild byte for byte.
+
+Function
+~~~~~~~~
+
+A beat of type 3 (``s_axis_tuser[1:0]`` = 3, reserved) is accepted and
+dropped in revisions 1 and 2, so a fetch engine that sends one by mistake
+loses pixels with no trace on the status stream. In revision 3 such a beat
+sets a sticky flag, reported in beat 1 bit 19 of the status packet. A packet
+reports 1 when a type-3 beat was accepted after the previous status request
+(or reset) and before its own request, and 0 otherwise. The report clears
+the flag, and a type-3 beat accepted after the request counts toward the
+next packet. Type-3 beats still produce no output, take no credit, write no
+table entry, open no clock gate and are counted nowhere. The status revision
+field (beat 1 [23:20]) reads 3, and the IDCODE is 0x3DF00001.
+
+Structure
+~~~~~~~~~
+
+The kinds of a beat travel from ingress to egress on three one-bit lines of
+the 14-stage sideband (pixel, configuration, status), and at most one of
+them is set. A type-3 beat is sent down the line with both the configuration
+and the status bit set, the one pair that no other beat uses, so no
+flip-flop is added along the line. The pair is formed only on the D pins of
+the decode register's ``dec_config`` and ``dec_status``, because
+``is_config`` and ``is_status`` also drive the table write, ``gates_open``,
+the decode load and the credit term (design review, T4). At egress,
+``late_config`` and ``late_status`` take only the pure kinds, and the pair
+sets the flag ``reserved_seen``, whose next state is
+``!rst && (pair || (reserved_seen && !late_status))`` (T3). Its reset is the
+same net as ``late_status``'s, after the test-mode bypass. Entry bits 123 and
+124 were constants that synthesis folded into the assembly register's gates,
+so bit 123 gets a select of the flag against the collected pixel bit and bit
+124 an OR with ``late_status`` (T6). IDCODE bit 28 goes from 0 to 1 in the
+TAP's capture logic. ``eco/rev3.patch`` describes exactly this structure in
+revision 2's RTL, so that the netlist and the RTL keep their register
+correspondence, and carries revision 3's model, testbench and unit tests. The
+cases that the patched model writes are committed beside it.
+
+Revision 3's RTL is synthesized with 1.3's script and constraints into
+``build/1g25m/rev3``. That netlist is sign-off's ``files.synth`` and the
+reference of the trial, and never a source of the layout (T1).
+
+Trial
+~~~~~
+
+Sign-off's equivalence check matches registers, and a used spare flip-flop is
+named ``spare_*`` in the netlist while synthesis names its register
+``u_egress.reserved_seen``. Before the ECO stage was run, the flag and entry
+bit 123 alone were wired through island ``r3c2``'s flip-flop and gates and
+island ``r3c6``'s AOI22 on an unrouted copy of 1.3's database, once with the
+spare's name kept and once with the instance renamed to the register's
+name, and sign-off's logic group (frozen check included) was run on each
+against revision 3's synthesized netlist (runs/023). In both copies the check
+matched the flip-flop to ``reserved_seen`` and proved it and entry bit 123.
+Only the six registers that the trial left unchanged (``dec_config``,
+``dec_status``, ``late_config``, ``late_status``, entry bit 124 and
+``dr_shift[28]``) differed, as they should. The frozen check passed on both,
+base layers included. The spare keeps its name, so that the frozen check,
+the spare inventory and the own checks name every spare by its prefix.
+
+Spares and nets
+~~~~~~~~~~~~~~~
+
+The ECO stage (``flow/1g25m/eco.tcl``) runs on a copy of 1.3's routed
+database. It names each spare that it takes and each net that it cuts or
+joins, lifts the dont_touch of exactly those cells and tie nets, moves the
+pins, removes the wires of the touched nets, routes them again with every
+cell in place, and hands the database to the flow's final stage for the GDS.
+A setup, hold or slew miss may be fixed only with spare buffers or other
+spares, never with a new cell.
+
+.. list-table:: Spares taken, by island (estimate before the first ECO run)
+   :header-rows: 1
+
+   * - Island
+     - Spares
+     - Function
+   * - ``r1c1``
+     - NAND2, NOR2
+     - ``dec_config`` next state: accepted and ``tuser[0]``, cleared on reset
+   * - ``r1c4``
+     - NAND2, NOR2
+     - ``dec_status`` next state: accepted and ``tuser[1]``, cleared on reset
+   * - ``r1c5``
+     - NAND2
+     - reset or status bit, into ``late_config``'s NOR2
+   * - ``r3c2``
+     - SDFHx1, OAI22, INV, NOR2, NAND2
+     - the flag register and its next state; reset or configuration bit into ``late_status``'s NOR2
+   * - ``r3c6``
+     - AOI22
+     - entry bit 123, the flag or the collected pixel bit
+   * - ``r3c5``
+     - NAND2
+     - entry bit 124, ``late_status`` or the collected pixel bit
+   * - ``ch2``
+     - NOR2, INV
+     - IDCODE bit 28 set on capture
+
+That is one flip-flop and 13 gates in 7 islands, of the 72 flip-flops and
+396 gates and tie cells that 1.3 holds. Each island is the nearest one to the
+register or gate that it serves. The touched nets are estimated at 47: 14 new
+nets, 23 signal nets that gain or lose a pin, and 10 tie nets. The longest new
+connections, from the sideband's last stage to the other end of the egress
+and from the flag to entry bit 123, run about 90 um, which a drive-1 spare
+covers in some 50 ps at SS against paths that have several hundred
+picoseconds to spare. The flip-flop stays out of the scan chains, as every
+spare does, so the flag is not observed by scan (see the integration notes).
+
+Goals
+~~~~~
+
+.. list-table:: Goals of release 1.4
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 (run 021)
+     - Estimate
+     - Goal
+     - Judged by
+   * - Cells added, removed, resized, moved
+     - not counted
+     - 0
+     - 0
+     - sign-off goals on the frozen check's figures
+   * - Nets routed again
+     - not counted
+     - 47
+     - at most 60
+     - sign-off goal ``nets_rerouted``
+   * - Cell area
+     - 8,648.2 um2
+     - the same
+     - at most 8,750 um2
+     - sign-off goal ``cell_area_um2``
+   * - Virus power
+     - 59.26 mW
+     - about the same (the flag's logic toggles only on type-3 beats and requests)
+     - at most 60.3 mW
+     - sign-off goal ``power_mw``
+   * - Leakage, typical, without SRAMs
+     - 0.0199 mW
+     - the same
+     - at most 0.040 mW
+     - sign-off goal ``leakage_power_mw``
+   * - Setup slack of the new logic's paths at SS
+     - not counted
+     - over +100 ps
+     - +10 ps or more
+     - sign-off's timer on the ECO layout (``scripts/path_classes.tcl``)
+
+Every other target of 1.3 holds, hold at FF in every mode with ``scan_en``
+free among them. The limit of 60 nets leaves room for a quarter more nets,
+for spare buffers that a slew or hold fix could need.
