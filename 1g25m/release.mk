@@ -47,7 +47,7 @@ $(METAL)/layout.stamp: flow/1g25m/eco.tcl flow/1g25m/eco_procs.tcl | recovery_fi
 	$(LAYOUT) flow/1g25m/eco.tcl > $(METAL_LOGS)/eco.log 2>&1 || { grep -v "^read " $(METAL_LOGS)/eco.log | tail -20; exit 1; }
 	grep -E "^eco: [0-9]+ spares" $(METAL_LOGS)/eco.log
 	cp $(RECOVERY_RESULTS)/6_final.sdc $(METAL_RESULTS)/5_route.sdc
-	$(MAKE) --no-print-directory BUILD=$(METAL_BUILD) FLOW_CONFIG=$(CURDIR)/flow/1g25r/config.mk eco_finish
+	$(METAL_MAKE) eco_finish
 	touch $@
 
 metal_views: $(METAL)/layout.stamp

@@ -90,13 +90,23 @@ eco_connect spare_r3c2_nand0 B $config_n "configuration bit, inverted"
 eco_connect _078871_ B $status_clear "late_status <= status && !config && !rst"
 
 # Decode register: a reserved beat sets both kind bits, and only there
-set accepted [eco_net _014199_ _048026_ Y]
+# The accepted and tuser nets start the table write's critical path, so each
+# is buffered by a spare beside its driver before it runs to the far islands.
+eco_take spare_r1c2_buf0 "buffers accepted for the decode register's spares"
+eco_take spare_r1c2_buf1 "buffers in_user[0] for dec_config's NAND2"
+eco_take spare_r0c2_buf0 "buffers in_user[1] for dec_status's NAND2"
+set accepted [eco_drive spare_r1c2_buf0 Y eco_accepted "accepted beat, buffered"]
+set user_0 [eco_drive spare_r1c2_buf1 Y eco_in_user_0 "in_user[0], buffered"]
+set user_1 [eco_drive spare_r0c2_buf0 Y eco_in_user_1 "in_user[1], buffered"]
+eco_connect spare_r1c2_buf0 A [eco_net _014199_ _048026_ Y] "accepted beat"
+eco_connect spare_r1c2_buf1 A [eco_net _014263_ _048090_ Y] "in_user[0]"
+eco_connect spare_r0c2_buf0 A [eco_net _022452_ _056239_ Y] "in_user[1]"
 eco_take spare_r1c1_nand0 "accepted and tuser[0]"
 eco_take spare_r1c1_nor0 "clears dec_config on reset"
 set config_set_n [eco_drive spare_r1c1_nand0 Y eco_dec_config_set_n "accepted and tuser[0], inverted"]
 set config_d [eco_drive spare_r1c1_nor0 Y eco_dec_config_d "dec_config next state"]
 eco_connect spare_r1c1_nand0 A $accepted "accepted beat"
-eco_connect spare_r1c1_nand0 B [eco_net _014263_ _048090_ Y] "in_user[0]"
+eco_connect spare_r1c1_nand0 B $user_0 "in_user[0]"
 eco_connect spare_r1c1_nor0 A [eco_net net3438 rebuffer3438 Y] "ingress reset"
 eco_connect spare_r1c1_nor0 B $config_set_n "accepted and tuser[0], inverted"
 eco_connect {u_ingress.dec_config$_SDFF_PP0_} D $config_d "configuration or reserved beat"
@@ -105,7 +115,7 @@ eco_take spare_r1c4_nor0 "clears dec_status on reset"
 set status_set_n [eco_drive spare_r1c4_nand0 Y eco_dec_status_set_n "accepted and tuser[1], inverted"]
 set status_d [eco_drive spare_r1c4_nor0 Y eco_dec_status_d "dec_status next state"]
 eco_connect spare_r1c4_nand0 A $accepted "accepted beat"
-eco_connect spare_r1c4_nand0 B [eco_net _022452_ _056239_ Y] "in_user[1]"
+eco_connect spare_r1c4_nand0 B $user_1 "in_user[1]"
 eco_connect spare_r1c4_nor0 A [eco_net net3933 rebuffer3933 Y] "ingress reset"
 eco_connect spare_r1c4_nor0 B $status_set_n "accepted and tuser[1], inverted"
 eco_connect {u_ingress.dec_status$_SDFF_PP0_} D $status_d "status request or reserved beat"
@@ -130,8 +140,22 @@ foreach net $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
+
+# Hold every other net's wire while the router runs
+# Left free, the router cleared its first pass's spacing violations by routing
+# 17 neighbouring nets again, four clock branches among them (runs/024).
+set held {}
+foreach net [$::eco_block getNets] {
+  if {[$net getWire] ne "NULL" && [lsearch -exact $touched $net] < 0} {
+    lappend held [list $net [$net getWireType]]
+    $net setWireType FIXED
+  }
+}
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO_RESULTS)/eco_route_drc.rpt -verbose 1
+foreach entry $held {
+  [lindex $entry 0] setWireType [lindex $entry 1]
+}
 global_connect
 write_db $::env(ECO_RESULTS)/5_route.odb
 puts "eco: [llength $::eco_taken] spares taken, [llength $touched] nets routed again"
