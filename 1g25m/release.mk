@@ -69,3 +69,98 @@ metal_trial: $(METAL)/synth.stamp | recovery_final
 	  signoff run signoff/$(DESIGN)_1g25m.toml --only logic -D results=$(METAL_TRIAL)/$$1 \
 	    --out build/signoff/metal_trial_$$1 -j $(NUM_CORES) | grep -E "^(PASS|FAIL|ERROR|SIGNOFF)|registers" || true; \
 	done
+
+# Setup at SS and hold at FF of the paths through every pin that the ECO
+# joined, with sign-off's parasitics, in every mode; the fault is the
+# functional mode with the clock tightened to 500 ps
+METAL_PATHS := $(METAL)/paths
+METAL_SPEF := build/signoff/$(DESIGN)_1g25m/parasitics
+
+.PHONY: metal_paths metal_paths_fault
+metal_paths:
+	mkdir -p $(METAL_PATHS)
+	status=0; \
+	for mode in func shift bist; do for corner in slow:SS fast:FF; do \
+	  set -- $$(echo $$corner | tr : ' '); \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CORNER=$$1 CHECK_DEF=$(METAL_RESULTS)/6_final.def \
+	  CHECK_SDC=constraints/1g25/$$mode.sdc CHECK_SPEF=$(METAL_SPEF)/$$2.spef CHECK_RCX= CHECK_WORK=$(METAL_PATHS) \
+	  ECO_LIST=$(METAL_LIST) $(LAYOUT) scripts/eco_paths.tcl > $(METAL_PATHS)/$${mode}_$$1.log 2>&1 || status=1; \
+	  echo "$$mode $$1: $$(grep -E '^eco paths: (PASS|FAIL)' $(METAL_PATHS)/$${mode}_$$1.log || tail -n 3 $(METAL_PATHS)/$${mode}_$$1.log)"; \
+	done; done; exit $$status
+
+metal_paths_fault:
+	mkdir -p $(METAL_PATHS)
+	sed -e 's/^set core_clk_period 800/set core_clk_period 500/' \
+	  -e 's|\[file dirname \[info script\]\]|$(CURDIR)/constraints/1g25|' constraints/1g25/func.sdc > $(METAL_PATHS)/tight.sdc
+	@if PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CORNER=slow CHECK_DEF=$(METAL_RESULTS)/6_final.def \
+	    CHECK_SDC=$(METAL_PATHS)/tight.sdc CHECK_SPEF=$(METAL_SPEF)/SS.spef CHECK_RCX= CHECK_WORK=$(METAL_PATHS) \
+	    ECO_LIST=$(METAL_LIST) $(LAYOUT) scripts/eco_paths.tcl > $(METAL_PATHS)/fault.log 2>&1; then \
+	  echo "metal_paths_fault: the 500 ps clock was not caught"; exit 1; \
+	fi
+	@grep -E "^eco paths: FAIL" $(METAL_PATHS)/fault.log
+	@echo "metal_paths_fault: the 500 ps clock was caught"
+
+.PHONY: metal_check_views metal_equiv_synth metal_lef metal_ready_watch metal_test_mode_reset \
+	metal_test_mode_reset_fault own_checks_1g25m own_checks_faults_1g25m signoff_1g25m
+
+# The hand-off netlist proved against revision 3's RTL with test_mode free, and
+# revision 3's synthesized netlist against its RTL
+metal_check_views:
+	$(METAL_MAKE) RTL_FILES="$(METAL_RTL)" check_views
+
+metal_equiv_synth:
+	$(METAL_MAKE) RTL_FILES="$(METAL_RTL)" equiv_synth
+
+# A metal-only fix keeps the block's abstract
+metal_lef:
+	cmp $(METAL_BUILD)/views/$(DESIGN).lef $(RECOVERY_BUILD)/views/$(DESIGN).lef
+	@echo "metal_lef: the LEF equals release 1.3's"
+
+metal_ready_watch: metal_src
+	python3 scripts/ready_watch.py --source $(METAL_SRC) --work $(METAL)/ready_watch --simulator "$(SIM_FOUR_STATE)"
+
+# The test-mode reset test of revision 3, flag included, from the patched copy of the script
+METAL_TEST_MODE_RESET = cd $(METAL_SRC) && python3 scripts/test_mode_reset.py --simulator "$(SIM_FOUR_STATE)"
+
+metal_test_mode_reset: metal_src
+	$(METAL_TEST_MODE_RESET) --rtl rtl --work $(METAL)/test_mode_reset/rtl
+	$(METAL_TEST_MODE_RESET) --netlist $(METAL_BUILD)/views/$(DESIGN).v --work $(METAL)/test_mode_reset/views
+
+metal_test_mode_reset_fault: metal_src
+	@for fault in early-reset early-flag-reset; do \
+	  status=0; $(METAL_TEST_MODE_RESET) --netlist $(METAL_BUILD)/views/$(DESIGN).v \
+	    --work $(METAL)/test_mode_reset/fault_$$fault --fault $$fault > $(METAL)/test_mode_reset_$$fault.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "metal_test_mode_reset_fault: $$fault shown"; \
+	  else echo "metal_test_mode_reset_fault: $$fault NOT shown (exit $$status)"; exit 1; fi; \
+	done
+
+# Own checks on the ECO layout; the spare check reads the ECO's list of the spares it took
+OWN_1G25M = BUILD=$(METAL_BUILD) OWN_WORK=build/own_1g25m OWN_SPEF_DIR=build/signoff/$(DESIGN)_1g25m/parasitics \
+	OWN_MODES="constraints/1g25/func.sdc constraints/1g25/shift.sdc constraints/1g25/bist.sdc" \
+	OWN_SYNTH=$(METAL_NETLIST) OWN_SPARE_USE=$(METAL_LIST)
+
+own_checks_1g25m:
+	$(MAKE) --no-print-directory -k $(OWN_1G25M) own_checks own_hold_cells own_spare_use
+
+own_checks_faults_1g25m:
+	$(MAKE) --no-print-directory $(OWN_1G25M) own_checks_faults own_spare_use_fault
+	@$(call OWN_FAULT,$(OWN)/hold_cells.py --netlist $(OWN_FAULT_NETLIST),hold_cells on release 1.2's netlist)
+
+# Sign off release 1.4 with the same reports as 1.3, and the ECO's own checks
+signoff_1g25m: metal_views metal_synth $(MACRO_VIEW)
+	status=0; \
+	signoff run signoff/$(DESIGN)_1g25m.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_1g25m -j $(NUM_CORES) || status=1; \
+	python3 scripts/ir_map.py --ir-dir build/signoff/$(DESIGN)_1g25m/ir --picture build/signoff/ir_map_1g25m.png \
+	  --worst build/signoff/ir_worst_instances_1g25m.csv || status=1; \
+	python3 scripts/bump_currents.py --ir-dir build/signoff/$(DESIGN)_1g25m/ir --bumps signoff/$(DESIGN).bumps.toml \
+	  > build/signoff/bump_currents_1g25m.md || status=1; \
+	$(MAKE) --no-print-directory own_checks_1g25m || status=1; \
+	$(MAKE) --no-print-directory own_checks_faults_1g25m || status=1; \
+	$(MAKE) --no-print-directory metal_paths metal_paths_fault || status=1; \
+	$(MAKE) --no-print-directory metal_ready_watch || status=1; \
+	$(MAKE) --no-print-directory metal_lef || status=1; \
+	$(MAKE) --no-print-directory metal_check_views || status=1; \
+	$(MAKE) --no-print-directory metal_equiv_synth || status=1; \
+	$(MAKE) --no-print-directory metal_test_mode_reset metal_test_mode_reset_fault || status=1; \
+	$(MAKE) --no-print-directory metal_gds_layers || status=1; \
+	exit $$status
