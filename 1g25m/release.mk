@@ -164,3 +164,15 @@ signoff_1g25m: metal_views metal_synth $(MACRO_VIEW)
 	$(MAKE) --no-print-directory metal_test_mode_reset metal_test_mode_reset_fault || status=1; \
 	$(MAKE) --no-print-directory metal_gds_layers || status=1; \
 	exit $$status
+
+# The GDS layers whose shapes differ from 1.3's: the masks that the fix needs.
+# It is a hand-off figure; sign-off's frozen check judges the base layers.
+.PHONY: metal_gds_layers
+metal_gds_layers:
+	python3 scripts/gds_layers.py $(RECOVERY_RESULTS)/6_final.gds $(METAL_RESULTS)/6_final.gds --threads 4 \
+	  --rst $(METAL)/gds_layers.rst
+
+# Picture of the spare islands on the ECO layout
+.PHONY: spare_map_1g25m
+spare_map_1g25m:
+	python3 scripts/spare_map.py --def $(METAL_RESULTS)/6_final.def --picture $(METAL)/spare_map.png

@@ -12,6 +12,10 @@ from pathlib import Path
 import klayout.db as db
 import numpy as np
 
+sys.path.insert(0, str(Path(__file__).resolve().parent / "signoff"))
+import cells  # noqa: E402
+from netlist import CheckError  # noqa: E402
+
 WINDOW_UM = 10.0
 # Sign-off writes each shape that touches a window grown by this margin into that window's GDS
 MARGIN_UM = 0.6
@@ -161,9 +165,149 @@ def read_draw(folder, boxes, die):
     return draw
 
 
+WIRING_STATEMENTS = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+WIRING_OPTIONS = {"TAPER": 0, "TAPERRULE": 1, "STYLE": 1, "MASK": 1}
+
+
+def read_group(tokens, at):
+    """Return the values between the brackets that open at tokens[at], and the index after them."""
+    end = tokens.index(")", at)
+    return tokens[at + 1:end], end + 1
+
+
+# A wire counts in every window that its centre line touches, and a via or patch in
+# every window that its point or box touches. Half a wire width is not added.
+def wiring_boxes(entry, units):
+    tokens = entry.replace("(", " ( ").replace(")", " ) ").split()
+    boxes = []
+    wiring, last, at = False, None, 0
+    while at < len(tokens):
+        token = tokens[at]
+        if token == "+":
+            wiring = at + 1 < len(tokens) and tokens[at + 1] in WIRING_STATEMENTS
+            last, at = None, at + (3 if wiring else 1)
+            continue
+        if not wiring or token == ";":
+            at += 1
+            continue
+        if token == "NEW":
+            last, at = None, at + 2
+        elif token in WIRING_OPTIONS:
+            at += 1 + WIRING_OPTIONS[token]
+        elif token == "RECT":
+            values, at = read_group(tokens, at + 1)
+            left, bottom, right, top = (int(value) for value in values)
+            boxes.append((last[0] + left, last[1] + bottom, last[0] + right, last[1] + top))
+        elif token == "VIRTUAL":
+            values, at = read_group(tokens, at + 1)
+            last = (int(values[0]), int(values[1]))
+        elif token == "(":
+            values, at = read_group(tokens, at)
+            x = last[0] if values[0] == "*" else int(values[0])
+            y = last[1] if values[1] == "*" else int(values[1])
+            if last is not None:
+                boxes.append((min(x, last[0]), min(y, last[1]), max(x, last[0]), max(y, last[1])))
+            last = (x, y)
+        else:
+            # A via at the last point
+            if last is not None:
+                boxes.append((last[0], last[1], last[0], last[1]))
+            at += 1
+    return [tuple(value / units for value in box) for box in boxes]
+
+
+def net_wiring(def_path, names):
+    """Wire and via boxes in microns of the named nets of a DEF."""
+    units, found = None, {}
+    with open(def_path) as text:
+        in_nets, entry = False, None
+        for line in text:
+            stripped = line.strip()
+            if stripped.startswith("UNITS DISTANCE MICRONS"):
+                units = int(stripped.split()[3])
+            elif stripped.startswith("NETS "):
+                in_nets = True
+            elif stripped.startswith("END NETS"):
+                break
+            elif in_nets:
+                if entry is None and stripped.startswith("- "):
+                    name = stripped.split()[1].replace("\\", "")
+                    entry = [stripped] if name in names else None
+                    current = name
+                elif entry is not None:
+                    entry.append(stripped)
+                if entry is not None and stripped.endswith(";"):
+                    found[current] = wiring_boxes(" ".join(entry), units)
+                    entry = None
+    if units is None:
+        raise SystemExit(f"drc_windows: {def_path} has no UNITS line")
+    return found
+
+
 def describe(index, rows, boxes):
     left, bottom, right, top = boxes[index]
     return f"{index:6d} {index // rows:7d} {index % rows:4d}  {left:8.3f} {bottom:8.3f} {right:8.3f} {top:8.3f}"
+
+
+def fix_windows(list_path, def_path, boxes, rows):
+    """Map each window that holds a net of the fix's list to those nets."""
+    try:
+        _, changes = cells.read_eco_list(str(list_path))
+    except (CheckError, OSError) as error:
+        raise SystemExit(f"drc_windows: FAIL cannot run: {error}")
+    details = {}
+    for name, detail, _ in changes:
+        details.setdefault(name, set()).add(detail)
+    print(f"drc_windows: {len(details)} nets in the list {list_path}", flush=True)
+    if not details:
+        raise SystemExit(f"drc_windows: FAIL cannot run: {list_path} lists no net")
+    wiring = net_wiring(def_path, set(details))
+
+    # Place each net's wires and vias on the grid
+    windows, problems = {}, []
+    for name in sorted(details):
+        kinds = "/".join(sorted(details[name]))
+        if name not in wiring or not wiring[name]:
+            state = "is not in the layout" if name not in wiring else "has no wire in the layout"
+            if details[name] == {"cut"}:
+                print(f"net {name} ({kinds}) {state}, which a cut net may be")
+                continue
+            problems.append(f"net {name} ({kinds}) {state}")
+            print(f"  problem: net {name} ({kinds}) {state}")
+            continue
+        held = sorted({int(index) for box in wiring[name] for index in touching(box, boxes)})
+        for index in held:
+            windows.setdefault(index, []).append(name)
+        print(f"net {name} ({kinds}): {len(wiring[name])} wires and vias in windows {' '.join(map(str, held))}")
+    print(f"drc_windows: {len(windows)} windows hold a net of the fix")
+    return windows, problems
+
+
+def fix_verdict(windows, problems, checked, seen, draws, rows, boxes):
+    """Judge the windows of the fix's nets against the passing draws."""
+    print("  window  column  row      box (um)      checked by                 nets")
+    uncovered = []
+    for index in sorted(windows):
+        by = [draw["folder"].name for draw in seen.get(index, []) if draw["status"] == "pass" and not draw["problems"]]
+        if not by:
+            uncovered.append(index)
+        print("  " + describe(index, rows, boxes) + f"  {(', '.join(by) or 'no passing draw'):<26} "
+              + " ".join(windows[index]))
+    reasons = list(problems)
+    if uncovered:
+        reasons.append(f"{len(uncovered)} of {len(windows)} windows of the fix unchecked: "
+                       + ", ".join(f"{index} ({' '.join(windows[index])})" for index in uncovered))
+    failed = [draw for draw in draws if draw["status"] != "pass" or draw["problems"]]
+    if failed:
+        first = failed[0]
+        reasons.append(f"{len(failed)} of {len(draws)} draws not counted, first {first['folder'].name} "
+                       f"({first['problems'][0] if first['problems'] else first['status']})")
+    if reasons:
+        print("drc_windows: FAIL " + "; ".join(reasons))
+        return 1
+    print(f"drc_windows: PASS all {len(windows)} windows that hold a net of the fix were checked by a "
+          "passing draw")
+    return 0
 
 
 def main():
@@ -171,7 +315,11 @@ def main():
     parser.add_argument("folders", nargs="+", type=Path, help="output folders of signoff run --only drc")
     parser.add_argument("--def", dest="def_path", type=Path,
                         help="DEF of the layout (default: the DEF that the first draw exported)")
+    parser.add_argument("--eco-list", type=Path, metavar="TSV",
+                        help="list of a metal fix (kind, name, detail, comment): judge only the windows of its nets")
     args = parser.parse_args()
+    if args.eco_list and not args.def_path:
+        parser.error("--eco-list needs the --def of the fixed layout")
 
     # Build the grid from the die area
     def_path = args.def_path or args.folders[0] / "layout" / "final.def"
@@ -182,6 +330,11 @@ def main():
     print(f"drc_windows: die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um from {def_path}: "
           f"{columns} columns of {(die[2] - die[0]) / columns:.3f} um, {rows} rows of "
           f"{(die[3] - die[1]) / rows:.3f} um, {len(boxes)} windows")
+
+    # Find the windows of the nets that the fix changed
+    if args.eco_list:
+        eco_windows, eco_problems = fix_windows(args.eco_list, def_path, boxes, rows)
+        layout = hashlib.sha256(def_path.read_bytes()).hexdigest()
 
     # Read every draw
     draws = []
@@ -207,6 +360,11 @@ def main():
         if draw.get("layout") and draw["layout"] != first["layout"]:
             draw["problems"].append(f"its layout differs from that of {first['folder']}")
             print(f"  problem: {draw['folder']} exported another DEF than {first['folder']}")
+    if args.eco_list:
+        for draw in draws:
+            if draw.get("layout") and draw["layout"] != layout:
+                draw["problems"].append(f"it checked another layout than {def_path}")
+                print(f"  problem: {draw['folder']} exported another DEF than {def_path}")
 
     # Take the union of the draws that passed
     checked, seen = set(), {}
@@ -218,6 +376,8 @@ def main():
     unchecked = sorted(set(range(len(boxes))) - checked)
     passed = [draw for draw in draws if draw["status"] == "pass" and not draw["problems"]]
     print(f"coverage: {len(checked)} of {len(boxes)} windows checked; {len(passed)} of {len(draws)} draws passed")
+    if args.eco_list:
+        return fix_verdict(eco_windows, eco_problems, checked, seen, draws, rows, boxes)
     if unchecked:
         print(f"unchecked: {len(unchecked)} windows")
         print("  window  column  row      box (um)      drawn in")

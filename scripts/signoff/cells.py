@@ -30,6 +30,15 @@ SPARE_MIX = {
     "tielo": ("TIELO", (), ("L",)),
 }
 
+# Spare kinds whose reach is reported after a metal fix
+SPARE_KINDS = {
+    "flip-flop": ("ff0", "ff1"),
+    "gate": ("nand0", "nor0", "aoi0", "oai0"),
+    "inverter or buffer": ("inv0", "inv1", "buf0", "buf1"),
+}
+ECO_LIST_COLUMNS = ["kind", "name", "detail", "comment"]
+NET_CHANGES = ("new", "joined", "cut", "tie")
+
 CLASS_ORDER = ["flip-flops", "clock cells", "hold cells", "spare cells", "SRAMs", "physical", "logic"]
 CLOCK_REPEATERS = ("BUF", "INV", "HB", "CKINV")
 CLOCK_GATES = ("ICG",)
@@ -246,3 +255,33 @@ def rst_table(headers, rows):
         lines.append(" ".join(cells).rstrip())
     lines.append(rule)
     return "\n".join(lines)
+
+
+def read_eco_list(path):
+    """Read the ECO stage's list of what it changed: spares by name, and net rows."""
+    spares = {}
+    nets = []
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split("\t") != ECO_LIST_COLUMNS:
+        raise CheckError(f"{path} does not start with the header {' '.join(ECO_LIST_COLUMNS)} (tab-separated)")
+    for number, line in enumerate(lines[1:], start=2):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != len(ECO_LIST_COLUMNS) or not all(field.strip() for field in fields):
+            raise CheckError(f"{path} line {number}: expected four filled columns, found {line!r}")
+        kind, name, detail, comment = (field.strip() for field in fields)
+        if kind == "spare":
+            if not is_spare(name):
+                raise CheckError(f"{path} line {number}: {name} does not carry the prefix {SPARE_PREFIX}")
+            if name in spares:
+                raise CheckError(f"{path} line {number}: spare {name} is listed twice")
+            spares[name] = (detail, comment)
+        elif kind == "net":
+            if detail not in NET_CHANGES:
+                raise CheckError(f"{path} line {number}: net change {detail!r} is not one of {', '.join(NET_CHANGES)}")
+            nets.append((name, detail, comment))
+        else:
+            raise CheckError(f"{path} line {number}: kind {kind!r} is neither spare nor net")
+    return spares, nets

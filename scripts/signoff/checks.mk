@@ -147,3 +147,38 @@ own_recovery_fixtures:
 	  --simulator "$(SIM_FOUR_STATE)"
 	@$(call OWN_FAULT,$(OWN)/scan_shift.py --netlist tests/cases/own_checks/scan_spares.v \
 	  --work $(OWN_WORK)/fixtures/scan_spares_fault --simulator "$(SIM_FOUR_STATE)" --mutate spare-enable,scan_shift with a spare's scan enable on scan_en)
+
+# Spares after a metal-only fix of release 1.3 (revision 3, release 1.4). The
+# ECO stage writes a list of the spares that it takes and the nets that it
+# changes. Every listed spare must be wired, and every other one must be as
+# release 1.3 left it. The inventory of used and left spares is a hand-off file.
+OWN_SPARE_USE ?=
+OWN_SPARE_INVENTORY ?= $(OWN_WORK)/spare_inventory.csv
+SPARE_USE_CASE := tests/cases/own_checks/spare_islands_used
+
+.PHONY: own_spare_use own_spare_use_fault own_spare_use_fixtures
+
+NO_SPARE_USE = { echo "spare_distance: FAIL cannot run: OWN_SPARE_USE names no list of the metal fix"; exit 2; }
+
+own_spare_use:
+	@test -n "$(OWN_SPARE_USE)" || $(NO_SPARE_USE)
+	$(OWN)/spare_distance.py --def $(OWN_DEF) --used $(OWN_SPARE_USE) --inventory $(OWN_SPARE_INVENTORY)
+
+own_spare_use_fault:
+	@test -n "$(OWN_SPARE_USE)" || $(NO_SPARE_USE)
+	@$(call OWN_FAULT,$(OWN)/spare_distance.py --def $(OWN_DEF) --used $(OWN_SPARE_USE) \
+	  --mutate unlisted-use,spare_distance with a used spare dropped from the list)
+
+# The used mode on a small case with two spares wired: it passes with the list,
+# and fails on each broken list and without the list
+own_spare_use_fixtures:
+	$(OWN)/spare_distance.py --def $(SPARE_USE_CASE).def --used $(SPARE_USE_CASE).tsv \
+	  --inventory $(OWN_WORK)/fixtures/spare_inventory.csv
+	@$(call OWN_FAULT,$(OWN)/spare_distance.py --def $(SPARE_USE_CASE).def --used $(SPARE_USE_CASE).tsv \
+	  --mutate unlisted-use,spare_distance with a used spare dropped from the list)
+	@$(call OWN_FAULT,$(OWN)/spare_distance.py --def $(SPARE_USE_CASE).def --used $(SPARE_USE_CASE).tsv \
+	  --mutate idle-listed,spare_distance with an idle spare listed)
+	@$(call OWN_FAULT,$(OWN)/spare_distance.py --def $(SPARE_USE_CASE).def,spare_distance without the list on wired spares)
+
+# Continuous integration runs these with the other spare cases
+own_recovery_fixtures: own_spare_use_fixtures
