@@ -28,10 +28,11 @@ equiv:
 
 # Equivalence of the hand-off netlist, without physical-only cells, with the RTL
 # The clock tree step clones each gate for its leaves, so the copy of the hand-off
-# netlist that is checked has the clones folded back onto their gates
+# netlist that is checked has the clones folded back onto their gates. After a
+# metal fix, EQUIV_RENAME_LIST gives the spare flip-flops their registers' names.
 .PHONY: equiv_views
 equiv_views:
-	WORK_DIR=$(BUILD)/equiv_views THREADS=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) FOLD_GATES=1 \
+	WORK_DIR=$(BUILD)/equiv_views THREADS=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) FOLD_GATES=1 RENAME_LIST=$(EQUIV_RENAME_LIST) \
 	tools/eqcheck/run.sh $(VIEWS)/$(DESIGN).v $(BUILD)/synth/stages
 	@if python3 tools/eqcheck/fold_gates.py $(VIEWS)/$(DESIGN).v $(BUILD)/equiv_views/mutated.v --mutate; then \
 	  echo "equiv_views: a clone with another enable was folded"; exit 1; \

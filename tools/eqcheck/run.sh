@@ -67,6 +67,27 @@ if [[ -n "${FOLD_GATES:-}" ]]; then
   netlist="$work/in/folded.v"
 fi
 
+# Give each spare flip-flop that a metal fix took the name of its register
+# Under the spare's own name the search found no relation between the registers
+# and gave no answer; under the register's name it proved the netlist (runs/024).
+# RENAME_LIST holds one spare and its register name a line, tab-separated.
+if [[ -n "${RENAME_LIST:-}" ]]; then
+  python3 - "$netlist" "$work/in/renamed.v" "$RENAME_LIST" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+pairs = [line.split("\t") for line in open(sys.argv[3]).read().splitlines() if line.strip()]
+if not pairs:
+    sys.exit(f"eqcheck: {sys.argv[3]} names no spare")
+for old, new in pairs:
+    text, count = re.subn(r"(\n\s*\w+\s+)" + re.escape(old) + r"(\s*\()", lambda m: m.group(1) + "\\" + new + " " + m.group(2), text)
+    if count != 1:
+        sys.exit(f"eqcheck: spare {old} found {count} times in the netlist")
+    print(f"eqcheck: {old} named {new} for the proof")
+open(sys.argv[2], "w").write(text)
+PY
+  netlist="$work/in/renamed.v"
+fi
+
 # Copy the netlist without the scan outputs
 echo "eqcheck: copying $netlist without scan_out"
 python3 - "$netlist" "$work/in/net.v" <<'PY'
