@@ -103,10 +103,12 @@ metal_paths_fault:
 .PHONY: metal_check_views metal_equiv_synth metal_lef metal_ready_watch metal_test_mode_reset \
 	metal_test_mode_reset_fault own_checks_1g25m own_checks_faults_1g25m signoff_1g25m
 
-# The hand-off netlist proved against revision 3's RTL with test_mode free, and
-# revision 3's synthesized netlist against its RTL
+# The hand-off netlist proved against revision 3's RTL with test_mode free, the
+# spare flip-flop under the name of the register it holds, and revision 3's
+# synthesized netlist against its RTL
 metal_check_views:
-	$(METAL_MAKE) RTL_FILES="$(METAL_RTL)" check_views
+	awk -F '\t' '$$1 == "register" {print $$2 "\t" $$3}' $(METAL_LIST) > $(METAL)/register_names.tsv
+	$(METAL_MAKE) RTL_FILES="$(METAL_RTL)" EQUIV_RENAME_LIST=$(METAL)/register_names.tsv check_views
 
 metal_equiv_synth:
 	$(METAL_MAKE) RTL_FILES="$(METAL_RTL)" equiv_synth
@@ -176,3 +178,17 @@ metal_gds_layers:
 .PHONY: spare_map_1g25m
 spare_map_1g25m:
 	python3 scripts/spare_map.py --def $(METAL_RESULTS)/6_final.def --picture $(METAL)/spare_map.png
+
+# DRC draws over every window that holds a net of the fix (design review T7):
+# the release run's own draw and these seeds cover the 63 windows (runs/024)
+METAL_DRC := build/drc_coverage/$(DESIGN)_1g25m
+METAL_DRC_SEEDS := 7349 9758 19146 14
+
+.PHONY: metal_drc_coverage
+metal_drc_coverage:
+	mkdir -p $(METAL_DRC)
+	printf '%s\n' $(METAL_DRC_SEEDS) | xargs -P $(DRC_JOBS) -I @ sh -c 'log=$(METAL_DRC)/seed@.log; \
+	  signoff run signoff/$(DESIGN)_1g25m.toml --only drc --seed @ --out $(METAL_DRC)/seed@ \
+	    -j $(DRC_CORES) > $$log 2>&1; echo "metal_drc_coverage: seed @ exited $$?: $$(grep -E "^(PASS|FAIL|ERROR) +drc" $$log)"'
+	python3 scripts/drc_windows.py --def $(METAL_RESULTS)/6_final.def --eco-list $(METAL_LIST) \
+	  build/signoff/$(DESIGN)_1g25m $(addprefix $(METAL_DRC)/seed,$(METAL_DRC_SEEDS))

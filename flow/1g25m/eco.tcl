@@ -33,6 +33,7 @@ eco_take spare_r3c2_ff0 "flag register reserved_seen, clocked from the leaf of s
 eco_take spare_r3c2_oai0 "pair or (flag and not late_status), from the inverted inputs"
 eco_take spare_r3c2_inv0 "inverts the OAI22 output for the reset NOR2"
 eco_take spare_r3c2_nor0 "clears the flag on reset, on late_status's own reset net"
+eco_record register spare_r3c2_ff0 {u_egress.reserved_seen$_SDFF_PP0_} "synthesis's name of the register that the spare holds"
 set flag_n [eco_drive spare_r3c2_ff0 QN eco_reserved_seen_n "flag, inverted"]
 set hold_or_pair [eco_drive spare_r3c2_oai0 Y eco_reserved_next "pair or a held flag"]
 set hold_or_pair_n [eco_drive spare_r3c2_inv0 Y eco_reserved_next_n "pair or a held flag, inverted"]

@@ -258,7 +258,7 @@ def rst_table(headers, rows):
 
 
 def read_eco_list(path):
-    """Read the ECO stage's list of what it changed: spares by name, and net rows."""
+    """Read the ECO stage's list of what it changed: spares by name, and net rows; register rows are checked only."""
     spares = {}
     nets = []
     with open(path) as handle:
@@ -278,10 +278,13 @@ def read_eco_list(path):
             if name in spares:
                 raise CheckError(f"{path} line {number}: spare {name} is listed twice")
             spares[name] = (detail, comment)
+        elif kind == "register":
+            if not is_spare(name):
+                raise CheckError(f"{path} line {number}: register row {name} is not a spare")
         elif kind == "net":
             if detail not in NET_CHANGES:
                 raise CheckError(f"{path} line {number}: net change {detail!r} is not one of {', '.join(NET_CHANGES)}")
             nets.append((name, detail, comment))
         else:
-            raise CheckError(f"{path} line {number}: kind {kind!r} is neither spare nor net")
+            raise CheckError(f"{path} line {number}: kind {kind!r} is not spare, register or net")
     return spares, nets
