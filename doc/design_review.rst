@@ -9,8 +9,9 @@ faults that they could show with a failing case. The plan was then fixed.
 Rows S1 to S4 come from a second review of the fixed plan, rows F1 to F6
 from the review of the first full layout (run 005), rows E1 to E5 from
 the review of revision 2, the status-count ECO, rows G1 to G5 from the
-review of the 1.25 GHz speed grade, and rows P1 to P5 from the review of the
-recovery and spare cells (release 1.3). A serious finding
+review of the 1.25 GHz speed grade, rows P1 to P5 from the review of the
+recovery and spare cells (release 1.3), and rows T1 to T7 from the review of
+revision 3 as a metal-only ECO (release 1.4). A serious finding
 breaks a requirement, and a minor one a budget or margin. Testbench runs are
 named as test=NAME. A later change to the architecture is reviewed the same
 way and added to this table.
@@ -427,3 +428,74 @@ way and added to this table.
        in bands so that the links stay short.
      - The ledger in the specification and runs/020; scan link wire before
        and after (``scan_links.py``, runs/020)
+   * - T1
+     - serious
+     - The ECO copy of 1.3's database carries 1.3's synthesized netlist, which
+       is revision 2, so sign-off's equivalence check against ``files.synth``
+       would compare revision 3's layout with revision 2, and the trial of a
+       used spare register would have no revision 3 reference.
+     - Revision 3's RTL is synthesized with 1.3's script and constraints into
+       ``build/1g25m/flow/synth``, and that netlist is ``files.synth`` of
+       ``signoff/guillemot_dfu_1g25m.toml`` and nothing else. The layout comes
+       only from 1.3's routed database. The trial ran against it.
+     - ``make metal_trial`` (runs/023); sign-off's equiv and rtl checks on
+       1.4 (runs/024, runs/025); ``make metal_equiv_synth``
+   * - T2
+     - serious
+     - A 1.4 configuration made like 1.3's would run revision 3's RTL and
+       netlist against revision 2's expected outputs: every status packet
+       differs in bit 20, the revision and IDCODE constants fail, and no
+       type-3 case exists.
+     - ``eco/rev3.patch`` carries the model, the bench constants and checks,
+       the unit tests and the test-mode reset test; the patched model's cases
+       are in ``eco/rev3_cases``; ``1g25m/design.json`` names
+       ``build/1g25m/src``'s sources and cases. Sign-off allows twelve bench
+       runs, so test=status also plays the three reserved-beat cases.
+     - Sign-off's bench (RTL) and gatesim (synthesized and ECO netlists) on
+       1.4, with test=status holding cases reserved, reserved_credit and
+       reserved_reset (runs/024, runs/025)
+   * - T3
+     - minor
+     - With ``s_axis_tready`` high every cycle, a type-3 beat right after a
+       request reaches the late stage in the cycle that clears the flag, and
+       a clear that wins loses it.
+     - The flag's next state is ``!rst && (pair || (reserved_seen &&
+       !late_status))``.
+     - Case reserved (type-3 beats right after a request); the mutant whose
+       clear wins fails test=status and test=reserved
+   * - T4
+     - minor
+     - ``is_config`` and ``is_status`` also drive the table write,
+       ``gates_open``, the decode load and the credit term; a type-3 beat on
+       the credit term would lose a credit each, and ``s_axis_tready`` would
+       stop after 20.
+     - The pair is formed only on the D pins of ``dec_config`` and
+       ``dec_status``, by four spare gates.
+     - Case reserved_credit (48 type-3 beats, then pixel beats at full rate,
+       every beat taken on the next edge); the mutants with the pair on
+       ``is_config`` or ``is_status`` fail it
+   * - T5
+     - minor
+     - A [frozen] table that keeps only ``base_layers`` checks no port, pin,
+       pin order or outline, so an unchanged LEF rests on nothing.
+     - ``keep = ["base_layers", "ports", "pins", "pin_order", "outline"]``
+       against 1.3's routed DEF, and the LEF is compared with 1.3's.
+     - Sign-off's frozen check on 1.4 (5 of 5); ``make metal_lef``
+   * - T6
+     - minor
+     - Entry bits 123 and 124 were constants that synthesis folded into the
+       assembly register's AO32 gates, so no mux exists to take the flag.
+     - An AOI22 of island ``r3c6`` selects the flag against
+       ``collect_data[123]`` and a NAND2 of ``r3c5`` gives ``late_status`` or
+       ``collect_data[124]``; each feeds its AO32 in place of the pixel bit,
+       with the AO32's second input moved to the load enable.
+     - The ECO list (``build/1g25m/flow/results/eco_list.tsv``); sign-off's
+       equiv check proves both registers
+   * - T7
+     - minor
+     - Each sign-off run draws 40 of 198 DRC windows, and the new metal is
+       all that the new masks hold.
+     - The windows that hold a wire of a touched net (63) are listed by
+       ``scripts/drc_windows.py --eco-list``, and four seeds beside the
+       release run's own draw cover them.
+     - ``make metal_drc_coverage`` (runs/026)

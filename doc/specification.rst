@@ -1629,3 +1629,55 @@ Goals
 Every other target of 1.3 holds, hold at FF in every mode with ``scan_en``
 free among them. The limit of 60 nets leaves room for a quarter more nets,
 for spare buffers that a slew or hold fix could need.
+
+Outcome
+~~~~~~~
+
+The second ECO layout is the release (runs/024). The first routed only its 47
+nets, but its router moved 17 neighbouring wires, four clock branches among
+them, and the two decode NAND2s loaded ``accepted``, which starts the table
+write's critical path, so the flow's report read setup -21.1 ps and hold
+-4.2 ps. The stage now holds every other wire as FIXED while the router runs,
+and three spare BUFx2s beside the drivers of ``accepted``, ``in_user[0]`` and
+``in_user[1]`` carry those signals to the far islands. That took three more
+spares and five more nets than the estimate, inside the goal of 60.
+
+.. list-table:: Release 1.4 against its estimates and goals (runs/024, second layout)
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Goal
+     - Outcome
+   * - Cells added, removed, resized, moved
+     - 0
+     - 0
+     - 0, 0, 0, 0
+   * - Spares taken
+     - 14 in 7 islands
+     - not a goal
+     - 17 in 9 islands (the three buffers)
+   * - Nets routed again
+     - 47
+     - at most 60
+     - 52
+   * - Cell area
+     - 8,648.2 um2
+     - at most 8,750 um2
+     - 8,648.2 um2
+   * - Virus power
+     - about 59.3 mW
+     - at most 60.3 mW
+     - 59.26 mW
+   * - Leakage, typical, without SRAMs
+     - 0.0199 mW
+     - at most 0.040 mW
+     - 0.0199 mW
+   * - Setup slack through the ECO's pins at SS
+     - over +100 ps
+     - +10 ps or more
+     - see runs/024 (``make metal_paths``)
+
+The GDS differs from 1.3's on M2 to M7 and V1 to V6, so the fix needs twelve
+metal and via masks. The router was given M2 to M7, as for 1.3; confining a
+later fix to fewer layers would save masks at the cost of longer detours.

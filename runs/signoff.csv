@@ -31,6 +31,22 @@ guillemot_dfu_1g25,setup_slack_ns,0.023712
 guillemot_dfu_1g25,synth_cells,45238
 guillemot_dfu_1g25,timed_endpoints,79582
 guillemot_dfu_1g25,wire_length_um,289505
+guillemot_dfu_1g25m,bench_cycles,21733
+guillemot_dfu_1g25m,bench_cycles_per_beat,1
+guillemot_dfu_1g25m,bench_latency_cycles,19
+guillemot_dfu_1g25m,cell_area_um2,8648.19
+guillemot_dfu_1g25m,core_area_um2,17568.8
+guillemot_dfu_1g25m,die_area_um2,18767.4
+guillemot_dfu_1g25m,excepted_endpoints,4708
+guillemot_dfu_1g25m,exceptions,17
+guillemot_dfu_1g25m,hold_slack_ns,0.007548
+guillemot_dfu_1g25m,max_delays_ns,16.8
+guillemot_dfu_1g25m,period_ns,0.8
+guillemot_dfu_1g25m,power_mw,59.2617
+guillemot_dfu_1g25m,setup_slack_ns,0.017646
+guillemot_dfu_1g25m,synth_cells,45029
+guillemot_dfu_1g25m,timed_endpoints,79589
+guillemot_dfu_1g25m,wire_length_um,290113
 guillemot_dfu_1g25r,bench_cycles,21733
 guillemot_dfu_1g25r,bench_cycles_per_beat,1
 guillemot_dfu_1g25r,bench_latency_cycles,19

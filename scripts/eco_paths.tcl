@@ -37,7 +37,13 @@ foreach name $pins {
     incr missing
     continue
   }
-  set path [find_timing_paths -through $pin -path_delay $type -group_path_count 1]
+  # Each path group gives its own worst path, so take the worst of them
+  set path ""
+  foreach candidate [find_timing_paths -through $pin -path_delay $type -group_path_count 1] {
+    if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} {
+      set path $candidate
+    }
+  }
   if {$path eq ""} {
     puts [format "eco paths: %-44s unconstrained" $name]
     continue

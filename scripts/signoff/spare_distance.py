@@ -103,6 +103,21 @@ def used_faults(island, members, listed, design, clock_nets):
     return faults
 
 
+def unit_rows(distances, limit_um):
+    """Give each unit's row of distances and state, and the units over the limit."""
+    rows = []
+    over = []
+    for unit in sorted(distances, key=lambda unit: (unit == "other", unit)):
+        values = distances[unit]
+        worst = max(values)
+        judged = unit != "other"
+        if judged and worst > limit_um:
+            over.append(unit)
+        state = ("over" if worst > limit_um else "ok") if judged else "not judged"
+        rows.append([unit, len(values), f"{cells.percentile(values, 95):.1f}", f"{worst:.1f}", state])
+    return rows, over
+
+
 def nearest(point, centres):
     """Distance to the nearest of the given island centres, and that island."""
     x, y = point
@@ -243,16 +258,7 @@ def main():
         distances.setdefault(units[name], []).append(best)
 
     # Report each unit against the limit
-    rows = []
-    over = []
-    for unit in sorted(distances, key=lambda unit: (unit == "other", unit)):
-        values = distances[unit]
-        worst = max(values)
-        judged = unit != "other"
-        if judged and worst > args.limit_um:
-            over.append(unit)
-        state = ("over" if worst > args.limit_um else "ok") if judged else "not judged"
-        rows.append([unit, len(values), f"{cells.percentile(values, 95):.1f}", f"{worst:.1f}", state])
+    rows, over = unit_rows(distances, args.limit_um)
     print(cells.rst_table(["Unit", "Cells", "95% (um)", "Max (um)", "State"], rows))
     for island, (cx, cy) in sorted(centres.items()):
         print(f"{NAME}: island {island} at ({cx:.1f}, {cy:.1f}) um: {len(islands[island])} spare cells, "
@@ -295,17 +301,9 @@ def used_report(args, islands, centres, listed, taken, logic, units, sizes, desi
             reach[kind].setdefault(units[name], []).append(value)
 
     # Report each unit against the limit, with the reach of each kind
-    rows = []
-    over = []
-    for unit in sorted(distances, key=lambda unit: (unit == "other", unit)):
-        values = distances[unit]
-        worst = max(values)
-        judged = unit != "other"
-        if judged and worst > args.limit_um:
-            over.append(unit)
-        state = ("over" if worst > args.limit_um else "ok") if judged else "not judged"
-        rows.append([unit, len(values), f"{cells.percentile(values, 95):.1f}", f"{worst:.1f}", state]
-                    + [f"{max(reach[kind][unit]):.1f}" for kind in cells.SPARE_KINDS])
+    rows, over = unit_rows(distances, args.limit_um)
+    for row in rows:
+        row += [f"{max(reach[kind][row[0]]):.1f}" for kind in cells.SPARE_KINDS]
     headers = ["Unit", "Cells", "95% (um)", "Max (um)", "State"]
     headers += [f"{kind.capitalize()} (um)" for kind in cells.SPARE_KINDS]
     print(cells.rst_table(headers, rows))
