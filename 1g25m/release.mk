@@ -174,10 +174,10 @@ metal_gds_layers:
 	python3 scripts/gds_layers.py $(RECOVERY_RESULTS)/6_final.gds $(METAL_RESULTS)/6_final.gds --threads 4 \
 	  --rst $(METAL)/gds_layers.rst
 
-# Picture of the spare islands on the ECO layout
+# Picture of the spare islands on the ECO layout, the spares taken in green
 .PHONY: spare_map_1g25m
 spare_map_1g25m:
-	python3 scripts/spare_map.py --def $(METAL_RESULTS)/6_final.def --picture $(METAL)/spare_map.png
+	python3 scripts/spare_map.py --def $(METAL_RESULTS)/6_final.def --used $(METAL_LIST) --picture $(METAL)/spare_map.png
 
 # DRC draws over every window that holds a net of the fix (design review T7):
 # the release run's own draw and these seeds cover the 63 windows (runs/024)

@@ -18,6 +18,7 @@ SRAM = (150, 150, 110)
 FLOP = (255, 60, 60)
 GATE = (255, 210, 0)
 REACH = (0, 200, 255)
+USED = (0, 255, 90)
 
 
 def main():
@@ -25,7 +26,14 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--picture", required=True)
     parser.add_argument("--reach-um", type=float, default=20.0, help="radius drawn round each island centre")
+    parser.add_argument("--used", metavar="TSV", help="ECO list of a metal fix: draw the spares it took in green")
     args = parser.parse_args()
+    used = set()
+    if args.used:
+        try:
+            used = set(cells.read_eco_list(args.used)[0])
+        except (cells.CheckError, OSError) as error:
+            sys.exit(f"spare map: {error}")
 
     print(f"spare map: reading {args.def_path}", flush=True)
     design = layout.read_def(args.def_path)
@@ -55,16 +63,17 @@ def main():
         if component[3] in ("E", "W", "FE", "FW"):
             cell_width, cell_height = cell_height, cell_width
         if cells.is_spare(name):
-            spares.append((x, y, cell_width, cell_height, master))
+            spares.append((x, y, cell_width, cell_height, master, name))
             continue
         fill(x, y, x + cell_width, y + cell_height, SRAM if master == cells.SRAM else CELL)
     islands, malformed = cells.spare_islands(design["components"])
     if not islands or malformed:
         sys.exit(f"spare map: {len(islands)} islands, {len(malformed)} spare cells outside the mix")
-    for x, y, cell_width, cell_height, master in spares:
-        # Grow each spare to at least 0.5 um so that it shows at this scale
-        grow = max(0.0, (0.5 - cell_height) / 2)
-        fill(x - grow, y - grow, x + cell_width + grow, y + cell_height + grow, FLOP if master.startswith("SDF") else GATE)
+    for x, y, cell_width, cell_height, master, name in spares:
+        # Grow each spare to at least 0.5 um so that it shows at this scale, and a used one to 1 um
+        grow = max(0.0, ((1.0 if name in used else 0.5) - cell_height) / 2)
+        rgb = USED if name in used else FLOP if master.startswith("SDF") else GATE
+        fill(x - grow, y - grow, x + cell_width + grow, y + cell_height + grow, rgb)
 
     # Ring each island centre at the reach
     for island, members in islands.items():
@@ -79,7 +88,10 @@ def main():
                 pixels[row][column] = REACH
 
     write_png(args.picture, pixels, width, height)
-    print(f"spare map: {len(islands)} islands, {len(spares)} spare cells, written to {args.picture}")
+    taken = sum(1 for spare in spares if spare[5] in used)
+    if len(used) != taken:
+        sys.exit(f"spare map: {len(used)} spares listed as used, {taken} of them in the layout")
+    print(f"spare map: {len(islands)} islands, {len(spares)} spare cells, {taken} used, written to {args.picture}")
 
 
 if __name__ == "__main__":
