@@ -71,7 +71,9 @@ or anything between. Pixel group g and position p name one pixel of the tile.
 
 ``tlast`` on a pixel beat ends a tile. On other beat types it has no effect. It sets the tile boundary at which the
 configuration swap happens, and it is copied to the fused beat that the pixel
-beat produces, if any. A beat of type 3 is accepted and has no effect.
+beat produces, if any. A beat of type 3 is accepted and produces no output.
+From revision 3 on it sets the reserved-beat flag of the next status packet
+(see Status), and it has no other effect.
 
 Configuration
 -------------
@@ -256,8 +258,8 @@ A status request beat produces a two-beat status packet (``tuser[1:0]`` = 1,
 ``tlast`` on the second beat). It leaves after every output of the beats
 accepted before it and before any output of the beats accepted after it. Its
 counters count exactly the beats accepted before the request, from reset,
-and wrap. This page describes revision 2 of the block (release 1.1); the
-differences of revision 1 (release 1.0) are listed below the table.
+and wrap. This page describes revision 3 of the block (release 1.4); the
+differences of revisions 1 and 2 are listed below the table.
 
 ======= ========= ===================================================
 Beat    Bits      Field
@@ -272,7 +274,8 @@ Beat    Bits      Field
 1       [2:0]     active vote tolerance
 1       [15:4]    active saturation threshold
 1       [16]      shadow written since the last swap
-1       [23:20]   status revision, reads 2
+1       [19]      a beat of type 3 was accepted since the previous request
+1       [23:20]   status revision, reads 3
 1       [31:24]   table swaps since reset
 1       [32]      memory test busy
 1       [33]      memory test done
@@ -285,6 +288,19 @@ Beat    Bits      Field
 All other bits are zero. The rejected and gated counts add one for each
 pixel, so one beat can add up to four. Each is a 32-bit count split over two
 fields of beat 0.
+
+Bit 19 of beat 1 reads 1 when a beat of type 3 was accepted after the
+previous status request (or after reset) and before this packet's request,
+and 0 otherwise. The packet clears the flag, and a beat of type 3 accepted
+after the request counts toward the next packet, even one accepted on the
+cycle right after it. A fetch engine that sends a reserved beat by mistake
+therefore shows up in the next status packet. Beats of type 3 still take no
+credit, write no table entry, open no clock gate and change no other field.
+
+Revision 2 (releases 1.1, 1.2 and 1.3) reads 0 in bit 19 of beat 1 and 2 in
+the revision field, and its IDCODE is 0x2DF00001; it drops a beat of type 3
+without a trace. Revision 3 changes nothing else at the ports: pins, timing,
+latency and throughput are those of revision 2.
 
 In revision 1 the rejected and gated counts are 16 bits and saturate at
 65,535, beat 0 bits [183:152] and beat 1 bits [23:20] read zero, and the
@@ -343,7 +359,7 @@ loads 0001. Test-Logic-Reset selects IDCODE.
 ============ ====== ======== ===============================================
 Instruction  Code   DR width Data register
 ============ ====== ======== ===============================================
-IDCODE       0001   32       0x2DF00001 (version field, bits 31:28, is 2)
+IDCODE       0001   32       0x3DF00001 (version field, bits 31:28, is 3)
 MBIST_RUN    0100   1        the test request; Update-DR writes it
 MBIST_STATUS 0101   12       see below; read only
 BYPASS       1111   1        bypass; every unused code selects it too
