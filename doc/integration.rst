@@ -187,6 +187,120 @@ its SI and SE may stay tied, so the chains are unchanged. The dry run of runs/02
 wired the inputs of one NAND2 in each of two islands to existing nets this way
 and passed that check, routing, DRC and LVS.
 
+Revision 3 as a metal fix (release 1.4)
+---------------------------------------
+
+Release 1.4 is revision 3 of the block, made in metal alone on release 1.3's
+routed database. Every cell, fill included, stands where 1.3 put it, and only
+wires and vias changed, so the chip needs new metal masks and no new base
+masks. Sign-off's frozen check holds the base layers, ports, pins, pin order
+and outline against 1.3's routed DEF, and the LEF is byte for byte 1.3's. The
+figures here come from run 025. For a chip team revision 3 changes the
+following:
+
+* Status packets report a reserved beat. Beat 1 bit 19 reads 1 when a beat
+  of type 3 (``s_axis_tuser[1:0]`` = 3) was accepted since the previous status
+  request, the revision field (beat 1 [23:20]) reads 3, and the IDCODE is
+  0x3DF00001 (Guillemot-DFU interface, Status). A driver tells revision 3
+  from 2 by either field.
+* The netlists, the SPEF, the GDS and the Liberty models are new files. Port
+  timing is within a picosecond of 1.3's (see the port timing table), clock
+  insertion and skew are unchanged, and a chip tree balanced to 1.1 stays
+  balanced.
+* The scan chains and their file are unchanged. The flag's flip-flop is a
+  spare outside the chains (below).
+
+The views are built by ``make metal_views`` into ``build/1g25m/flow/views``.
+
+.. list-table:: GDS layers that differ from release 1.3 (``make metal_gds_layers``, run 025)
+   :header-rows: 1
+
+   * - Layers
+     - Masks
+   * - M2, M3, M4, M5, M6, M7
+     - six metal masks
+   * - V1, V2, V3, V4, V5, V6
+     - six via masks
+
+Every other layer, M1, V0, M8, M9 and every base layer among them, is the
+same as 1.3's. The fix routed its nets on M2 to M7, the layers 1.3 was
+routed on. A later fix that must save masks can confine its new wires to
+fewer layers, at the cost of longer detours on the lower metals.
+
+Spare cells after the fix
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix took 17 of the 468 spare cells, in 9 of the 36 islands:
+
+.. list-table:: Spares taken by revision 3
+   :header-rows: 1
+
+   * - Island
+     - Taken
+     - Use
+   * - ``r0c2``
+     - ``buf0``
+     - buffers ``in_user[1]`` for the decode register
+   * - ``r1c1``
+     - ``nand0``, ``nor0``
+     - ``dec_config`` next state
+   * - ``r1c2``
+     - ``buf0``, ``buf1``
+     - buffer ``accepted`` and ``in_user[0]``
+   * - ``r1c4``
+     - ``nand0``, ``nor0``
+     - ``dec_status`` next state
+   * - ``r1c5``
+     - ``nand0``
+     - keeps ``late_config`` pure
+   * - ``r3c2``
+     - ``ff0``, ``oai0``, ``inv0``, ``nor0``, ``nand0``
+     - the flag and its next state; keeps ``late_status`` pure
+   * - ``r3c5``
+     - ``nand0``
+     - entry bit 124
+   * - ``r3c6``
+     - ``aoi0``
+     - entry bit 123
+   * - ``ch2``
+     - ``nor0``, ``inv0``
+     - IDCODE bit 28
+
+The other 27 islands are complete, and every standard cell still has an
+unused flip-flop, an unused NAND2, NOR2, AOI22 or OAI22, and an unused
+inverter or buffer within 19.8 um (``own_spare_use``). Island ``r3c2`` keeps
+only ``ff1``, ``inv1``, ``buf0``, ``buf1``, ``aoi0`` and ``xor0``. The
+inventory of every spare, used or left, with each island's centre, is
+``doc/spare_inventory_1_4.csv``, written by the spare check.
+
+Test coverage of the fix
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flag's flip-flop (``spare_r3c2_ff0``) stays out of the scan chains, as
+every spare does, because sign-off's equivalence check leaves a chained
+spare undecided (runs/019). Scan can neither load nor read it, so
+single-capture ATPG leaves these faults untested: the flip-flop's own pins,
+its next-state gates ``spare_r3c2_oai0``, ``spare_r3c2_inv0`` and
+``spare_r3c2_nor0``, and the flag's input of ``spare_r3c6_aoi0``. The other
+gates of the fix lie between scanned flip-flops and are covered like any
+other logic. The functional status test covers the flag: send a beat of type
+3 and a status request, and bit 19 must read 1 in that packet and 0 in the
+next.
+
+Starting the next metal fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix after 1.4 starts from 1.4's routed database
+(``build/1g25m/flow/results/6_final.odb``) and takes its spares from the
+inventory's ``left`` rows. Write it as ``flow/1g25m/eco.tcl`` is written:
+name each spare and net with the procedures of ``flow/1g25m/eco_procs.tcl``,
+record in a ``register`` row which register each spare flip-flop holds, so
+that the proof of the hand-off netlist pairs it, and hold every untouched
+wire as FIXED while the router runs. Its [frozen] table starts from 1.4's
+DEF with the same keep list, its spare check reads the union of both fixes'
+lists, and its DRC draws must cover every window of its nets
+(``scripts/drc_windows.py --eco-list``).
+
 Pins
 ----
 
@@ -604,8 +718,9 @@ Delivered views
 ``make views`` builds every view from a clean checkout into
 ``build/flow/views``, ``make eco_views`` those of revision 2 (release 1.1)
 into ``build/eco/flow/views``, ``make grade_views`` those of the 1.25 GHz
-grade (release 1.2) into ``build/1g25/flow/views``, and ``make recovery_views``
-those of release 1.3 into ``build/1g25r/flow/views``. Each release and its
+grade (release 1.2) into ``build/1g25/flow/views``, ``make recovery_views``
+those of release 1.3 into ``build/1g25r/flow/views``, and ``make metal_views``
+those of release 1.4 into ``build/1g25m/flow/views``. Each release and its
 open items are listed in Release notes.
 
 .. list-table::
