@@ -192,3 +192,10 @@ metal_drc_coverage:
 	    -j $(DRC_CORES) > $$log 2>&1; echo "metal_drc_coverage: seed @ exited $$?: $$(grep -E "^(PASS|FAIL|ERROR) +drc" $$log)"'
 	python3 scripts/drc_windows.py --def $(METAL_RESULTS)/6_final.def --eco-list $(METAL_LIST) \
 	  build/signoff/$(DESIGN)_1g25m $(addprefix $(METAL_DRC)/seed,$(METAL_DRC_SEEDS))
+
+# Mutants of revision 3's new logic (a clear that wins, the pair formed on
+# is_config or is_status, the late stage left impure, no reset): each must
+# make a bench run fail, and the unchanged copy must pass every run
+.PHONY: metal_mutants
+metal_mutants: metal_src
+	python3 scripts/rev3_mutants.py --source $(METAL_SRC) --work $(METAL)/mutants

@@ -47,6 +47,85 @@ violations and the second none, and the DEF differs from 1.3's in exactly the
 52 nets of the list. The flow's final report read setup +12.1 ps and hold
 +8.5 ps, as 1.3.
 
+The stage's list names each spare with its use and each net with what was
+done to it; the list below is that of the second layout. ``spare_r3c2_ff0``
+also has a ``register`` row naming the register it holds,
+``u_egress.reserved_seen$_SDFF_PP0_``.
+
+.. list-table:: Spares taken by the ECO stage (its list, ``build/1g25m/flow/results/eco_list.tsv``)
+   :header-rows: 1
+
+   * - Spare
+     - Kit cell
+     - Use
+   * - ``spare_r3c2_ff0``
+     - SDFHx1
+     - flag register reserved_seen, clocked from the leaf of stage_status[13]
+   * - ``spare_r3c2_oai0``
+     - OAI22x1
+     - pair or (flag and not late_status), from the inverted inputs
+   * - ``spare_r3c2_inv0``
+     - INVx1
+     - inverts the OAI22 output for the reset NOR2
+   * - ``spare_r3c2_nor0``
+     - NOR2x1
+     - clears the flag on reset, on late_status's own reset net
+   * - ``spare_r3c6_aoi0``
+     - AOI22x1
+     - select of the flag against collect_data[123]
+   * - ``spare_r3c5_nand0``
+     - NAND2x1
+     - late_status or collect_data[124]
+   * - ``spare_r1c5_nand0``
+     - NAND2x1
+     - reset or status, for late_config's NOR2
+   * - ``spare_r3c2_nand0``
+     - NAND2x1
+     - reset or configuration, for late_status's NOR2
+   * - ``spare_r1c2_buf0``
+     - BUFx2
+     - buffers accepted for the decode register's spares
+   * - ``spare_r1c2_buf1``
+     - BUFx2
+     - buffers in_user[0] for dec_config's NAND2
+   * - ``spare_r0c2_buf0``
+     - BUFx2
+     - buffers in_user[1] for dec_status's NAND2
+   * - ``spare_r1c1_nand0``
+     - NAND2x1
+     - accepted and tuser[0]
+   * - ``spare_r1c1_nor0``
+     - NOR2x1
+     - clears dec_config on reset
+   * - ``spare_r1c4_nand0``
+     - NAND2x1
+     - accepted and tuser[1]
+   * - ``spare_r1c4_nor0``
+     - NOR2x1
+     - clears dec_status on reset
+   * - ``spare_ch2_nor0``
+     - NOR2x1
+     - old next state or IDCODE capture
+   * - ``spare_ch2_inv0``
+     - INVx1
+     - restores the polarity for dr_shift[28]
+
+.. list-table:: Nets routed again, by what the stage did to them
+   :header-rows: 1
+
+   * - Change
+     - Nets
+   * - new (driven by a spare) (17)
+     - ``eco_accepted``, ``eco_dec_config_d``, ``eco_dec_config_set_n``, ``eco_dec_status_d``, ``eco_dec_status_set_n``, ``eco_dr_shift_28_d``, ``eco_dr_shift_28_n``, ``eco_entry_123``, ``eco_entry_124``, ``eco_in_user_0``, ``eco_in_user_1``, ``eco_late_config_clear``, ``eco_late_status_clear``, ``eco_reserved_d``, ``eco_reserved_next``, ``eco_reserved_next_n``, ``eco_reserved_seen_n``
+   * - gained a pin (14)
+     - ``_004582_``, ``_004583_``, ``_012379_``, ``_012407_``, ``_014199_``, ``_014263_``, ``_014512_``, ``_022452_``, ``_046466_``, ``net2509``, ``net2587``, ``net2611``, ``net3438``, ``net3962``
+   * - lost a pin (4)
+     - ``_014970_``, ``_014973_``, ``_040552_``, ``_046640_``
+   * - lost one pin and gained another (5)
+     - ``_046483_``, ``net2507``, ``net2513``, ``net3932``, ``net3933``
+   * - spare tie net that lost a pin (12)
+     - ``spare_ch2_lo``, ``spare_r0c2_lo``, ``spare_r1c1_hi``, ``spare_r1c1_lo``, ``spare_r1c2_lo``, ``spare_r1c4_hi``, ``spare_r1c4_lo``, ``spare_r1c5_hi``, ``spare_r3c2_hi``, ``spare_r3c2_lo``, ``spare_r3c5_hi``, ``spare_r3c6_hi``
+
 Sign-off (without ``--release``, before the figures were recorded) passed 29
 checks and failed only ``record``, which had no row for the configuration
 yet. The figures were then recorded with ``--record``::
@@ -123,8 +202,37 @@ same. The 63 DRC windows that hold a net of the fix were found by
 ``scripts/drc_windows.py --eco-list``; the draw of a default sign-off run
 holds 18 of them, and seeds 7349, 9758, 19146 and 14 the rest (runs/026).
 
+Mutants of the new logic
+------------------------
+
+``make metal_mutants`` builds revision 3's sources once unchanged and once
+for each mutant, and runs every bench run at 800 ps in Verilator. The
+unchanged copy passed all 13 runs, and every mutant failed test=status and
+test=reserved while the other 11 runs passed:
+
+.. list-table:: Mutants of revision 3 (``scripts/rev3_mutants.py``), first failure of test=reserved
+   :header-rows: 1
+
+   * - Mutant
+     - First failing line
+   * - a clear that wins: ``(beat_reserved || reserved_seen) && !late_status``
+     - case reserved: status packet at output beat 35 reads the flag 0, expected 1
+   * - the pair also on ``is_config`` and ``is_status``
+     - case reserved: output beat 3 of 110 differs
+   * - the pair on ``is_config`` only
+     - case reserved: output beat 3 of 110 differs
+   * - the pair on ``is_status`` only
+     - case reserved: timed out with 307 of 395 beats in; in test=status, case
+       reserved_credit: ``s_axis_tready`` fell after beat 37 (T4)
+   * - the late stage left impure
+     - case reserved: status packet ending at output beat 3 has no request
+   * - no reset of the flag
+     - case reserved_reset: output beat 1 of 6 differs (the first packet after reset)
+
+None survives, so no case was added for them.
+
 Proof of the hand-off netlist
-----------------------------
+-----------------------------
 
 The project's own proof of the hand-off netlist against revision 3's RTL with
 ``test_mode`` free first gave no answer: after 782 s the checker ended with
