@@ -203,9 +203,9 @@ following:
   request, the revision field (beat 1 [23:20]) reads 3, and the IDCODE is
   0x3DF00001 (Guillemot-DFU interface, Status). A driver tells revision 3
   from 2 by either field.
-* The netlists, the SPEF, the GDS and the Liberty models are new files. Port
-  timing is within a picosecond of 1.3's (see the port timing table), clock
-  insertion and skew are unchanged, and a chip tree balanced to 1.1 stays
+* The netlists, the SPEF, the GDS and the Liberty models are new files. The
+  port timing table gives 1.4 beside 1.3. The mean clock insertion delay is
+  1.3's (250.4 ps at SS, 145.9 ps at FF), so a chip tree balanced to 1.1 stays
   balanced.
 * The scan chains and their file are unchanged. The flag's flip-flop is a
   spare outside the chains (below).
