@@ -1,6 +1,63 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is revision 3 of the block, made as a metal-only ECO on the routed
+database of release 1.3 through its spare cells. A beat of type 3 now sets a
+flag reported in beat 1 bit 19 of the status packet, the status revision
+field reads 3, and the IDCODE is 0x3DF00001. Every cell, fill included, stands
+where 1.3 put it, and only M2 to M7 and V1 to V6 differ from 1.3's GDS. It was
+signed off by run 025 in the run table: ``make signoff`` from a clean checkout
+of commit c9c2148 with an empty build folder, which also rebuilt and signed off
+releases 1.0 to 1.3. ``signoff run signoff/guillemot_dfu_1g25m.toml --release``
+printed ``SIGNOFF PASS`` with the pending list empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Change
+     - Effect
+   * - Function
+     - revision 3: the reserved-beat flag, revision field 3, IDCODE
+       0x3DF00001 (Guillemot-DFU interface, Status); every other field,
+       count, the latency of 19 cycles and one beat a cycle unchanged
+   * - Layout
+     - 17 spare cells taken in 9 islands, 52 nets routed again; no cell
+       added, removed, resized or moved (sign-off's goals); cell area
+       8,648.2 um2, virus power 59.26 mW, leakage 0.0199 mW, as 1.3
+   * - Masks
+     - M2 to M7 and V1 to V6 differ from 1.3's GDS; every base layer, M1,
+       V0, M8 and M9 are the same
+   * - Timing
+     - setup +17.6 ps at SS and hold +7.5 ps at FF in every mode; the paths
+       through the fix keep +224.0 ps of setup and +46.9 ps of hold
+   * - Views
+     - new netlists, SPEF, GDS and Liberty models at 800 ps; the LEF and
+       the scan chain file are 1.3's
+   * - Ports, pins, pin order, outline, bumps, feed points and scan ports
+     - unchanged; sign-off's frozen check holds them and the base layers
+       against 1.3's routed database
+
+The views of release 1.4 are built by ``make metal_views`` into
+``build/1g25m/flow/views``, as listed in Integration notes, Revision 3 as a
+metal fix. The spare inventory after the fix is
+``doc/spare_inventory_1_4.csv``. Every DRC window that holds a net of the
+fix was checked by the release run's draw and four more (runs/026).
+
+Open items of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No sign-off item was open when release 1.4 was signed off. The flag's
+flip-flop is a spare outside the scan chains, so scan leaves it, its three
+next-state gates and the flag's input of entry bit 123's select untested
+(Integration notes, Test coverage of the fix). The project's proof of the
+hand-off netlist passes only with that flip-flop given its register's name
+in the proof's copy; under its own name the proof gave no answer (runs/024).
+The items of releases 1.0 to 1.3 below apply to 1.4 too.
+
 Release 1.3
 -----------
 

@@ -1642,7 +1642,7 @@ and three spare BUFx2s beside the drivers of ``accepted``, ``in_user[0]`` and
 ``in_user[1]`` carry those signals to the far islands. That took three more
 spares and five more nets than the estimate, inside the goal of 60.
 
-.. list-table:: Release 1.4 against its estimates and goals (runs/024, second layout)
+.. list-table:: Release 1.4 against its estimates and goals (runs/024, second layout, and run 025)
    :header-rows: 1
 
    * - Figure
@@ -1676,7 +1676,7 @@ spares and five more nets than the estimate, inside the goal of 60.
    * - Setup slack through the ECO's pins at SS
      - over +100 ps
      - +10 ps or more
-     - see runs/024 (``make metal_paths``)
+     - +224.0 ps (func, bist), +290.4 ps (shift); hold at FF +46.9 ps (``make metal_paths``)
 
 The GDS differs from 1.3's on M2 to M7 and V1 to V6, so the fix needs twelve
 metal and via masks. The router was given M2 to M7, as for 1.3; confining a

@@ -29,6 +29,13 @@ the same layout passed its drc check too::
 
 The script counts a draw only if the DEF that it exported equals the DEF
 given, and run 025's DEF of release 1.4 is byte for byte the working build's,
-so the draws stand for the released layout. The other 135 windows hold only
+so the draws stand for the released layout. Judged again with run 025's own
+draw in place of the working run's, against run 025's DEF and ECO list, the
+check passed the same way::
+
+    coverage: 126 of 198 windows checked; 5 of 5 draws passed
+    drc_windows: PASS all 63 windows that hold a net of the fix were checked by a passing draw
+
+The other 135 windows hold only
 1.3's wires, which runs/022 checked on 1.3's layout, and the frozen check of
 run 025 shows that no cell moved.

@@ -279,6 +279,60 @@ SRAMs, in um2.
      - n/a
      - 0
      - n/a
+   * - 023
+     - ddf7b5a
+     - trial: the flag and entry bit 123 wired through spares on unrouted
+       copies of 1.3's database, logic group against revision 3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 024 1
+     - ddf7b5a
+     - first ECO layout of revision 3: 17 neighbouring wires moved, flow
+       report setup -21.1 and hold -4.2 ps
+     - 50,550 placed
+     - -21.1 (flow)
+     - -188 (flow)
+     - -4.2 (flow)
+     - n/a
+     - not run
+     - 8,648
+   * - 024 2
+     - 11d1dfa
+     - untouched wires held, decode inputs buffered by spares: every check
+       passes but record, then figures recorded
+     - 50,550 placed
+     - +17.6
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 8,648
+   * - 025
+     - c9c2148
+     - make signoff from a clean checkout, releases 1.0 to 1.4: SIGNOFF PASS
+       five times
+     - 50,550 placed (1.4)
+     - +17.6
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 8,648
+   * - 026
+     - c9c2148
+     - DRC draws over every window that holds a net of 1.4's fix
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
 
 The cell counts of run 001 come from synthesis of the whole top with a
 clocks-and-ports constraint file and include the clock gates and SRAM wrappers.

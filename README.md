@@ -11,7 +11,7 @@ one flat level, `guillemot_dfu`, in ASAP7 at 1.125 GHz (889 ps) at the slow corn
 and as a 1.25 GHz (800 ps) speed grade, with four pixel lanes (`LANES` = 4), on a
 173.772 x 108.0 um die.
 
-Four releases are signed off from one checkout. Release 1.0 is the block at
+Five releases are signed off from one checkout. Release 1.0 is the block at
 1.125 GHz. Release 1.1 is revision 2 of the block, made as an ECO on the routed
 database of release 1.0: the status packet's rejected and gated counts are 32
 bits and wrap, the packet carries a revision field reading 2, and the IDCODE
@@ -19,15 +19,21 @@ reads 0x2DF00001. Release 1.2 is revision 2 laid out anew at 1.25 GHz (800 ps)
 at SS, a drop-in for the 1.125 GHz block with the same outline, pins, bumps and
 scan ports. Release 1.3 is the 1.25 GHz grade laid out again with less area,
 virus power and leakage, its scan chains stitched again by clock leaf, and 36
-islands of spare cells for metal-only fixes. Run 021 is `make signoff` from a
-clean checkout of commit f94e609 with an empty build folder. It rebuilt each
+islands of spare cells for metal-only fixes. Release 1.4 is revision 3, made
+in metal alone on the routed database of 1.3 through 17 of its spare cells: a
+reserved beat (`s_axis_tuser[1:0]` = 3) sets a flag in the status packet, the
+revision field reads 3 and the IDCODE 0x3DF00001, and only the metal and via
+masks M2 to M7 and V1 to V6 change. Run 025 is `make signoff` from a clean
+checkout of commit c9c2148 with an empty build folder. It rebuilt each
 release and printed `SIGNOFF PASS` for `signoff run` with `--release` on
 `signoff/guillemot_dfu.toml`, `signoff/guillemot_dfu_eco.toml`,
-`signoff/guillemot_dfu_1g25.toml` and `signoff/guillemot_dfu_1g25r.toml`, each
-with the pending list empty, and every own check passed on all four layouts.
-The commits after f94e609 change only documents, pictures, a comment, the
-tools' README and log excerpts, and make targets that the sign-off does not
-run (the port timing table with its script, and the spare island picture). See [doc/release_notes.rst](doc/release_notes.rst) and the
+`signoff/guillemot_dfu_1g25.toml`, `signoff/guillemot_dfu_1g25r.toml` and
+`signoff/guillemot_dfu_1g25m.toml`, each with the pending list empty, and
+every own check passed on all five layouts. The commits after c9c2148 change
+documents, pictures and the interface, the spare map's picture of used
+spares, the header lines of the spare inventory and of the GDS layer table,
+and make targets and scripts that the sign-off does not run (the mutants of
+revision 3's logic, the port timing table). See [doc/release_notes.rst](doc/release_notes.rst) and the
 [integration notes](doc/integration.rst).
 
 Release 1.1 as handed off in run 013 had a fault in its netlist: seven status
@@ -35,6 +41,10 @@ count bits took their reset ahead of the test-mode bypass, which shows only
 with `test_mode` raised during a short reset (runs/015). The ECO stage was
 mended, and release 1.1 in this README is the corrected ECO of run 017. Its
 views replace those of run 013.
+
+![Spare islands of release 1.4 (run 025): the 17 spares that revision 3 took in green, the others as in 1.3's picture below](doc/images/spares_1_4.png)
+
+![Routed layout of release 1.4 (run 025)](doc/images/layout_1_4.png)
 
 ![Final placement of release 1.3 (run 021): the eight SRAMs along the north edge, each unit in its own colour, clock cells in blue, the stream pins along the south edge](doc/images/placement_1_3.png)
 
@@ -48,49 +58,55 @@ views replace those of run 013.
 
 ## Targets and results
 
-Every column comes from run 021 (commit f94e609): the whole `signoff run
+Every column comes from run 025 (commit c9c2148): the whole `signoff run
 --release` on each routed GDS, and the own checks in `scripts/signoff/` on the
 same layouts; the hold cell counts of 1.0 and 1.2 come from the recovery
-check run on their netlists, and 1.1's were not counted. Excerpts of its
-reports are in
-[runs/021_release_1_3.rst](runs/021_release_1_3.rst), and every run that
-decided something is in [runs/](runs/README.rst). The limits of 1.2 and 1.3
-are those of 1.0 with the core clock at 800 ps, and 1.3 adds the recovery
-goals of its specification section. The layouts of 1.0, 1.1 and 1.2 in run 021
-are those of run 017.
+check run on their netlists (run 021), and 1.1's were not counted. Excerpts
+of its reports are in [runs/025_release_1_4.rst](runs/025_release_1_4.rst),
+and every run that decided something is in [runs/](runs/README.rst). The
+limits of 1.2 to 1.4 are those of 1.0 with the core clock at 800 ps, 1.3 adds
+the recovery goals of its specification section, and 1.4 keeps them and adds
+the metal-only goals. The layouts of 1.0, 1.1 and 1.2 in run 025 are those of
+run 017, and 1.3's is run 021's.
 
-| Target | Limit | 1.0 | 1.1 | 1.2 (800 ps) | 1.3 (800 ps) | Met |
-| --- | --- | --- | --- | --- | --- | --- |
-| Core clock at SS, setup (func, shift, bist) | 889 ps (1.2, 1.3: 800 ps), 25 ps uncertainty, 5% OCV | +25.7 ps | +25.7 ps | +23.7 ps | +17.7 ps, no path class under +17.3 ps (guard band +10 ps) | yes |
-| Hold at FF (func, shift, bist) | 0 ps slack, 8 ps uncertainty | +4.1 ps | +3.8 ps | +2.8 ps | +7.6 ps | yes |
-| Throughput | at most 2.0 cycles per input beat | 1.0 | 1.0 | 1.0 | 1.0 | yes |
-| Latency, last-subframe beat to fused beat | at most 22 cycles | 19 | 19 | 19 | 19 | yes |
-| `s_axis_tready` through a subframe-major output burst (G3, own check) | never low after the first beat | n/a | n/a | never low | never low | yes |
-| Static IR drop at the virus power (3% at 1.25 times) | 2.4% | 2.31% (VSS), 56.8 mW | 2.31% (VSS), 56.9 mW | 2.16% (VSS), 1.96% (VDD), 61.0 mW | 2.08% (VSS), 1.92% (VDD), 59.26 mW | yes |
-| Clock skew (sign-off) / with the SRAM clock pins (own check) | 80 ps | 33.8 ps / 64.0 ps SS, 39.3 ps FF | 33.0 ps / 64.4 ps SS, 40.0 ps FF | 40.0 ps / 67.4 ps SS, 41.7 ps FF | 42.6 ps / 73.0 ps SS, 48.0 ps FF | yes |
-| Mean clock insertion delay against 1.1 (own check, G2) | within 10 ps at SS and FF | 246.7 ps SS, 144.1 ps FF | 246.9 ps SS, 144.2 ps FF (the reference, measured on run 013's layout) | 243.6 ps SS (-3.3), 142.0 ps FF (-2.2) | 250.4 ps SS (+3.5), 145.9 ps FF (+1.7) | yes |
-| Clock slew at TT | 60 ps | 49.3 ps | 49.4 ps | 49.7 ps | 49.1 ps | yes |
-| Clock buffers in any 10 x 10 um window (own check) | 4 | 4 | 4 | 4 | 4 | yes |
-| SLVT share of cells (own check) | 32% | 0% | 0% | 2.9% | 1.8% | yes |
-| Cell area, spares included (1.3 goal) | at most 8,750 um2 | 9,015.8 um2 | 9,057.3 um2 | 8,961.2 um2 | 8,648.2 um2 | yes |
-| Virus power (1.3 goal) | at most 60.3 mW | 56.8 mW | 56.9 mW | 60.95 mW | 59.26 mW | yes |
-| Leakage at sign-off's typical power corner, without SRAMs (1.3 goal) | at most 0.040 mW | 0.042 mW | 0.043 mW | 0.057 mW | 0.0199 mW (12,017 RVT flip-flops) | yes |
-| Hold cells, and on scan links (1.3 own check) | at most 2,500 and 800 | 6,985, 5,255 | not counted | 6,816, 5,656 | 967, 204 | yes |
-| Spare islands, reach (1.3 own check) | every cell within about 20 um | none | none | none | 36 islands of 13 cells, 19.8 um worst | yes |
-| Utilization of the frozen core (own check) | 65% | 64.5% | 64.7% | 64.2% | 62.4% | yes |
-| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | yes |
-| Outline, pins and pin order | 1.0's, kept by 1.1, 1.2 and 1.3 | 169.452 x 103.68 um core, 1.63:1 | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) | yes |
-| Die area (goal) | at most 18,770 um2 | 18,767.4 um2 | 18,767.4 um2 | 18,767.4 um2 | 18,767.4 um2 | yes |
-| Router violations, DRC, LVS | none | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass | yes |
-| DRC windows checked by sign-off draws | the whole die | 40 of 198 in the run; 198 of 198 with eleven more draws (runs/011) | 40 of 198 in the run; 198 of 198 with eleven more draws (runs/018) | 40 of 198 in the run; 198 of 198 with twelve more draws (runs/018) | 40 of 198 in the run; 198 of 198 with twelve more draws (runs/022) | yes |
-| Memory test of all eight macros on the final netlist | pass | pass | pass | pass | pass | yes |
-| Coverage, lines and branches | 90% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | yes |
-| Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | yes |
-| Proof of the hand-off netlist against the RTL, `test_mode` free (own check) | pass | pass | pass (corrected ECO, runs/015) | pass | pass | yes |
-| ECO against 1.0: cells added, removed, resized, moved; nets rerouted (goals) | 900, 550, 60, 40; 3,000 | n/a | 786, 439, 27, 18; 2,430 | n/a | n/a | yes |
-| Placed cells | about 47,000 | 56,792 at `LANES` = 4 | 57,139 | 56,161 | 50,550 | see below |
+| Target | Limit | 1.0 | 1.1 | 1.2 (800 ps) | 1.3 (800 ps) | 1.4 (800 ps) | Met |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Core clock at SS, setup (func, shift, bist) | 889 ps (1.2, 1.3: 800 ps), 25 ps uncertainty, 5% OCV | +25.7 ps | +25.7 ps | +23.7 ps | +17.7 ps, no path class under +17.3 ps (guard band +10 ps) | +17.6 ps; paths through the fix +224.0 ps | yes |
+| Hold at FF (func, shift, bist) | 0 ps slack, 8 ps uncertainty | +4.1 ps | +3.8 ps | +2.8 ps | +7.6 ps | +7.5 ps; paths through the fix +46.9 ps | yes |
+| Throughput | at most 2.0 cycles per input beat | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | yes |
+| Latency, last-subframe beat to fused beat | at most 22 cycles | 19 | 19 | 19 | 19 | 19 | yes |
+| `s_axis_tready` through a subframe-major output burst (G3, own check) | never low after the first beat | n/a | n/a | never low | never low | never low | yes |
+| Static IR drop at the virus power (3% at 1.25 times) | 2.4% | 2.31% (VSS), 56.8 mW | 2.31% (VSS), 56.9 mW | 2.16% (VSS), 1.96% (VDD), 61.0 mW | 2.08% (VSS), 1.92% (VDD), 59.26 mW | 2.08% (VSS), 59.26 mW | yes |
+| Clock skew (sign-off) / with the SRAM clock pins (own check) | 80 ps | 33.8 ps / 64.0 ps SS, 39.3 ps FF | 33.0 ps / 64.4 ps SS, 40.0 ps FF | 40.0 ps / 67.4 ps SS, 41.7 ps FF | 42.6 ps / 73.0 ps SS, 48.0 ps FF | 43.0 ps / 73.3 ps SS, 48.2 ps FF | yes |
+| Mean clock insertion delay against 1.1 (own check, G2) | within 10 ps at SS and FF | 246.7 ps SS, 144.1 ps FF | 246.9 ps SS, 144.2 ps FF (the reference, measured on run 013's layout) | 243.6 ps SS (-3.3), 142.0 ps FF (-2.2) | 250.4 ps SS (+3.5), 145.9 ps FF (+1.7) | 250.4 ps SS (+3.5), 145.9 ps FF (+1.7) | yes |
+| Clock slew at TT | 60 ps | 49.3 ps | 49.4 ps | 49.7 ps | 49.1 ps | 49.1 ps | yes |
+| Clock buffers in any 10 x 10 um window (own check) | 4 | 4 | 4 | 4 | 4 | 4 | yes |
+| SLVT share of cells (own check) | 32% | 0% | 0% | 2.9% | 1.8% | 1.8% | yes |
+| Cell area, spares included (1.3 goal) | at most 8,750 um2 | 9,015.8 um2 | 9,057.3 um2 | 8,961.2 um2 | 8,648.2 um2 | 8,648.2 um2 | yes |
+| Virus power (1.3 goal) | at most 60.3 mW | 56.8 mW | 56.9 mW | 60.95 mW | 59.26 mW | 59.26 mW | yes |
+| Leakage at sign-off's typical power corner, without SRAMs (1.3 goal) | at most 0.040 mW | 0.042 mW | 0.043 mW | 0.057 mW | 0.0199 mW (12,017 RVT flip-flops) | 0.0199 mW | yes |
+| Hold cells, and on scan links (1.3 own check) | at most 2,500 and 800 | 6,985, 5,255 | not counted | 6,816, 5,656 | 967, 204 | 967, 204 | yes |
+| Spare islands, reach (1.3 own check) | every cell within about 20 um | none | none | none | 36 islands of 13 cells, 19.8 um worst | 17 spares used in 9 islands; an unused flip-flop, gate and inverter or buffer within 19.8 um of every cell | yes |
+| Utilization of the frozen core (own check) | 65% | 64.5% | 64.7% | 64.2% | 62.4% | 62.4% | yes |
+| Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | yes |
+| Outline, pins and pin order | 1.0's, kept by 1.1, 1.2 and 1.3 | 169.452 x 103.68 um core, 1.63:1 | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) | unchanged, with every base layer (frozen check against 1.3) | yes |
+| Die area (goal) | at most 18,770 um2 | 18,767.4 um2 | 18,767.4 um2 | 18,767.4 um2 | 18,767.4 um2 | 18,767.4 um2 | yes |
+| Router violations, DRC, LVS | none | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass | yes |
+| DRC windows checked by sign-off draws | the whole die | 40 of 198 in the run; 198 of 198 with eleven more draws (runs/011) | 40 of 198 in the run; 198 of 198 with eleven more draws (runs/018) | 40 of 198 in the run; 198 of 198 with twelve more draws (runs/018) | 40 of 198 in the run; 198 of 198 with twelve more draws (runs/022) | 40 of 198 in the run; the 63 windows that hold a net of the fix with four more draws (runs/026) | yes |
+| Memory test of all eight macros on the final netlist | pass | pass | pass | pass | pass | pass | yes |
+| Coverage, lines and branches | 90% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | yes |
+| Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | yes |
+| Proof of the hand-off netlist against the RTL, `test_mode` free (own check) | pass | pass | pass (corrected ECO, runs/015) | pass | pass | pass, the flag's spare under its register's name (runs/024) | yes |
+| ECO against 1.0: cells added, removed, resized, moved; nets rerouted (goals) | 900, 550, 60, 40; 3,000 | n/a | 786, 439, 27, 18; 2,430 | n/a | n/a | n/a | yes |
+| Metal fix against 1.3: cells added, removed, resized, moved; nets rerouted (1.4 goals) | 0, 0, 0, 0; 60 | n/a | n/a | n/a | n/a | 0, 0, 0, 0; 52 | yes |
+| GDS layers that differ from 1.3 (hand-off figure) | metal and via layers only | n/a | n/a | n/a | n/a | M2 to M7, V1 to V6 | yes |
+| Status revision field, IDCODE, reserved-beat flag (beat 1 bit 19) | as the revision | 0, 0x1DF00001, none | 2, 0x2DF00001, none | 2, 0x2DF00001, none | 2, 0x2DF00001, none | 3, 0x3DF00001, set by a type-3 beat | yes |
+| Placed cells | about 47,000 | 56,792 at `LANES` = 4 | 57,139 | 56,161 | 50,550 | 50,550 | see below |
 
-The static IR drop map of release 1.3 at the virus power, with every clock
+Release 1.4 has the drop of 1.3 (2.08% on VSS), since the fix changed no
+cell and added no switching worth counting; its map is in
+[doc/images/ir_map_1_4.png](doc/images/ir_map_1_4.png). The static IR drop
+map of release 1.3 at the virus power, with every clock
 gate held open, shows the worse of the two rails in 2 um bins from blue (no
 drop) to red (the worst drop); the bumps sit at y = 34 and 74 um. Release 1.3
 keeps the grade's grid, with M5 straps at twice the density of 1.0's outside
@@ -124,6 +140,14 @@ the restitch by clock leaf, the RVT registers and the scripted power recovery,
 hold repair last, the recovery goals in its sign-off configuration, the own
 checks of hold cells and spare reach, the power and scan link figures, the DRC
 draws over the whole die, the metal-only dry run, and review cases P1 to P5.
+For release 1.4: revision 3's patch (`eco/rev3.patch`) with its model, bench
+cases and checks, unit tests and test-mode reset test, its specification
+section with the trial of a used spare flip-flop (runs/023), the ECO stage
+through 17 spares with every untouched wire held, the metal-only goals, the
+proof of the hand-off netlist with `test_mode` free, the paths through the
+fix against the +10 ps guard band, the spare check's used mode with the
+inventory, the masks that differ, the DRC draws over the fix's windows, and
+review cases T1 to T7.
 
 Open, and not part of the sign-off:
 
@@ -155,7 +179,19 @@ Open, and not part of the sign-off:
   leaves (review case P5, runs/020). Its power is inside the virus figure.
 - The spare flip-flops stay out of the scan chains, because sign-off's
   equivalence check leaves a chained register with no RTL partner undecided
-  (runs/019). They are tested only once a metal fix wires them into use.
+  (runs/019). Release 1.4 wires one of them as the reserved-beat flag, so scan
+  leaves that flip-flop, its three next-state gates and the flag's input of
+  entry bit 123's select untested; the status test covers them in function
+  (integration notes, Test coverage of the fix).
+- The project's proof of 1.4's hand-off netlist passes only in a copy where
+  the flag's spare flip-flop carries its register's name; under the spare's
+  name it gave no answer, as the proof of revision 2's ECO netlist still does
+  (runs/024).
+- Sign-off allows a bench twelve runs, and the 1.25 GHz design file already
+  has twelve, so release 1.4's reserved-beat cases run inside test=status
+  rather than as a run of their own.
+- The fix changes twelve masks (M2 to M7, V1 to V6). Its router had the
+  layers of 1.3; a fix confined to fewer layers would need fewer masks.
 - On the grade's placement the open timer's estimate read the variance
   multipliers 65.9 ps short where the layout tool's read +14.6 ps; the cause of
   that gap was not traced (runs/016).
@@ -169,8 +205,8 @@ Open, and not part of the sign-off:
 
 `LANES` is 4. At the first synthesis `LANES` = 2 gave 29,216 cells and
 `LANES` = 4 gave 43,798; only 4 comes near the planned 47,000 placed cells
-(runs/001). The layouts hold about 57,000 placed cells (1.3: 50,550, with far
-fewer hold buffers), taps, hold buffers and clock cells included.
+(runs/001). The layouts hold about 57,000 placed cells (1.3 and 1.4: 50,550,
+with far fewer hold buffers), taps, hold buffers and clock cells included.
 
 The block is flat, so no flat-timing script across a hierarchy is needed. No
 SDC limits the clock-path slew, so that own check reports not applicable.
@@ -189,12 +225,12 @@ with NumPy, pytest and docutils are needed as well.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, case check, bench, coverage and mutants, the revision 2 patch with its model tests, bench and counter proof, the grade's bench at 800 ps and its ready watch, release 1.3's bench and the spare checks on small cases with their faults, the flow through placement, the floorplan check and its faults, equivalence of the placed netlist, and the early sign-off run |
+| `make ci` | the test command: model tests, case check, bench, coverage and mutants, the revision 2 patch with its model tests, bench and counter proof, the grade's bench at 800 ps and its ready watch, release 1.3's bench and the spare checks on small cases with their faults, revision 3's patch with its model tests and bench, the flow through placement, the floorplan check and its faults, equivalence of the placed netlist, and the early sign-off run |
 | `make place` | synthesis, floorplan, power grid, scan and placement into `build/flow/` |
 | `make gds` | the clock tree, routing, fill, GDS and the layout pictures |
 | `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, scan chains |
 | `make check_views` | reads each view back: the abstract and models on a small top, the port timing of each model against the block's own, the netlist against the RTL |
-| `make signoff` | everything from a clean checkout to GDS and the views, then `signoff run --release`, the IR map, the bump currents, the own checks and `check_views`; then the same for revision 2 (`signoff_eco`, with the test-mode reset test), for the 1.25 GHz grade (`signoff_1g25`, with the own checks' faults and the ready watch) and for its recovery (`signoff_1g25r`, with the recovery checks, their faults, the power and scan link figures and the test-mode reset test) |
+| `make signoff` | everything from a clean checkout to GDS and the views, then `signoff run --release`, the IR map, the bump currents, the own checks and `check_views`; then the same for revision 2 (`signoff_eco`, with the test-mode reset test), for the 1.25 GHz grade (`signoff_1g25`, with the own checks' faults and the ready watch), for its recovery (`signoff_1g25r`, with the recovery checks, their faults, the power and scan link figures and the test-mode reset test) and for revision 3 on it (`signoff_1g25m`) |
 | `make eco` | revision 2: applies `eco/rev2.patch` to a copy of the sources, synthesizes it, and patches the routed 1.0 database into `build/eco/flow/` |
 | `make eco_views`, `make eco_check_views` | the hand-off views of revision 2 and their read-back, with the netlist proved against the patched RTL |
 | `make eco_test_mode_reset`, `make eco_test_mode_reset_fault` | the status counts across a short reset with `test_mode` raised, on the patched RTL and the ECO netlist, and the test seen to fail on a netlist with the fault of runs/015 |
@@ -203,16 +239,18 @@ with NumPy, pytest and docutils are needed as well.
 | `make own_checks_1g25`, `make own_checks_faults_1g25` | the own checks on the grade's layout, and each seen to fail on a broken input |
 | `make recovery_place`, `make recovery_final`, `make recovery_views`, `make recovery_check_views` | release 1.3: revision 2 laid out again at 800 ps with spare islands, the restitch by clock leaf, RVT registers, power recovery and hold repair last, into `build/1g25r/flow/`, its views and their read-back |
 | `make own_checks_1g25r`, `make own_checks_faults_1g25r`, `make recovery_figures_1g25r`, `make path_classes_1g25r` | the own checks on 1.3's layout (hold cells by kind and the spare distance among them) and their faults; power and leakage by cell class and the scan link wire of 1.2 and 1.3; setup slack by path class of both |
+| `make metal_src`, `make metal_synth`, `make metal_eco`, `make metal_views`, `make metal_check_views` | release 1.4: revision 3's sources from `eco/rev3.patch`, its synthesis (the equivalence reference only), the ECO stage on a copy of 1.3's routed database into `build/1g25m/flow/`, its views and their read-back with the proof against revision 3's RTL |
+| `make signoff_1g25m`, `make metal_paths`, `make metal_test_mode_reset`, `make metal_gds_layers`, `make metal_drc_coverage`, `make metal_trial`, `make spare_map_1g25m` | release 1.4's sign-off with its own checks (the spare check's used mode), the paths through the fix, the test-mode reset test with the flag, the GDS layers that differ from 1.3, DRC draws over the fix's windows, the trial of runs/023, and the picture of the spares taken |
 | `make spare_trial`, `make metal_dry_run` | the spare-cell trial on a copy of 1.2's database (runs/019), and the metal-only dry run on a copy of 1.3's, judged by sign-off's frozen check with the base layers kept, routing, DRC and LVS (runs/022) |
 | `make grade_drc_coverage`, `make recovery_drc_coverage` | DRC over every window of the grade's and the recovery's layouts, each by twelve sign-off draws |
 | `make formal_counter`, `make formal_counter_fault`, `make formal_mutants` | the proofs in `tests/formal/` |
 | `make drc_coverage` | DRC over every window of a layout by eleven sign-off draws (`RESULTS_DIR`, `CONFIG`) |
 | `make pin_table` | the pin table of the integration notes from the final DEF |
-| `scripts/run_bench.sh` | the eleven testbench runs on the RTL in Verilator (twelve, with `+test=carry`, in the patched copy) |
+| `scripts/run_bench.sh` | the eleven testbench runs on the RTL in Verilator (twelve, with `+test=carry`, in revision 2's copy, and thirteen, with `+test=reserved`, in revision 3's) |
 
 `build/` holds every result and is never committed; make it a link to a scratch
 folder if you like. The layout runs at 8 threads by default (`NUM_CORES`, and `GRADE_CORES` for
-the grade), the count at which runs 010, 013 and 017 were made, so that they
+the grade), the count at which runs 010, 013, 017, 021 and 025 were made, so that they
 repeat exactly. `.ci/run` installs
 what the checks use and runs `make ci`.
 
@@ -224,13 +262,14 @@ what the checks use and runs `make ci`.
 | `tb/` | the top-level testbench |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `tests/` | the testbench's case files, unit tests, the small top that reads the views back, and the formal proofs (`tests/formal/`) |
-| `eco/` | revision 2: the patch of the RTL, model and tests, the case files that the patched model writes (generated by the patched `model/gen_cases.py`), the patched design file and the ECO's make targets |
+| `eco/` | revisions 2 and 3: the patches of the RTL, model and tests, the case files that each patched model writes (generated by the patched `model/gen_cases.py`), revision 2's design file and the ECO's make targets |
 | `constraints/` | the SDC of modes func, shift and bist, and the layout flow's SDC; `constraints/1g25/` the grade's, each with its core period as one variable |
-| `flow/` | floorplan, pins, power grid, scan, clock tree, routing, view and picture scripts and settings, and the ECO stage (`eco_patch.py`, `eco.tcl`); `flow/1g25/` the grade's settings and power grid; `flow/1g25r/` release 1.3's settings, spare islands, restitch, Vt and power recovery, the spare trial and the metal-only dry run |
+| `flow/` | floorplan, pins, power grid, scan, clock tree, routing, view and picture scripts and settings, and the ECO stage (`eco_patch.py`, `eco.tcl`); `flow/1g25/` the grade's settings and power grid; `flow/1g25r/` release 1.3's settings, spare islands, restitch, Vt and power recovery, the spare trial and the metal-only dry run; `flow/1g25m/` release 1.4's ECO stage |
 | `1g25/` | the 1.25 GHz grade: its design file and make targets |
 | `1g25r/` | release 1.3, the grade's recovery: its make targets |
+| `1g25m/` | release 1.4, revision 3 as a metal fix on 1.3: its design file and make targets |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the floorplan check, the bench runner, the view, pin, IR and bump scripts and the own sign-off checks |
-| `signoff/` | the sign-off configurations of 1.0, of the ECO, of the grade and of its recovery (with the dry run's), the locked limits and the pending list (empty) |
+| `signoff/` | the sign-off configurations of 1.0, of the ECO, of the grade, of its recovery (with the dry run's) and of the metal fix, the locked limits and the pending list (empty) |
 | `doc/` | specification, interface, design review, integration notes, pin table and release notes |
 | `runs/` | the run table and the record of each run that decided something |
