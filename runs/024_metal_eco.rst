@@ -236,8 +236,9 @@ Proof of the hand-off netlist
 
 The project's own proof of the hand-off netlist against revision 3's RTL with
 ``test_mode`` free first gave no answer: after 782 s the checker ended with
-exit 2, "no relation between the registers was found", the verdict that the
-same proof of revision 2's ECO netlist still gives (release notes, 1.1). A
+exit 2, having found no relation between the netlist's registers and the
+RTL's, as the same proof of revision 2's ECO netlist still does (release
+notes, 1.1; the tool's lines are in the tools' log excerpts). A
 run with 1.3's synthesis stages as hints was stopped after about 900 s with
 no answer either. In a copy of the netlist with ``spare_r3c2_ff0`` renamed
 to synthesis's name of the register that it holds,

@@ -44,7 +44,6 @@ The own checks of 1.0 to 1.3 gave the figures of run 021 again. Those of
     ready watch: PASS
     metal_lef: the LEF equals release 1.3's
     read back: slow PASS, typical PASS, fast PASS; check_views: the scaled arc was caught
-    eqcheck: spare_r3c2_ff0 named u_egress.reserved_seen$_SDFF_PP0_ for the proof
     equiv_views, metal_equiv_synth: proved equal (hand-off and synthesized netlists against revision 3's RTL)
     test_mode_reset: PASS every status count and the reserved flag kept across the pulse
     metal_test_mode_reset_fault: early-reset shown
@@ -55,7 +54,10 @@ The paths through the fix were judged in all three modes at SS and FF; the
 lines above are three of the six, and the others read the same figures. The
 clock window check and the clock slew check (not applicable) passed as for
 1.3. The test-mode reset test passed on revision 3's RTL and on the hand-off
-netlist.
+netlist. The proof of the hand-off netlist ran on a copy in which
+``spare_r3c2_ff0`` carries the name ``u_egress.reserved_seen$_SDFF_PP0_``,
+as the ECO list's register row gives it (runs/024); the tool's lines are in
+the tools' log excerpts.
 
 .. list-table:: Release 1.4 beside 1.3, from this run
    :header-rows: 1
