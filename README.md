@@ -30,7 +30,7 @@ release and printed `SIGNOFF PASS` for `signoff run` with `--release` on
 `signoff/guillemot_dfu_1g25.toml`, `signoff/guillemot_dfu_1g25r.toml` and
 `signoff/guillemot_dfu_1g25m.toml`, each with the pending list empty, and
 every own check passed on all five layouts. The commits after c9c2148 change
-documents, pictures and the interface, the spare map's picture of used
+documents, pictures and the interface, the tools' log excerpts, the spare map's picture of used
 spares, the header lines of the spare inventory and of the GDS layer table,
 and make targets and scripts that the sign-off does not run (the mutants of
 revision 3's logic, the port timing table). See [doc/release_notes.rst](doc/release_notes.rst) and the
