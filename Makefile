@@ -302,4 +302,7 @@ include 1g25r/release.mk
 
 # Release 1.4, revision 3 as a metal-only ECO on release 1.3
 include 1g25m/release.mk
+
+# Release 1.5, the two-lane derivative of revision 3 in its own outline
+include 2lane/release.mk
 -include tests/formal/formal.mk

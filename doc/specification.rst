@@ -1681,3 +1681,154 @@ spares and five more nets than the estimate, inside the goal of 60.
 The GDS differs from 1.3's on M2 to M7 and V1 to V6, so the fix needs twelve
 metal and via masks. The router was given M2 to M7, as for 1.3; confining a
 later fix to fewer layers would save masks at the cost of longer detours.
+
+The two-lane derivative (release 1.5)
+-------------------------------------
+
+Release 1.5 is a derivative for a second phone SoC, a mid-range part whose
+sensor and frame rate need exactly the requirements' throughput: one input
+beat every two cycles, so that a 1.2-megapixel, eight-subframe burst fuses in
+4.27 ms at 1.125 GHz. That SoC asks for the smallest block that meets it, which
+is revision 3 at ``LANES`` = 2, laid out anew in its own outline at 889 ps.
+It builds in ``build/2lane`` from ``2lane/release.mk`` with its own flow
+settings (``flow/2lane/config.mk``), reads 1.0's constraints unchanged, and is
+signed off with ``signoff/guillemot_dfu_2lane.toml``, whose design file
+``2lane/design.json`` names the derivative's sources and revision 3's cases.
+Releases 1.0 to 1.4 keep their files and rebuild byte for byte.
+
+Function
+~~~~~~~~
+
+The derivative is revision 3 bit for bit at the ports, apart from what
+Guillemot-DFU interface already lets depend on ``LANES``: it takes one input
+beat every two cycles (``s_axis_tready`` is low in the cycle after each
+transfer) and its output FIFO holds 12 beats. Each lane takes positions
+2l and 2l+1 on consecutive cycles. The latency stays 19 cycles. The status
+revision field reads 3 and the IDCODE is 0x3DF00001, because the IDCODE names
+the design and its revision and ``LANES`` is a build parameter of the same
+design. A driver tells the two parts apart only by its SoC.
+
+The sources are revision 3's (``rtl/`` with ``eco/rev2.patch`` and
+``eco/rev3.patch``) with only the top's ``LANES`` default set to 2 by
+``make lane2_src``, since sign-off's design file and the testbench may not
+override parameters. The derivative's own patches in ``2lane/`` follow. The
+throughput has no margin: the testbench's figure must read exactly 2.0 cycles
+per beat on the RTL, the synthesized netlist and the final netlist, and a
+bubble at a tile boundary, a configuration packet, a status request or a table
+swap is a miss of the requirement.
+
+Outline
+~~~~~~~
+
+Synthesis of the derivative at 889 ps (``make lane2_synth``) gives 31,793
+cells, 8,583 of them registers, and 6,911.9 um2 with the SRAMs, 0.5% over the
+plan's estimate of 6,880 um2. The outline follows the requirements' rule:
+
+.. list-table:: Outline derivation
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - Core area at 52% utilization
+     - 6,911.9 / 0.52 = 13,292 um2
+   * - Core height, a multiple of eight rows (D4)
+     - 42 x 2.16 um = 90.72 um, 336 rows
+   * - Core width, whole sites of 0.054 um
+     - 2,714 sites = 146.556 um (51.99%, 1.62:1)
+   * - Die, with 1.0's 2.16 um margin
+     - 150.876 x 95.04 um = 14,339 um2 (goal at most 14,600 um2)
+
+The SRAM band's bottom then lies at 59.28 um, 1,235 M4 pitches above the
+origin, so the floorplan script's grid check passes (D4).
+
+Floorplan
+~~~~~~~~~
+
+The floorplan follows the data flow as 1.0's does, and the scripts of 1.0
+derive every figure from the outline:
+
+.. list-table:: Floorplan figures
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0 (4 lanes)
+     - Derivative (2 lanes)
+   * - Core
+     - 169.452 x 103.68 um
+     - 146.556 x 90.72 um
+   * - SRAM channels
+     - 24 um
+     - 18.414 um, pair pitch 37.134 um
+   * - Bank origins, x of (0, p) and (1, p)
+     - from 2.16 um
+     - 2.16 / 28.928, 39.294 / 66.08, 76.428 / 103.184, 113.562 / 140.336 um
+   * - Stream pins on M5, south edge
+     - 422 at 0.384 um
+     - 422 at 0.336 um (7 tracks) from x = 4.716 um
+   * - West pins on M4
+     - 41 at 0.48 um
+     - 41 at 0.48 um, ``clk`` at y = 47.532 um
+   * - Bumps, 40 um pitch, centred
+     - 4 VDD and 4 VSS
+     - 4 VDD and 4 VSS at x = 15.4, 55.4, 95.4, 135.4 um and y = 27.5, 67.5 um
+   * - Spare islands
+     - 36 (8 x 4 and 4 channels)
+     - 25 (7 x 3, about 20.9 x 18.7 um apart, and 4 channels)
+
+Lane 0 lies in the west half under pairs 0 and 1 and lane 1 in the east half
+under pairs 2 and 3, each lane's accumulate logic in its pairs' channels. At
+two lanes the output FIFO and egress are the largest unit (about 12,700
+cells) and take the centre and east of the middle band, with ingress west of
+them above the stream pins. The power grid is 1.0's design (M1 and M2 rails,
+M5 straps at 5.4 um with every other M6 strap removed over the 12 um south
+band, M7 straps, M8 and M9 for power only), laid out by the same scripts on
+the new die, and the bumps' feed points (``signoff/guillemot_dfu_2lane.bumps.toml``)
+are written from the placed database by ``flow/bumps.py``.
+
+Estimates and goals
+~~~~~~~~~~~~~~~~~~~
+
+The goals were set from the synthesized netlist and from releases 1.0 and 1.3
+before the first layout, and are sign-off goals in the derivative's
+configuration or limits in its own checks.
+
+.. list-table:: Derivative estimates and goals
+   :header-rows: 1
+
+   * - Figure
+     - Basis
+     - Estimate
+     - Goal
+     - Judged by
+   * - Die area
+     - outline derivation
+     - 14,339 um2
+     - at most 14,600 um2
+     - sign-off goal ``die_area_um2`` (locked)
+   * - Cell area, spares included
+     - synthesized area times 1.3's ratio of signed-off to synthesized area
+       (0.918 without spares), plus 25 islands of 1.691 um2
+     - about 6,390 um2
+     - at most 6,750 um2
+     - sign-off goal ``cell_area_um2``
+   * - Virus power at 889 ps
+     - 16 mW of SRAMs plus 1.0's 40.8 mW of the rest times the register ratio
+       (8,583 / 12,661), less 1.3's recovery (about 4%)
+     - about 43 mW
+     - at most 45.0 mW
+     - sign-off goal ``power_mw``
+   * - Leakage at the typical corner, without the SRAMs
+     - 1.3's 0.0199 mW times the register ratio
+     - about 0.014 mW
+     - at most 0.030 mW
+     - sign-off goal ``leakage_power_mw``
+   * - Hold cells, and those on scan links
+     - 1.3's 967 and 204 times the register ratio
+     - about 660 and 140
+     - at most 1,800 and 600
+     - own check ``own_hold_cells``
+   * - Placed setup slack at SS
+     - first synthesis estimate +4 ps
+     - near 0 ps
+     - at least -44 ps (5% of the period) before routing
+     - the flow's placement report
