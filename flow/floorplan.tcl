@@ -52,8 +52,20 @@ for {set position 0} {$position < 4} {incr position} {
   set mirrored [dict get $banks 0,$position]
   set plain [dict get $banks 1,$position]
 
+  # Put the mirrored bank's east edge 20 nm west of an M5 track when the layout asks for it
+  # The derivative's pair pitch left one pin edge 40 nm short of a track, and the router
+  # could not reach the pins there without breaking M4 spacing.
+  set mirrored_left $pair_left
+  if {[info exists ::env(MIRRORED_PIN_TRACK)] && $::env(MIRRORED_PIN_TRACK)} {
+    foreach x $m5_tracks {
+      if {$x - $pin_track_offset >= $pair_left + $macro_width} {
+        set mirrored_left [expr {$x - $pin_track_offset - $macro_width}]
+        break
+      }
+    }
+  }
   $mirrored setOrient MY
-  $mirrored setLocation $pair_left $band_bottom
+  $mirrored setLocation $mirrored_left $band_bottom
   $mirrored setPlacementStatus FIRM
 
   # Put the plain bank's west edge 20 nm east of an M5 track
@@ -69,5 +81,5 @@ for {set position 0} {$position < 4} {incr position} {
   $plain setLocation $plain_left $band_bottom
   $plain setPlacementStatus FIRM
 
-  puts "floorplan: position $position banks at x [expr {$pair_left / double($dbu)}] and [expr {$plain_left / double($dbu)}] um"
+  puts "floorplan: position $position banks at x [expr {$mirrored_left / double($dbu)}] and [expr {$plain_left / double($dbu)}] um"
 }

@@ -28,3 +28,9 @@ export POST_PDN_TCL = $(FLOW_DIR)pdn_south.tcl
 # 20.9 x 18.7 um apart, and one island in each channel
 export SPARE_COLUMNS = 7
 export SPARE_ROWS = 3
+
+# Floorplan
+# Each mirrored bank's pin edge goes 20 nm west of an M5 track, as each plain
+# bank's goes 20 nm east of one. The first layout left bank (0, 2)'s pins
+# 40 nm from a track, and the router closed with 416 M4 spacing errors there.
+export MIRRORED_PIN_TRACK = 1
