@@ -53,7 +53,7 @@
     ],
     "inc": [],
     "data": [
-      "build/2lane/src/tests/cases"
+      "build/1g25m/src/tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
