@@ -230,7 +230,8 @@ check_clock_window_fault:
 # Continuous integration: model, bench, coverage and mutants, the revision 2
 # patch with its model, bench and counter proof, the 1.25 GHz grade's bench and
 # ready watch, release 1.3's bench and the spare checks on small cases,
-# revision 3's patch with its model tests and bench, then
+# revision 3's patch with its model tests and bench, the two-lane
+# derivative's bench and ready watch, then
 # the flow through placement with its checks, equivalence and the early
 # sign-off run
 ci: check-tools
@@ -248,6 +249,9 @@ ci: check-tools
 	$(MAKE) metal_src
 	python3 -m pytest -q -p no:cacheprovider build/1g25m/src/model/test_model.py
 	signoff run signoff/$(DESIGN)_1g25m.toml --only lock,design,bench --out build/signoff/metal_function -j $(NUM_CORES)
+	$(MAKE) lane2_src
+	signoff run signoff/$(DESIGN)_2lane.toml --only lock,design,bench --out build/signoff/lane2_function -j $(NUM_CORES)
+	$(MAKE) lane2_ready_watch lane2_ready_watch_fault
 	$(MAKE) own_recovery_fixtures
 	$(MAKE) place
 	$(MAKE) check_floorplan
@@ -270,8 +274,9 @@ clean:
 
 # Sign-off: rebuild to GDS and the views, run the whole sign-off, then the IR
 # map, the bump currents, the own checks and the read-back of the views, for
-# release 1.0, revision 2 (1.1), the 1.25 GHz grade (1.2), its recovery (1.3)
-# and revision 3 as a metal fix on it (1.4); the target fails if any of them does
+# release 1.0, revision 2 (1.1), the 1.25 GHz grade (1.2), its recovery (1.3),
+# revision 3 as a metal fix on it (1.4) and the two-lane derivative (1.5); the
+# target fails if any of them does
 .PHONY: signoff
 SIGNOFF_FLAGS ?= --release
 
@@ -288,6 +293,7 @@ signoff: views $(MACRO_VIEW)
 	$(MAKE) --no-print-directory signoff_1g25 || status=1; \
 	$(MAKE) --no-print-directory signoff_1g25r || status=1; \
 	$(MAKE) --no-print-directory signoff_1g25m || status=1; \
+	$(MAKE) --no-print-directory signoff_2lane || status=1; \
 	exit $$status
 
 # Revision 2, an ECO on the routed database of release 1.0, and the formal proofs

@@ -47,3 +47,7 @@ lane2_synth lane2_floorplan lane2_place lane2_cts lane2_grt lane2_route lane2_fi
 
 lane2_views: lane2_final
 	$(LANE2_MAKE) write_views
+
+# The derivative's bench checks, and its own and hand-off checks
+include 2lane/bench.mk
+include 2lane/checks.mk

@@ -40,12 +40,24 @@ def read_lef_sizes():
     return sizes
 
 
-def read_make_settings(path):
-    settings = {}
+def read_make_settings(path, settings=None):
+    settings = {} if settings is None else settings
+    folder = os.path.dirname(os.path.abspath(path))
     for line in open(path):
-        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip()
+        # Read an included settings file where it stands, as make does
+        # A release's settings file includes the one that it builds on, by its own folder.
+        include = re.match(r"\s*-?include\s+(.*)", line)
+        if include:
+            relative = re.fullmatch(r"\$\(dir \$\(abspath \$\(lastword \$\(MAKEFILE_LIST\)\)\)\)(\S+)",
+                                    include.group(1).strip())
+            if not relative:
+                print(f"check_floorplan: FAIL cannot run: cannot follow '{line.strip()}' in {path}")
+                sys.exit(2)
+            read_make_settings(os.path.join(folder, relative.group(1)), settings)
+            continue
+        match = re.match(r"\s*export\s+(\w+)\s*(\??)=\s*(.*)", line)
+        if match and not (match.group(2) and match.group(1) in settings):
+            settings[match.group(1)] = match.group(3).strip()
     return settings
 
 

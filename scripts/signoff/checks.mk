@@ -9,6 +9,7 @@ OWN_SPEF ?= $(RESULTS)/6_final.spef
 OWN_WORK ?= build/own
 OWN_MODES ?= constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
 OWN_FUNC_SDC ?= $(firstword $(OWN_MODES))
+OWN_FLOW_CONFIG ?= flow/config.mk
 OWN_CHECKS := own_scan_shift own_reset_x own_clock_skew own_clock_insertion own_clock_window own_vt_share \
 	own_utilization own_pins own_clock_slew
 
@@ -52,10 +53,10 @@ own_vt_share:
 OWN_FREEZE_AREA ?= 9110.9
 
 own_utilization:
-	$(OWN)/utilization.py --def $(OWN_DEF) --synth $(OWN_SYNTH) --config flow/config.mk --freeze-area $(OWN_FREEZE_AREA)
+	$(OWN)/utilization.py --def $(OWN_DEF) --synth $(OWN_SYNTH) --config $(OWN_FLOW_CONFIG) --freeze-area $(OWN_FREEZE_AREA)
 
 own_pins:
-	python3 scripts/check_floorplan.py --def $(OWN_DEF) --config flow/config.mk --pins flow/pins.tcl --max-utilization 0.65
+	python3 scripts/check_floorplan.py --def $(OWN_DEF) --config $(OWN_FLOW_CONFIG) --pins flow/pins.tcl --max-utilization 0.65
 
 own_clock_slew:
 	$(OWN)/clock_slew.py --def $(OWN_DEF) $(addprefix --sdc ,$(OWN_MODES)) --spef-dir $(OWN_SPEF_DIR) \
@@ -77,9 +78,9 @@ own_checks_faults:
 	  --reference-fast-ps $(INSERTION_FAST_PS) --mutate late-root,clock_insertion with 100 fF on the clock's root net)
 	@$(call OWN_FAULT,CLOCK_WINDOW_DB=$(OWN_ODB) CLOCK_WINDOW_FAULT=1 $(OPENROAD_EXE) -exit -no_init -threads 4 flow/clock_window.tcl,clock_window with five clock cells in one window)
 	@$(call OWN_FAULT,$(OWN)/vt_share.py --def $(OWN_DEF) --mutate slvt,vt_share with a third more SLVT cells)
-	@$(call OWN_FAULT,$(OWN)/utilization.py --def $(OWN_DEF) --synth $(OWN_SYNTH) --config flow/config.mk --freeze-area $(OWN_FREEZE_AREA) \
+	@$(call OWN_FAULT,$(OWN)/utilization.py --def $(OWN_DEF) --synth $(OWN_SYNTH) --config $(OWN_FLOW_CONFIG) --freeze-area $(OWN_FREEZE_AREA) \
 	  --mutate grow,utilization with a quarter of the core added)
-	@$(call OWN_FAULT,python3 scripts/check_floorplan.py --def $(OWN_DEF) --config flow/config.mk \
+	@$(call OWN_FAULT,python3 scripts/check_floorplan.py --def $(OWN_DEF) --config $(OWN_FLOW_CONFIG) \
 	  --pins flow/pins.tcl --mutate pin_order,check_floorplan with two stream pins swapped)
 	@$(call OWN_FAULT,$(OWN)/clock_slew.py --def $(OWN_DEF) --sdc tests/cases/own_checks/tight_clock_slew.sdc \
 	  --spef-dir $(OWN_SPEF_DIR) --spef $(OWN_SPEF) --work $(OWN_WORK)/faults/clock_slew,clock_slew with a 5 ps clock-path limit)
@@ -110,9 +111,13 @@ drc_coverage:
 	python3 scripts/drc_windows.py --def $(RESULTS_DIR)/6_final.def $(addprefix $(DRC_COVERAGE)/seed,$(SEEDS))
 
 # Recovery checks and figures of release 1.3. The fault of the hold cell check
-# is release 1.2's own netlist, whose hold cells are over both limits.
+# is release 1.2's own netlist, whose hold cells are over both limits. The hold
+# cell goals of 1.3 are the script's defaults, and another release gives its own
+# in OWN_HOLD_CELLS_ARGS; OWN_SPARE_DISTANCE_ARGS can ask for the spare inventory.
 OWN_RECOVERY_CHECKS := own_hold_cells own_spare_distance
 OWN_FAULT_NETLIST ?= build/1g25/flow/results/6_final.v
+OWN_HOLD_CELLS_ARGS ?=
+OWN_SPARE_DISTANCE_ARGS ?=
 OWN_POWER_TSV ?= $(patsubst %/parasitics,%,$(OWN_SPEF_DIR))/power/instances.tsv
 
 .PHONY: own_recovery_checks own_recovery_faults own_recovery_fixtures recovery_figures $(OWN_RECOVERY_CHECKS)
@@ -121,13 +126,13 @@ own_recovery_checks:
 	$(MAKE) --no-print-directory -k $(OWN_RECOVERY_CHECKS)
 
 own_hold_cells:
-	$(OWN)/hold_cells.py --netlist $(OWN_NETLIST)
+	$(OWN)/hold_cells.py --netlist $(OWN_NETLIST) $(OWN_HOLD_CELLS_ARGS)
 
 own_spare_distance:
-	$(OWN)/spare_distance.py --def $(OWN_DEF)
+	$(OWN)/spare_distance.py --def $(OWN_DEF) $(OWN_SPARE_DISTANCE_ARGS)
 
 own_recovery_faults:
-	@$(call OWN_FAULT,$(OWN)/hold_cells.py --netlist $(OWN_FAULT_NETLIST),hold_cells on release 1.2's netlist)
+	@$(call OWN_FAULT,$(OWN)/hold_cells.py --netlist $(OWN_FAULT_NETLIST) $(OWN_HOLD_CELLS_ARGS),hold_cells on release 1.2's netlist)
 	@$(call OWN_FAULT,$(OWN)/spare_distance.py --def $(OWN_DEF) --mutate one-island,spare_distance with one island left)
 
 # Write the power by cell class and the scan link figures of a layout
