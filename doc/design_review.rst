@@ -10,8 +10,9 @@ Rows S1 to S4 come from a second review of the fixed plan, rows F1 to F6
 from the review of the first full layout (run 005), rows E1 to E5 from
 the review of revision 2, the status-count ECO, rows G1 to G5 from the
 review of the 1.25 GHz speed grade, rows P1 to P5 from the review of the
-recovery and spare cells (release 1.3), and rows T1 to T7 from the review of
-revision 3 as a metal-only ECO (release 1.4). A serious finding
+recovery and spare cells (release 1.3), rows T1 to T7 from the review of
+revision 3 as a metal-only ECO (release 1.4), and rows D1 to D4 from the
+review of the two-lane derivative (release 1.5). A serious finding
 breaks a requirement, and a minor one a budget or margin. Testbench runs are
 named as test=NAME. A later change to the architecture is reviewed the same
 way and added to this table.
@@ -499,3 +500,48 @@ way and added to this table.
        ``scripts/drc_windows.py --eco-list``, and four seeds beside the
        release run's own draw cover them.
      - ``make metal_drc_coverage`` (runs/026)
+   * - D1
+     - serious
+     - Revision 3's testbench fails at two lanes by construction: the carry
+       case's 32,843 beats need about 65,700 cycles against a 40,000-cycle
+       watchdog, the status run needs about 69,800 against 60,000, and the
+       T4 check expects each ``reserved_credit`` beat on the edge after the
+       one before, where two lanes take one every second edge.
+     - ``2lane/bench.patch`` raises the carry watchdog to 70,000 and the
+       status watchdog to 75,000, and takes T4's spacing from
+       ``+beat_spacing``, which the derivative's design file sets to 2. Four
+       further changes that two lanes needed follow in the same patch, each
+       with its failing run, and one new check in test=config kills a
+       surviving mutant.
+     - Every run of the derivative's design file on the RTL (sign-off's bench
+       check) and on the synthesized and final netlists (gatesim); the runs
+       take about 2 s of simulation against the 40 s budget (runs/028)
+   * - D2
+     - serious
+     - The area estimate grew the first two-lane synthesis by only the
+       frozen netlist's 0.35%, leaving out 181 um2 of later changes that do
+       not depend on the lanes, so the die at 52% came within 20 to 130 um2
+       of the first cap.
+     - The outline is derived from the derivative's own synthesized netlist
+       (6,911.9 um2): a 146.556 x 90.72 um core and a 150.876 x 95.04 um die
+       (14,339 um2), under the locked cap of 14,600 um2.
+     - Sign-off's goal ``die_area_um2``; the own utilization check at freeze
+       and in the layout
+   * - D3
+     - serious
+     - The ready watch's planned fault, one FIFO entry fewer, is not caught
+       at two lanes: at most 10 of the 12 entries are in use.
+     - At two lanes the watch checks exactly one low ``s_axis_tready`` cycle
+       after each transfer and no other through a subframe-major tile's
+       output bursts. Its faults sit at the boundary (9 entries, or every
+       credit returned 5 cycles late), and a copy with 11 entries must pass,
+       as the two entries of margin say.
+     - ``make lane2_ready_watch lane2_ready_watch_fault`` (runs/028)
+   * - D4
+     - minor
+     - A core of 333 rows puts the SRAM band's bottom off the 0.048 um M4
+       grid, and the floorplan script stops.
+     - The core height is 42 x 2.16 um (336 rows), so the band's bottom lies
+       at 59.28 um, 1,235 M4 pitches up.
+     - The floorplan script's grid check on the derivative; the own
+       floorplan check's grid item

@@ -63,6 +63,22 @@ guillemot_dfu_1g25r,setup_slack_ns,0.022047
 guillemot_dfu_1g25r,synth_cells,45238
 guillemot_dfu_1g25r,timed_endpoints,79585
 guillemot_dfu_1g25r,wire_length_um,293865
+guillemot_dfu_2lane,bench_cycles,43254
+guillemot_dfu_2lane,bench_cycles_per_beat,2
+guillemot_dfu_2lane,bench_latency_cycles,19
+guillemot_dfu_2lane,cell_area_um2,5772.88
+guillemot_dfu_2lane,core_area_um2,13295.6
+guillemot_dfu_2lane,die_area_um2,14339.3
+guillemot_dfu_2lane,excepted_endpoints,4606
+guillemot_dfu_2lane,exceptions,17
+guillemot_dfu_2lane,hold_slack_ns,0.006842
+guillemot_dfu_2lane,max_delays_ns,16.889
+guillemot_dfu_2lane,period_ns,0.889
+guillemot_dfu_2lane,power_mw,39.6444
+guillemot_dfu_2lane,setup_slack_ns,0.02146
+guillemot_dfu_2lane,synth_cells,31785
+guillemot_dfu_2lane,timed_endpoints,54619
+guillemot_dfu_2lane,wire_length_um,214489
 guillemot_dfu_eco,bench_cycles,21731
 guillemot_dfu_eco,bench_cycles_per_beat,1
 guillemot_dfu_eco,bench_latency_cycles,19
