@@ -94,14 +94,17 @@ grade_ready_watch: grade_src
 	@grep "^ready watch:" $(GRADE)/ready_watch_fault.log | tail -3
 	@echo "grade_ready_watch: the short FIFO was caught"
 
-# Port timing of revision 2 at 1.125 GHz, of the grade, its recovery and revision 3 on it, for the integration notes
+# Port timing of revision 2 at 1.125 GHz, of the grade, its recovery, revision 3
+# on it and the two-lane derivative, for the integration notes
 .PHONY: port_timing
 port_timing:
-	python3 scripts/views/port_summary.py --names "1.1 (889 ps)" "1.2 (800 ps)" "1.3 (800 ps)" "1.4 (800 ps)" \
+	python3 scripts/views/port_summary.py --names "1.1 (889 ps)" "1.2 (800 ps)" "1.3 (800 ps)" "1.4 (800 ps)" "1.5 (889 ps, 2 lanes)" \
 	  --slow $(ECO_BUILD)/views/$(DESIGN)_slow_ports.rpt $(GRADE_BUILD)/views/$(DESIGN)_slow_ports.rpt \
 	    $(RECOVERY_BUILD)/views/$(DESIGN)_slow_ports.rpt $(METAL_BUILD)/views/$(DESIGN)_slow_ports.rpt \
+	    $(LANE2_BUILD)/views/$(DESIGN)_slow_ports.rpt \
 	  --fast $(ECO_BUILD)/views/$(DESIGN)_fast_ports.rpt $(GRADE_BUILD)/views/$(DESIGN)_fast_ports.rpt \
 	    $(RECOVERY_BUILD)/views/$(DESIGN)_fast_ports.rpt $(METAL_BUILD)/views/$(DESIGN)_fast_ports.rpt \
+	    $(LANE2_BUILD)/views/$(DESIGN)_fast_ports.rpt \
 	  --out doc/port_timing.rst
 
 # DRC over every window of the grade's layout: the default draws leave windows

@@ -51,3 +51,9 @@ lane2_views: lane2_final
 # The derivative's bench checks, and its own and hand-off checks
 include 2lane/bench.mk
 include 2lane/checks.mk
+
+# Pin table of the derivative for the integration notes, from its final DEF
+.PHONY: lane2_pin_table
+lane2_pin_table:
+	python3 scripts/pin_table.py $(LANE2_RESULTS)/6_final.def doc/pin_table_2lane.rst \
+	  --title "Guillemot-DFU two-lane derivative pin table"

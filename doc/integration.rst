@@ -301,6 +301,138 @@ DEF with the same keep list, its spare check reads the union of both fixes'
 lists, and its DRC draws must cover every window of its nets
 (``scripts/drc_windows.py --eco-list``).
 
+Two-lane derivative (release 1.5)
+---------------------------------
+
+Release 1.5 is revision 3 at ``LANES`` = 2 for a second SoC that needs one
+input beat every two cycles and asks for the smallest block that gives it. It
+is laid out anew at 1.125 GHz (889 ps) at SS in an outline of its own and is
+not a drop-in for releases 1.0 to 1.4. The figures here come from the
+derivative's sign-off and own checks on its routed layout (runs/029). For a
+chip team it differs from 1.4 as follows:
+
+.. list-table:: Release 1.5 against release 1.4
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - Rate
+     - one beat a cycle at 800 ps
+     - one beat every two cycles at 889 ps; ``s_axis_tready`` is low in the
+       cycle after each transfer
+   * - Output FIFO
+     - 20 beats
+     - 12 beats (Guillemot-DFU interface, Flow control and throughput)
+   * - Function, latency, status, IDCODE
+     - revision 3, 19 cycles, revision field 3, 0x3DF00001
+     - the same
+   * - Die
+     - 173.772 x 108.0 um
+     - 150.876 x 95.04 um (14,339 um2), long edge south
+   * - Pins
+     - 422 stream pins at 0.384 um
+     - the same 422 pins in the same order at 0.336 um from x = 4.716 um;
+       41 west pins at 0.48 um with ``clk`` at y = 47.532 um
+   * - Bumps
+     - 4 VDD and 4 VSS at y = 34 and 74 um
+     - 4 VDD and 4 VSS at x = 15.44, 55.44, 95.44, 135.44 um and
+       y = 27.52, 67.52 um
+   * - Mean clock insertion delay (views)
+     - 250.4 ps SS, 145.9 ps FF (own check)
+     - 189.5 ps SS, 143.4 ps TT, 118.3 ps FF
+   * - Virus power, IR drop
+     - 59.26 mW, 2.08%
+     - 39.64 mW, 1.71% on VDD and 1.43% on VSS
+   * - Scan
+     - 16 chains of 789 and 790
+     - 16 chains of 532 and 533, ports unchanged
+   * - Spare cells
+     - 36 islands, 17 spares taken
+     - 25 islands of the same 13 cells, none taken
+
+The IDCODE names the design and its revision, and ``LANES`` is a build
+parameter of the same design, so the derivative keeps 0x3DF00001 and status
+revision field 3. A driver tells the two parts apart only by its SoC. A
+driver that paces its fetch engine by ``s_axis_tready`` needs no change.
+
+The views are built by ``make lane2_views`` into ``build/2lane/flow/views``:
+GDS, LEF, Liberty models at SS, TT and FF, the netlists, SPEF per corner,
+the SDC of each mode (func, shift, bist) and the scan chain file. The pin
+table is ``doc/pin_table_2lane.rst``, and the port timing is the 1.5 column
+of the table under Speed grade 1.25 GHz. The stream budgets are 355 ps in
+and 400 ps out from the mean clock arrival, as in 1.0.
+
+.. list-table:: Bumps and currents of the derivative (runs/029, virus workload)
+   :header-rows: 1
+
+   * - Bump
+     - Net
+     - Centre (um)
+     - M9 straps joined (x, um)
+     - Current at the virus power
+     - Current at 1.25 times
+   * - A
+     - VDD
+     - (15.44, 27.52)
+     - 8.36, 13.56, 18.76
+     - 13.20 mA
+     - 16.50 mA
+   * - B
+     - VSS
+     - (55.44, 27.52)
+     - 52.56, 57.76, 62.96
+     - 14.32 mA
+     - 17.90 mA
+   * - C
+     - VDD
+     - (95.44, 27.52)
+     - 91.56, 96.76, 101.96
+     - 16.29 mA
+     - 20.36 mA
+   * - D
+     - VSS
+     - (135.44, 27.52)
+     - 130.56, 135.76, 140.96
+     - 10.79 mA
+     - 13.49 mA
+   * - E
+     - VSS
+     - (15.44, 67.52)
+     - 10.96, 16.16, 21.36
+     - 14.17 mA
+     - 17.71 mA
+   * - F
+     - VDD
+     - (55.44, 67.52)
+     - 49.96, 55.16, 60.36
+     - 15.09 mA
+     - 18.86 mA
+   * - G
+     - VSS
+     - (95.44, 67.52)
+     - 88.96, 94.16, 99.36
+     - 17.36 mA
+     - 21.70 mA
+   * - H
+     - VDD
+     - (135.44, 67.52)
+     - 127.96, 133.16, 138.36
+     - 12.06 mA
+     - 15.08 mA
+
+Each rail carries 56.6 mA at the virus power. The feed points are listed in
+``signoff/guillemot_dfu_2lane.bumps.toml``, the IR map is
+``doc/images/ir_map_1_5.png`` and the worst 20 instances of each rail are in
+``doc/ir/worst_instances_1_5.csv``.
+
+Every standard cell lies within 16.7 um of a complete spare island (7 x 3
+islands about 20.9 x 18.7 um apart below the SRAMs, and one in each SRAM
+channel). The inventory is ``doc/spare_inventory_1_5.csv``. A metal fix on
+the derivative starts from its routed database
+(``build/2lane/flow/results/6_final.odb``) as Starting the next metal fix
+describes for 1.4.
+
 Pins
 ----
 

@@ -1761,7 +1761,7 @@ derive every figure from the outline:
      - 18.414 um, pair pitch 37.134 um
    * - Bank origins, x of (0, p) and (1, p)
      - from 2.16 um
-     - 2.16 / 28.928, 39.294 / 66.08, 76.428 / 103.184, 113.562 / 140.336 um
+     - 2.192 / 28.928, 39.296 / 66.08, 76.448 / 103.184, 113.6 / 140.336 um
    * - Stream pins on M5, south edge
      - 422 at 0.384 um
      - 422 at 0.336 um (7 tracks) from x = 4.716 um
@@ -1774,6 +1774,12 @@ derive every figure from the outline:
    * - Spare islands
      - 36 (8 x 4 and 4 channels)
      - 25 (7 x 3, about 20.9 x 18.7 um apart, and 4 channels)
+
+Each plain bank's pin edge lies 20 nm east of an M5 track, as in 1.0, and
+each mirrored bank's pin edge 20 nm west of one (``MIRRORED_PIN_TRACK``),
+because the derivative's pair pitch left bank (0, 2)'s pins 40 nm from a
+track, where the router could not reach them without breaking M4 spacing
+(runs/027). That moves the mirrored banks 2 to 38 nm east of the pair pitch.
 
 Lane 0 lies in the west half under pairs 0 and 1 and lane 1 in the east half
 under pairs 2 and 3, each lane's accumulate logic in its pairs' channels. At
@@ -1832,3 +1838,120 @@ configuration or limits in its own checks.
      - near 0 ps
      - at least -44 ps (5% of the period) before routing
      - the flow's placement report
+
+Testbench at two lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 3's testbench and cases are locked, and three of its checks assume
+four lanes. The derivative's own patch, ``2lane/bench.patch``, changes only
+the derivative's copy (design review D1). Each change below was made after a
+run of the unchanged testbench at two lanes failed on it, and the patch's
+header quotes each failing line.
+
+.. list-table:: Testbench changes of the derivative
+   :header-rows: 1
+
+   * - Change
+     - Failing run without it
+   * - Carry watchdog from 40,000 to 70,000 cycles (the run takes 65,923)
+     - test=carry: ``watchdog: no finish after 40000 clk cycles``
+   * - Status watchdog from 60,000 to 75,000 cycles (the run takes 71,710)
+     - test=status: ``watchdog: no finish after 60000 clk cycles``
+   * - T4 expects each ``reserved_credit`` beat ``+beat_spacing`` edges after
+       the one before (1 by default, 2 in the derivative's design file)
+     - test=status: ``T4: case reserved_credit beat 0 taken at edge 69944,
+       beat 1 at edge 69946``
+   * - T3 expects the reserved beat next to a request ``+beat_spacing`` edges
+       from it
+     - test=status: ``T3: case reserved did not put a reserved beat on the
+       edge before, after and between requests``
+   * - ``reserved_credit`` is played from reset, because at two lanes its
+       first status packet leaves before the trigger and carries the counts
+       of the case before it
+     - test=status: ``case reserved_credit: output beat 0 of 198 differs``
+   * - At the reset edges, ``s_axis_tready`` keeps the levels of the two
+       edges before ``rst_n`` falls until the ports clear, in place of a
+       steady high, because at two lanes it is low in every second cycle
+     - test=resets: ``s_axis_tready 0 and m_axis_tvalid 1 after clk edge 1
+       of rst_n low``
+   * - test=config opens a pixel entry across a swap that cuts the vote
+       tolerance to 0, to kill a surviving mutant
+     - mutant 104 (``dec_pixel`` inverted as the load condition of
+       ``lane_tolerance``) passed every run; with the check it fails test=config
+
+No change touches the RTL, and the released testbench is unchanged. The
+twelve runs take about 2 s of simulation together, against sign-off's 40 s
+budget; the carry, status and virus runs about double in cycles. The
+throughput figure comes from the virus run, which crosses 20 tile
+boundaries, a table swap (the first tile after the configuration packet) and
+two status requests with the sink ready, each accepted beat two edges after
+the one before. It reads 2.00 on the RTL, on the synthesized netlist and on
+the final netlist, from every start of sign-off's gate-level runs.
+
+The test-mode reset test's early-reset fault moves each count bit's reset
+pin. At two lanes synthesis gave ``rejected_count[7]`` a gate that reads the
+reset on two pins, so ``2lane/test_mode_reset.patch`` lets the fault move
+every reset pin of that one gate; the fault could not be planted before.
+
+Ready watch at two lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At two lanes ``s_axis_tready`` must be low in exactly the cycle after each
+transfer and in no other cycle, through each frequency's output burst of a
+subframe-major tile (``make lane2_ready_watch``). A credit is out for about
+20 cycles and a grant comes every second cycle at most, so at most 10 of the
+12 FIFO entries are in use, and the FIFO has two entries of margin. The check
+therefore passes on a copy with 11 entries, and its faults sit at the
+boundary (``make lane2_ready_watch_fault``): 9 entries, or every credit
+returned 5 cycles late (design review D3).
+
+Outcome
+~~~~~~~
+
+The second layout is the release (runs/027); its first closed detailed
+routing with no violation, and sign-off passed on it without a change to
+the netlist, the constraints or a goal (runs/029).
+
+.. list-table:: Release 1.5 against its estimates and goals (runs/029)
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Goal
+     - Outcome
+   * - Die area
+     - 14,339 um2
+     - at most 14,600 um2
+     - 14,339.3 um2
+   * - Cell area, spares included
+     - about 6,390 um2
+     - at most 6,750 um2
+     - 5,772.9 um2, 60.8% utilization with the SRAMs
+   * - Virus power at 889 ps
+     - about 43 mW
+     - at most 45.0 mW
+     - 39.64 mW
+   * - Leakage, typical, without SRAMs
+     - about 0.014 mW
+     - at most 0.030 mW
+     - 0.0159 mW
+   * - Hold cells, on scan links
+     - about 660, about 140
+     - at most 1,800, 600
+     - 974, 199
+   * - Placed setup slack at SS (flow estimate)
+     - near 0 ps
+     - at least -44 ps
+     - +30.7 ps
+   * - Throughput, latency
+     - 2.0 cycles per beat, 19 cycles
+     - at most 2.0, at most 22
+     - 2.00 on the RTL and both netlists, 19 cycles
+
+The cell area estimate applied 1.3's ratio of signed-off to synthesized area
+to the synthesized area with the SRAMs, whereas sign-off's cell area leaves
+the SRAMs out. Applied to the 4,710.4 um2 of standard cells alone, the same
+ratio (1.20) gives about 5,690 um2 with the spares, 1.4% under the outcome.
+The goal, written before the first layout, was not changed. The hold cells
+came out at 974 against about 660, 0.11 per register where 1.3 needed 0.08,
+inside the goal; where the extra hold cells sit was not traced.
