@@ -1,6 +1,67 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 is the two-lane derivative: revision 3 at ``LANES`` = 2, laid out
+anew at 1.125 GHz (889 ps) in its own 150.876 x 95.04 um outline for a second
+SoC that needs one input beat every two cycles. It is revision 3 bit for bit
+at the ports apart from the rate and the 12-beat output FIFO, which the
+interface lets depend on ``LANES``, and it keeps the status revision field 3
+and the IDCODE 0x3DF00001. Its figures come from runs/029, the sign-off of
+its layout, and ``signoff run signoff/guillemot_dfu_2lane.toml --release``
+is run by ``make signoff`` from a clean checkout (runs/030).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Change
+     - Effect
+   * - Function
+     - one beat every two cycles (``s_axis_tready`` low in the cycle after
+       each transfer), 2.00 cycles per beat on the RTL and both netlists;
+       latency 19 cycles; the FIFO holds 12 beats
+   * - Outline and pins
+     - a die of 150.876 x 95.04 um (14,339 um2, goal at most 14,600 um2);
+       the 422 stream pins in 1.0's order along the south edge at 0.336 um,
+       the 41 other pins on the west edge (``doc/pin_table_2lane.rst``)
+   * - Bumps
+     - 4 VDD and 4 VSS at 40 um pitch centred on the new die; 10.8 to
+       17.4 mA each at the virus power
+   * - Timing
+     - setup +21.5 ps at SS and hold +6.8 ps at FF in every mode; skew
+       39.2 ps (sign-off), 67.8 ps with the SRAM clock pins; mean clock
+       insertion delay 189.5 ps at SS and 118.3 ps at FF
+   * - Area and power
+     - cell area 5,772.9 um2 (goal at most 6,750 um2), virus power 39.64 mW
+       (at most 45.0 mW), leakage 0.0159 mW (at most 0.030 mW), 974 hold
+       cells, IR drop 1.71%
+   * - Spare cells
+     - 25 islands of 1.3's mix, every cell within 16.7 um of one
+       (``doc/spare_inventory_1_5.csv``)
+   * - Testbench
+     - ``2lane/bench.patch``: the carry and status watchdogs raised, the
+       beat spacing of T3 and T4 from ``+beat_spacing``, the reset-edge check
+       and the ``reserved_credit`` case fitted to two lanes, and a check that
+       kills a surviving mutant; the released testbench is unchanged
+   * - Views
+     - new GDS, LEF, netlists, SPEF, Liberty models and SDC for the
+       derivative's outline (``make lane2_views``)
+
+Open items of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No sign-off item is open. Four mutants survive at two lanes, none with an
+effect at the ports that a test could find (runs/028). The global route of
+the released layout reports an overflow of 3 tracks on M6 above an SRAM's
+pin edge, each with free tracks, and detailed routing closed there with no
+violation (runs/027). The cell area goal was set from an estimate that
+counted the SRAMs (Guillemot-DFU specification, The two-lane derivative
+(release 1.5), Outcome). The items of releases 1.0 to 1.4 that concern
+revision 3's function and the sign-off's ``test_mode`` apply to 1.5 too.
+
 Release 1.4
 -----------
 

@@ -333,6 +333,49 @@ SRAMs, in um2.
      - n/a
      - 0
      - n/a
+   * - 027 1
+     - 11b791d
+     - two-lane derivative, layout 1: placed +35.8 ps (flow), detailed route
+       stopped with 416 violations at bank (0, 2)'s pins
+     - 35,741 routed
+     - +11.0 (global route)
+     - 0
+     - +12.0 (global route)
+     - 6 (free tracks left)
+     - 416 (router)
+     - n/a
+   * - 027 2
+     - 2708af3
+     - layout 2, mirrored pin edges on M5 tracks: detailed route closes
+     - 35,466 routed
+     - +14.2 (global route)
+     - 0
+     - +13.4 (global route)
+     - 3 (free tracks left)
+     - 0 (router)
+     - n/a
+   * - 028
+     - 8e6f4da
+     - bench, coverage, mutants and ready watch at two lanes, unchanged and
+       with the derivative's bench patch
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 029
+     - 09ba667
+     - sign-off of the derivative's layout: every check passes but record,
+       then figures recorded; own checks pass
+     - 36,040 placed
+     - +21.5
+     - 0
+     - +6.8
+     - 3
+     - 0
+     - 5,773
 
 The cell counts of run 001 come from synthesis of the whole top with a
 clocks-and-ports constraint file and include the clock gates and SRAM wrappers.
