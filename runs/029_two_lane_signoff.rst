@@ -4,9 +4,7 @@
 Layout 2 of runs/027 went through the flow's final stage and the views
 (``make lane2_views``), and ``signoff run signoff/guillemot_dfu_2lane.toml``
 was run on it without ``--release``, at 8 threads. The layout, configuration
-and design file that it read are those committed in 09ba667, apart from the
-design file's cases folder, which named the derivative's copy of revision 3's
-cases and now names revision 3's own (the files are the same).
+and design file that it read are those committed in 09ba667.
 
 First run
 ---------
