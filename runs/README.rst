@@ -376,6 +376,16 @@ SRAMs, in um2.
      - 3
      - 0
      - 5,773
+   * - 031
+     - 09ba667
+     - DRC draws over every window of the derivative's die (fifteen draws)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
 
 The cell counts of run 001 come from synthesis of the whole top with a
 clocks-and-ports constraint file and include the clock gates and SRAM wrappers.
