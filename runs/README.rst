@@ -376,6 +376,17 @@ SRAMs, in um2.
      - 3
      - 0
      - 5,773
+   * - 030
+     - 09ba667
+     - make signoff from a clean checkout, releases 1.0 to 1.5 (resumed
+       after a full disk during 1.3): SIGNOFF PASS six times
+     - 36,040 placed (1.5)
+     - +21.5
+     - 0
+     - +6.8
+     - 3
+     - 0
+     - 5,773
    * - 031
      - 09ba667
      - DRC draws over every window of the derivative's die (fifteen draws)
