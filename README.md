@@ -38,9 +38,9 @@ in the same build folder. Together they rebuilt each release and printed
 `signoff/guillemot_dfu_1g25m.toml` and `signoff/guillemot_dfu_2lane.toml`,
 each with the pending list empty, and every own check passed on all six
 layouts (runs/030). The commits after 09ba667 change documents, pictures,
-the tools' README, the run records, the pin table's title option, the spare
-inventory's header line, and the port timing table's make target, none of
-which the sign-off runs. See [doc/release_notes.rst](doc/release_notes.rst)
+the tools' README, the run records, the pin table's title option and the
+derivative's pin table target, the spare inventory's header line, and the
+port timing table's make target, none of which the sign-off runs. See [doc/release_notes.rst](doc/release_notes.rst)
 and the [integration notes](doc/integration.rst).
 
 Release 1.1 as handed off in run 013 had a fault in its netlist: seven status
