@@ -12,6 +12,14 @@ SYNTH_RUN = $(SYNTH_EXE) $(CURDIR)/tools/synth.tcl
 
 export OPENROAD_EXE
 
+# Lines of the tools' logs that the project's rules print or leave out:
+# synthesis's summary, a placement-check message that buries the failing
+# lines, the router's violation count, and global route's summary lines
+SYNTH_LOG_SUMMARY := FLOW-040|^cells|^area|worst slack
+LAYOUT_LOG_NOISE := PSM-0038
+ROUTE_LOG_SUMMARY := Number of violations
+GRT_LOG_SUMMARY := worst slack|tns|Total {2}
+
 # Check that the tools are installed
 .PHONY: check-tools
 check-tools:
