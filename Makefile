@@ -46,7 +46,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT = $(OPENROAD_EXE) -threads $(NUM_CORES) -exit -no_init
 PICTURE = QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -gui
 
-.PHONY: pin_table synth floorplan place check_floorplan check_floorplan_faults early cts grt route final final_checks gds views \
+.PHONY: pin_table readme_picture synth floorplan place check_floorplan check_floorplan_faults early cts grt route final final_checks gds views \
 	write_views check_views check_clock_window_fault ci clean
 
 synth: $(RESULTS)/1_2_yosys.v
@@ -59,7 +59,7 @@ $(NETLIST): $(SOURCES) $(SDC) tools/synth.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
 	$(SYNTH_RUN) > $(LOGS)/1_1_synth.log 2>&1 || { tail -20 $(LOGS)/1_1_synth.log; exit 1; }
 	mv $@.tmp $@
-	grep -E "FLOW-040|^cells|^area|worst slack" $(LOGS)/1_1_synth.log
+	grep -E "$(SYNTH_LOG_SUMMARY)" $(LOGS)/1_1_synth.log
 
 # Hand the netlist to the flow and drop its later stages
 $(RESULTS)/1_2_yosys.v: $(NETLIST) $(SDC)
@@ -96,7 +96,7 @@ place: floorplan
 	LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_DEF=$(RESULTS)/3_place.def LAYOUT_NETLIST=$(RESULTS)/3_place.v \
 	$(LAYOUT) flow/write_views.tcl > $(LOGS)/3_views.log 2>&1
 	LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_SDC=$(RESULTS)/3_place.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(LAYOUT) flow/place_checks.tcl > $(LOGS)/3_checks.log 2>&1 || { grep -v "PSM-0038" $(LOGS)/3_checks.log | tail -20; exit 1; }
+	$(LAYOUT) flow/place_checks.tcl > $(LOGS)/3_checks.log 2>&1 || { grep -v "$(LAYOUT_LOG_NOISE)" $(LOGS)/3_checks.log | tail -20; exit 1; }
 	grep "place checks" $(LOGS)/3_checks.log
 	python3 flow/bumps.py $(RESULTS)/3_place.def $(BUILD)/bumps.toml
 	LAYOUT_DEF=$(RESULTS)/3_place.def LAYOUT_PICTURE=$(BUILD)/3_place.png LAYOUT_CONGESTION=$(BUILD)/3_place_rudy.png \
@@ -129,14 +129,14 @@ grt: cts
 	$(ORFS) grt
 	LAYOUT_DB=$(RESULTS)/5_1_grt.odb LAYOUT_DEF=$(RESULTS)/5_1_grt.def \
 	$(LAYOUT) flow/write_views.tcl > $(LOGS)/5_views.log 2>&1
-	grep -h -E "^(vt mix|worst slack|tns|Total  )" $(LOGS)/5_1_grt.log
+	grep -h -E "^(vt mix|$(GRT_LOG_SUMMARY))" $(LOGS)/5_1_grt.log
 
 route: grt
 	$(ORFS) route NUM_CORES=$(ROUTE_CORES)
 	LAYOUT_DB=$(RESULTS)/5_route.odb LAYOUT_DEF=$(RESULTS)/5_route.def \
 	$(LAYOUT) flow/write_views.tcl > $(LOGS)/5_route_views.log 2>&1
 	grep -h "^vt mix" $(LOGS)/5_2_route.log
-	grep -h "Number of violations" $(LOGS)/5_2_route.log | tail -1
+	grep -h "$(ROUTE_LOG_SUMMARY)" $(LOGS)/5_2_route.log | tail -1
 
 # The final stage fills the rows, writes the GDS, and the DEF that sign-off reads
 final: route
@@ -160,6 +160,26 @@ final_checks:
 # Pin table of the integration notes, generated from the final DEF
 pin_table:
 	python3 scripts/pin_table.py $(RESULTS)/6_final.def doc/pin_table.rst
+
+# The README's picture: release 1.0's routed layout drawn again from the final
+# DEF, 800 pixels wide, reduced to 128 colours by ImageMagick's convert (without
+# dithering and metadata, so that it repeats) to stay under README_PICTURE_MAX_BYTES
+README_PICTURE := doc/images/layout_readme.png
+README_PICTURE_MAX_BYTES ?= 307200
+readme_picture:
+	@test -s $(RESULTS)/6_final.def || { echo "readme_picture: $(RESULTS)/6_final.def missing, make final first"; exit 1; }
+	@command -v convert >/dev/null || { echo "readme_picture: ImageMagick's convert is not installed"; exit 1; }
+	mkdir -p $(LOGS)
+	rm -f $(BUILD)/readme_layout.png
+	LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PICTURE=$(BUILD)/readme_layout.png LAYOUT_PICTURE_WIDTH=800 \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PICTURE) flow/picture.tcl > $(LOGS)/readme_picture.log 2>&1; \
+	  test -s $(BUILD)/readme_layout.png || { tail -20 $(LOGS)/readme_picture.log; exit 1; }
+	convert $(BUILD)/readme_layout.png -alpha off +dither -colors 128 -strip PNG8:$(BUILD)/readme_layout_small.png
+	@size=$$(wc -c < $(BUILD)/readme_layout_small.png); \
+	  if [ $$size -gt $(README_PICTURE_MAX_BYTES) ]; then \
+	    echo "readme_picture: FAIL $$size bytes, over $(README_PICTURE_MAX_BYTES)"; exit 1; fi; \
+	  cp $(BUILD)/readme_layout_small.png $(README_PICTURE); \
+	  echo "readme_picture: $(README_PICTURE) written, $$size bytes"
 
 gds: final
 
