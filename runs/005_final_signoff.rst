@@ -51,7 +51,7 @@ inputs' functional setup, and the worst setup path is now
 from ``m_axis_tready``: its buffer tree reaches the output register and
 FIFO count between about 200 and 430 ps, so the early enables miss hold in
 shift while the late ones have only 12.7 ps of functional setup, and the
-hold repair stops (RSZ-0064). A balanced tree for that one net, or a
+hold repair stops. A balanced tree for that one net, or a
 shorter count update, is the next step. A clock gate opened by the advance
 signal on the output register's wide data was also tried, since its enable
 would be one short path to pad. It makes the stream change while

@@ -65,7 +65,7 @@ the stream pins enter the south band on M5 tracks 0.384 um apart. 52 of the
 62 added straps stop at the band's top.
 
 A power recovery at global route through the flow's own setting stopped on
-the layout tool's multi-corner power report (STA-0103) and was not tried
+the layout tool's multi-corner power report and was not tried
 again, because the drop met its limit without it.
 
 Trial 3 (commit a22f489) is the grade's layout. It routed with 0 router

@@ -18,10 +18,12 @@ repair put in 342 cells where 1.2 needed about 7,000::
 
     scan restitch: 12636 flops of 322 clock leaves in 16 chains of 789 to 790, 321 links between leaves, 142 of them into a later leaf
     vt recovery: 12009 registers swapped to RVT with 50 ps of setup slack or more on every pin
-    [INFO RSZ-0032] Inserted 342 hold buffers.
+
+The hold repair then reported 342 hold buffers inserted (its line is in the
+tools' log excerpts, release 1.3).
 
 The layout tool's power recovery ran with its power corner named
-(``report_power -corner slow``), so the multi-corner stop of 1.2 (STA-0103)
+(``report_power -corner slow``), so the multi-corner stop of 1.2
 did not recur, but it changed no cell: its table ended with no cell removed,
 resized or inserted, and the power report was the same before and after.
 Trials on the saved database, with the layout's own constraints and setup

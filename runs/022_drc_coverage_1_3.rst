@@ -40,8 +40,9 @@ flow's final stage::
     metal dry run: spare_r1c2_nand0/B moved to _004707_
     metal dry run: spare_r2c5_nand0/A moved to _015399_
     metal dry run: spare_r2c5_nand0/B moved to net1614
-    [INFO DRT-0199]   Number of violations = 0.
     metal dry run: 6 nets routed again
+
+The router's last report counted 0 violations.
 
 Sign-off then judged the copy with ``signoff/guillemot_dfu_1g25r_metal.toml``,
 whose [frozen] table starts from 1.3's final DEF and keeps only the base

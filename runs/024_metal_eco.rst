@@ -12,10 +12,9 @@ First layout (commit ddf7b5a)
 
 The stage took 14 spares in 7 islands and routed the 47 nets that it
 touched. The router's first pass left five M2 spacing violations, and it
-cleared them by routing neighbouring nets again::
+cleared them by routing neighbouring nets again (the router's count of 5
+after its first pass is in the tools' log excerpts, release 1.4)::
 
-    [INFO DRT-0199]   Number of violations = 5.
-    ...
     eco: 14 spares taken, 47 nets routed again
 
 The DEF then differed from 1.3's in 64 nets: the 47 and 17 neighbours, among

@@ -10,10 +10,10 @@ global route.
 Synthesis
 ---------
 
-Synthesis at 889 ps gave 31,793 cells, 8,583 of them registers, and
-6,911.9 um2 with the SRAMs::
-
-    Note: [FLOW-040] 31793 cells, 8583 of them registers, area 6911.9; the clock of 889 ps is met with 4 ps to spare, by an estimate of the layout
+Synthesis at 889 ps (``make lane2_synth``) gave 31,793 cells, 8,583 of
+them registers, and 6,911.9 um2 with the SRAMs, and its own estimate of the
+layout met the clock with 4 ps to spare. The synthesis log's summary line is
+quoted in the tools' log excerpts (release 1.5).
 
 The latest path runs in lane 1's accumulate unit (``select_result`` to
 ``result_entry[54]``). The outline derived from this area is 146.556 x
@@ -70,11 +70,12 @@ gcell edge over bank (1, 2)'s pin edge over by one track, which the router
 reported as having free tracks; timing was +11.0 ps setup and +12.0 ps hold.
 
 Detailed routing stopped after five rounds with 416 violations, all on M4
-and M5 at x = 84.69 to 84.76 um::
-
-    [WARNING DRT-9910] 416 violations are left after 5 rounds; this layout does not close.
-    Violations left: 232 Metal Spacing on M4, 92 Lef58SpacingEndOfLine on M4, 46 Corner Spacing on M4, 42 Lef58EolKeepOut on M4, 4 Lef58EolKeepOut on M5.
-      24 at ( 84.69 85.01 ) - ( 84.76 86.33 ): pins or wires hemmed in by obstructions or supply wires
+and M5 at x = 84.69 to 84.76 um: 232 metal spacing, 92 end-of-line
+spacing, 46 corner spacing and 42 end-of-line keep-out violations on M4, and
+4 end-of-line keep-out violations on M5. The router put the 24 in the box from
+(84.69, 85.01) to (84.76, 86.33) down to pins or wires hemmed in by
+obstructions or supply wires. Its closing warning and its report of the
+violations left are quoted in the tools' log excerpts (release 1.5).
 
 That is the pin edge of bank (0, 2), which is mirrored so that its pins face
 the channel. The floorplan script puts each plain bank's pin edge 20 nm east

@@ -56,7 +56,7 @@ The own checks of 1.0 to 1.4 gave the figures of run 025 again. Those of
     lane2_ready_watch_fault: --fifo-depth 9 was caught
     lane2_ready_watch_fault: --credit-delay 5 was caught
     read back: slow PASS (and typical, fast); check_views: the scaled arc was caught
-    eqcheck: PASS (hand-off netlist against the derivative's RTL, test_mode free, and the synthesized netlist)
+    lane2_check_views, lane2_equiv_synth: proved equal (hand-off netlist with test_mode free, and synthesized netlist, against the derivative's RTL)
     test_mode_reset: PASS every status count and the reserved flag kept across the pulse
     lane2_test_mode_reset_fault: early-reset shown
     lane2_test_mode_reset_fault: early-flag-reset shown
