@@ -50,6 +50,27 @@ is run by ``make signoff`` from a clean checkout (runs/030).
      - new GDS, LEF, netlists, SPEF, Liberty models and SDC for the
        derivative's outline (``make lane2_views``)
 
+Pictures of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The pictures were drawn from the layout of runs/029, whose DEF run 030 rebuilt
+byte for byte. The IR map is in the integration notes.
+
+.. figure:: images/layout_1_5.png
+   :width: 800
+
+   Routed layout of release 1.5 (runs/029, ``make lane2_final``).
+
+.. figure:: images/placement_1_5.png
+   :width: 800
+
+   Final placement of release 1.5 (runs/029): lane 0 yellow in channels 0 and 1, lane 1 cyan in channels 2 and 3, ingress green in the west, the output FIFO and egress purple in the centre and east, the stream pins along the south edge.
+
+.. figure:: images/spares_1_5.png
+   :width: 800
+
+   Spare islands of release 1.5 (runs/029): 25 islands, a 20 um circle round each.
+
 Open items of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -107,6 +128,24 @@ The views of release 1.4 are built by ``make metal_views`` into
 metal fix. The spare inventory after the fix is
 ``doc/spare_inventory_1_4.csv``. Every DRC window that holds a net of the
 fix was checked by the release run's draw and four more (runs/026).
+
+Pictures of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. figure:: images/layout_1_4.png
+   :width: 800
+
+   Routed layout of release 1.4 (run 025).
+
+.. figure:: images/spares_1_4.png
+   :width: 800
+
+   Spare islands of release 1.4 (run 025, ``make spare_map_1g25m``): the 17 spares that revision 3 took in green, the others as in 1.3's picture.
+
+.. figure:: images/ir_map_1_4.png
+   :width: 800
+
+   Static IR drop map of release 1.4 at the virus power (run 025). The fix changed no cell and added no switching worth counting, so the drop is 1.3's, 2.08% on VSS.
 
 Open items of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -174,6 +213,29 @@ with the base layers kept, routing, DRC and LVS (runs/022). The counters of
 sign-off's frozen check count every instance of the final DEF against 1.0's,
 and the own hold-cell count counts instances named ``hold<N>``.
 
+Pictures of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. figure:: images/layout_1_3.png
+   :width: 800
+
+   Routed layout of release 1.3 (run 021).
+
+.. figure:: images/placement_1_3.png
+   :width: 800
+
+   Final placement of release 1.3 (run 021): the eight SRAMs along the north edge, each unit in its own colour, clock cells in blue, the stream pins along the south edge.
+
+.. figure:: images/spares_1_3.png
+   :width: 800
+
+   Spare islands of release 1.3 (run 021): spare flip-flops red, spare gates yellow, a 20 um circle round each island centre, the placed cells grey and the SRAMs olive.
+
+.. figure:: images/ir_map_1_3.png
+   :width: 800
+
+   Static IR drop map of release 1.3 at the virus power with every clock gate held open (run 021). It shows the worse of the two rails in 2 um bins from blue (no drop) to red (the worst drop), 2.08% on VSS and 1.92% on VDD. The bumps sit at y = 34 and 74 um. Release 1.3 keeps the grade's grid, with M5 straps at twice the density of 1.0's outside the south band (runs/016). The worst 20 logic instances of each rail are in ``doc/ir/worst_instances_1_3.csv``, and the current through each bump is in the integration notes.
+
 Open items of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -225,6 +287,24 @@ The views of release 1.2 are built by ``make grade_views`` into
 ``build/1g25/flow/views``, as listed in Integration notes, Speed grade
 1.25 GHz. Every DRC window of the grade's layout was checked by extra
 sign-off draws (runs/018).
+
+Pictures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. figure:: images/layout_1_2.png
+   :width: 800
+
+   Routed layout of the 1.25 GHz grade, release 1.2 (run 017).
+
+.. figure:: images/placement_1_2.png
+   :width: 800
+
+   Final placement of release 1.2 (run 017).
+
+.. figure:: images/ir_map_1_2.png
+   :width: 800
+
+   Static IR drop map of release 1.2 at the virus power (run 017): 2.16% on VSS, 1.96% on VDD.
 
 Open items of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -289,6 +369,24 @@ extra sign-off draws (runs/011).
 The views of release 1.1 are built by ``make eco_views`` into
 ``build/eco/flow/views``, as listed in Integration notes, Revision 2.
 
+Pictures of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. figure:: images/layout_1_1.png
+   :width: 800
+
+   Routed layout of release 1.1, the corrected ECO (run 017).
+
+.. figure:: images/placement_1_1.png
+   :width: 800
+
+   Final placement of release 1.1 (run 017).
+
+.. figure:: images/ir_map_1_1.png
+   :width: 800
+
+   Static IR drop map of release 1.1 at the virus power (run 017): 2.31% on VSS.
+
 Open items of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -352,6 +450,27 @@ Integration notes, Delivered views: GDS, LEF, Liberty at SS, TT and FF,
 netlist, SPEF, the SDC of each mode, the scan chain file, the power virus
 and the IR map with its worst instances.
 
+Pictures
+--------
+
+The README shows the routed layout again at 128 colours
+(``doc/images/layout_readme.png``, ``make readme_picture``).
+
+.. figure:: images/layout.png
+   :width: 800
+
+   Routed layout of release 1.0 (run 010).
+
+.. figure:: images/placement.png
+   :width: 800
+
+   Final placement of release 1.0 (run 010): ingress green, lanes 0 to 3 yellow, cyan, magenta and red, output FIFO purple.
+
+.. figure:: images/ir_map.png
+   :width: 800
+
+   Static IR drop map of release 1.0 at the virus power (run 010): 2.31% on VSS.
+
 Open items
 ----------
 
@@ -373,3 +492,52 @@ open outside the sign-off, each with its reason.
 * The closure changes to the RTL took the synthesized area to 53.0% of the
   frozen core, which was sized from the frozen netlist at 51.9%; the layout
   holds 64.5% of the core, under the 65% that the flow allows.
+
+Make targets
+------------
+
+``make signoff`` runs every release's sign-off (README, Building and testing).
+The targets below make one release's stages, views and checks alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - What it does
+   * - ``make eco``
+     - revision 2: applies ``eco/rev2.patch`` to a copy of the sources, synthesizes it, and patches the routed 1.0 database into ``build/eco/flow/``
+   * - ``make eco_views``, ``make eco_check_views``
+     - the hand-off views of revision 2 and their read-back, with the netlist proved against the patched RTL
+   * - ``make eco_test_mode_reset``, ``make eco_test_mode_reset_fault``
+     - the status counts across a short reset with ``test_mode`` raised, on the patched RTL and the ECO netlist, and the test seen to fail on a netlist with the fault of runs/015
+   * - ``make grade_place``, ``make grade_final``, ``make grade_views``, ``make grade_check_views``
+     - the 1.25 GHz grade: revision 2 synthesized and laid out at 800 ps into ``build/1g25/flow/``, its views and their read-back
+   * - ``make grade_ready_watch``
+     - the G3 check: ``s_axis_tready`` through the subframe-major output bursts, and its fault with one FIFO entry fewer
+   * - ``make own_checks_1g25``, ``make own_checks_faults_1g25``
+     - the own checks on the grade's layout, and each seen to fail on a broken input
+   * - ``make recovery_place``, ``make recovery_final``, ``make recovery_views``, ``make recovery_check_views``
+     - release 1.3: revision 2 laid out again at 800 ps with spare islands, the restitch by clock leaf, RVT registers, power recovery and hold repair last, into ``build/1g25r/flow/``, its views and their read-back
+   * - ``make own_checks_1g25r``, ``make own_checks_faults_1g25r``, ``make recovery_figures_1g25r``, ``make path_classes_1g25r``
+     - the own checks on 1.3's layout (hold cells by kind and the spare distance among them) and their faults; power and leakage by cell class and the scan link wire of 1.2 and 1.3; setup slack by path class of both
+   * - ``make metal_src``, ``make metal_synth``, ``make metal_eco``, ``make metal_views``, ``make metal_check_views``
+     - release 1.4: revision 3's sources from ``eco/rev3.patch``, its synthesis (the equivalence reference only), the ECO stage on a copy of 1.3's routed database into ``build/1g25m/flow/``, its views and their read-back with the proof against revision 3's RTL
+   * - ``make signoff_1g25m``, ``make metal_paths``, ``make metal_test_mode_reset``, ``make metal_gds_layers``, ``make metal_drc_coverage``, ``make metal_trial``, ``make spare_map_1g25m``
+     - release 1.4's sign-off with its own checks (the spare check's used mode), the paths through the fix, the test-mode reset test with the flag, the GDS layers that differ from 1.3, DRC draws over the fix's windows, the trial of runs/023, and the picture of the spares taken
+   * - ``make spare_trial``, ``make metal_dry_run``
+     - the spare-cell trial on a copy of 1.2's database (runs/019), and the metal-only dry run on a copy of 1.3's, judged by sign-off's frozen check with the base layers kept, routing, DRC and LVS (runs/022)
+   * - ``make grade_drc_coverage``, ``make recovery_drc_coverage``
+     - DRC over every window of the grade's and the recovery's layouts, each by twelve sign-off draws
+   * - ``make lane2_src``, ``make lane2_place``, ``make lane2_final``, ``make lane2_views``, ``make lane2_check_views``
+     - release 1.5: revision 3's sources with ``LANES`` = 2 and the patches in ``2lane/``, laid out in its own outline into ``build/2lane/flow/``, its views and their read-back with the proof against the derivative's RTL
+   * - ``make signoff_2lane``, ``make own_checks_2lane``, ``make own_checks_faults_2lane``, ``make lane2_ready_watch``, ``make lane2_ready_watch_fault``, ``make lane2_test_mode_reset``, ``make lane2_drc_coverage``, ``make lane2_pin_table``
+     - release 1.5's sign-off with its own checks and their faults, the ready watch at two lanes with its faults at the boundary, the test-mode reset test, DRC draws over every window of its die, and its pin table
+   * - ``make formal_counter``, ``make formal_counter_fault``, ``make formal_mutants``
+     - the proofs in ``tests/formal/``
+   * - ``make drc_coverage``
+     - DRC over every window of a layout by eleven sign-off draws (``RESULTS_DIR``, ``CONFIG``)
+   * - ``make pin_table``
+     - the pin table of the integration notes from the final DEF
+   * - ``scripts/run_bench.sh``
+     - the eleven testbench runs on the RTL in Verilator (twelve, with ``+test=carry``, in revision 2's copy, and thirteen, with ``+test=reserved``, in revision 3's)
