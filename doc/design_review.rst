@@ -5,17 +5,17 @@ The plan was reviewed before any design work by three reviewers who had only
 the requirements and the plan. Each hunted one kind of failure across the
 whole design (ordinary operation, then limits, errors and mode changes, then
 the budgets), worked concrete cases through it step by step and reported only
-faults that they could show with a failing case. The plan was then fixed.
-Rows S1 to S4 come from a second review of the fixed plan, rows F1 to F6
-from the review of the first full layout (run 005), rows E1 to E5 from
-the review of revision 2, the status-count ECO, rows G1 to G5 from the
-review of the 1.25 GHz speed grade, rows P1 to P5 from the review of the
+faults that they could show with a failing case. The plan was then fixed. Rows
+S1 to S4 come from a second review of the fixed plan, rows F1 to F6 from the
+review of the first full layout, whose figures are those of run 005, rows E1
+to E5 from the review of revision 2, the status-count ECO, rows G1 to G5 from
+the review of the 1.25 GHz speed grade, rows P1 to P5 from the review of the
 recovery and spare cells (release 1.3), rows T1 to T7 from the review of
 revision 3 as a metal-only ECO (release 1.4), and rows D1 to D4 from the
-review of the two-lane derivative (release 1.5). A serious finding
-breaks a requirement, and a minor one a budget or margin. Testbench runs are
-named as test=NAME. A later change to the architecture is reviewed the same
-way and added to this table.
+review of the two-lane derivative (release 1.5). A serious finding breaks a
+requirement, and a minor one a budget or margin. Testbench runs are named as
+test=NAME. A later change to the architecture is reviewed the same way and
+added to this table.
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +310,8 @@ way and added to this table.
      - The combine stage is budgeted at about 415 ps and its repair was
        planned before the first run (SLVT on its cone, a faster adder, the
        early SRAM clock). Release 1.1 timed at 800 ps missed there by only
-       13.4 ps, and the grade's repair closed it without an RTL change.
+       13.4 ps (runs/016), and the grade's repair closed it without an RTL
+       change.
      - The grade's budget table in the specification; the combine loop's
        worst path, +69.3 ps at placement with ideal clocks and +67.3 ps at
        sign-off parasitics on the grade's layout (runs/016)
@@ -326,8 +327,8 @@ way and added to this table.
        lattice and settings, and an own check holds the mean insertion delay
        at SS and FF within 10 ps of 1.1's.
      - ``own_clock_insertion`` against 246.9 ps (SS) and 144.2 ps (FF),
-       measured on 1.1's layout; it fails with 100 fF on the clock's root
-       net (``make own_checks_faults``)
+       measured on 1.1's layout of run 013 (runs/016); it fails with 100 fF
+       on the clock's root net (``make own_checks_faults``)
    * - G3
      - serious
      - A pipeline stage between ingress and the output FIFO lengthens the
@@ -344,14 +345,16 @@ way and added to this table.
        on a copy with 19 FIFO entries and credits, whose bench still passes
    * - G4
      - serious
-     - 1.1's layout fills 64.7% of the core against the 65% limit, about
-       50 um2 of headroom, and the plan counted SLVT as an area cost. A few
-       hundred upsized cells or one FIFO entry (about 74 um2) overruns it.
+     - 1.1's layout of run 013 fills 64.7% of the core against the 65%
+       limit, about 50 um2 of headroom, and the plan counted SLVT as an area
+       cost. A few hundred upsized cells or one FIFO entry (about 74 um2)
+       overruns it.
      - The Vt swap comes first (same footprints), 65% is held as a hard
        limit, and area is recovered before anything is added. The first
-       grade layout filled 65.2%, of which 568 um2 were hold buffers, three
-       quarters of them ahead of scan inputs. The kit's HB delay cells, freed
-       for hold repair only, brought it to 64.2%.
+       grade layout (runs/016, trial 1) filled 65.2%, of which 568 um2 were
+       hold buffers, three quarters of them ahead of scan inputs. The kit's
+       HB delay cells, freed for hold repair only, brought it to 64.2%
+       (trial 3).
      - ``own_utilization`` on the grade's layout; the area ledger in
        runs/016
    * - G5
@@ -388,7 +391,8 @@ way and added to this table.
    * - P2
      - serious
      - A leakage goal reached only by reverting SLVT cells cannot be met,
-       because 0.033 of 1.2's 0.057 mW is in the flip-flops, all LVT.
+       because 0.033 of 1.2's 0.057 mW (run 017) is in the flip-flops, all
+       LVT.
      - After the tree, every LVT register whose timed pins keep 50 ps of
        setup slack at SS is swapped to RVT (12,020 of 12,693). SLVT and LVT
        logic with 60 ps moves one Vt up and logic with 250 ps drops one size,
@@ -481,7 +485,7 @@ way and added to this table.
        pin order or outline, so an unchanged LEF rests on nothing.
      - ``keep = ["base_layers", "ports", "pins", "pin_order", "outline"]``
        against 1.3's routed DEF, and the LEF is compared with 1.3's.
-     - Sign-off's frozen check on 1.4 (5 of 5); ``make metal_lef``
+     - Sign-off's frozen check on 1.4 (5 of 5, runs/024); ``make metal_lef``
    * - T6
      - minor
      - Entry bits 123 and 124 were constants that synthesis folded into the
@@ -494,11 +498,11 @@ way and added to this table.
        equiv check proves both registers
    * - T7
      - minor
-     - Each sign-off run draws 40 of 198 DRC windows, and the new metal is
-       all that the new masks hold.
-     - The windows that hold a wire of a touched net (63) are listed by
-       ``scripts/drc_windows.py --eco-list``, and four seeds beside the
-       release run's own draw cover them.
+     - Each sign-off run draws 40 of 198 DRC windows (runs/011), and the new
+       metal is all that the new masks hold.
+     - The windows that hold a wire of a touched net (63 in runs/026) are
+       listed by ``scripts/drc_windows.py --eco-list``, and four seeds beside
+       the release run's own draw cover them.
      - ``make metal_drc_coverage`` (runs/026)
    * - D1
      - serious
@@ -523,8 +527,9 @@ way and added to this table.
        not depend on the lanes, so the die at 52% came within 20 to 130 um2
        of the first cap.
      - The outline is derived from the derivative's own synthesized netlist
-       (6,911.9 um2): a 146.556 x 90.72 um core and a 150.876 x 95.04 um die
-       (14,339 um2), under the locked cap of 14,600 um2.
+       (6,911.9 um2, runs/027): a 146.556 x 90.72 um core and a
+       150.876 x 95.04 um die (14,339 um2), under the locked cap of
+       14,600 um2.
      - Sign-off's goal ``die_area_um2``; the own utilization check at freeze
        and in the layout
    * - D3

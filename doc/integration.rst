@@ -20,7 +20,8 @@ Revision 2
 ----------
 
 Release 1.1 is revision 2 of the block, made as an ECO on the routed
-database of release 1.0. For a chip team it changes the following:
+database of release 1.0. The figures here come from run 013, its release
+run. For a chip team it changes the following:
 
 * The status packet's rejected and gated counts are 32 bits and wrap. The low
   halves stay in beat 0 bits [79:64] and [95:80], the high halves are in beat
@@ -68,8 +69,9 @@ Release 1.2 is revision 2 laid out anew for 1.25 GHz (800 ps) at SS, and it
 drops into the slot of the 1.125 GHz block. Its function, ports, pins, pin
 order, outline, bumps, feed points, SRAMs, scan ports and 16 chains are those
 of release 1.1, and sign-off's frozen check holds its ports, pins, pin order
-and outline against release 1.0's routed database. For a chip team it changes
-the following:
+and outline against release 1.0's routed database. The figures here come from
+run 017, the release run of 1.2, unless they name another run. For a chip team
+it changes the following:
 
 * The Liberty models, at 800 ps, with new arcs at every corner. The table
   below gives the port timing of both releases.
@@ -111,7 +113,9 @@ and 144.2 ps for 1.1, and it fails if either moves by more than 10 ps.
 The port timing below is the block's own, from an ideal edge at the ``clk``
 pin with the extracted wires, as the models carry it. An input must arrive
 after the least time, for hold at FF, and before the latest, for setup at SS.
-An output changes no earlier and no later than the times given.
+An output changes no earlier and no later than the times given. The columns
+come from the views of run 017 (1.1 and 1.2), of runs/020, run C (1.3, whose
+layout run 021 rebuilt), of run 025 (1.4) and of runs/029 (1.5).
 
 .. include:: port_timing.rst
 
@@ -127,8 +131,9 @@ leakage and with spare cells for metal-only fixes. It is the same drop-in as
 1.2: function, ports, pins, pin order, outline, bumps and feed points, SRAMs,
 scan ports and 16 chains are unchanged, sign-off's frozen check holds ports,
 pins, pin order and outline against 1.0's routed database, and the mean clock
-insertion delay stays within 4 ps of 1.1's. For a chip team it changes the
-following:
+insertion delay stays within 4 ps of 1.1's. The figures here come from run
+021, the release run of 1.3, unless they name another run. For a chip team it
+changes the following:
 
 * The Liberty models, at 800 ps. Most flip-flops are now RVT, so clock to
   output is a few ps longer at the stream outputs (see the port timing table)
@@ -174,8 +179,9 @@ an island centre (``own_spare_distance``).
 
 Every output is open. The spare flip-flops are clocked by the core clock, so
 every register pin of the block is clocked, and they stay out of the scan
-chains. They cost about 0.1 mW on the virus. The spares and their tie nets are
-marked dont_touch in the database, so no repair changes them.
+chains. They cost about 0.1 mW on the virus (runs/020, run C). The spares
+and their tie nets are marked dont_touch in the database, so no repair
+changes them.
 
 A metal-only fix takes the spare cells it needs from the islands nearest the
 change, lifts the dont_touch of those cells and of the tie nets it cuts, moves
@@ -224,8 +230,10 @@ The views are built by ``make metal_views`` into ``build/1g25m/flow/views``.
 
 Every other layer, M1, V0, M8, M9 and every base layer among them, is the
 same as 1.3's. The fix routed its nets on M2 to M7, the layers 1.3 was
-routed on. A later fix that must save masks can confine its new wires to
-fewer layers, at the cost of longer detours on the lower metals.
+routed on. The shape counts of every layer that differs, from run 025, are
+in ``doc/gds_layers_1_4.rst``. A later fix that must save masks can confine
+its new wires to fewer layers, at the cost of longer detours on the lower
+metals.
 
 Spare cells after the fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -271,7 +279,7 @@ unused flip-flop, an unused NAND2, NOR2, AOI22 or OAI22, and an unused
 inverter or buffer within 19.8 um (``own_spare_use``). Island ``r3c2`` keeps
 only ``ff1``, ``inv1``, ``buf0``, ``buf1``, ``aoi0`` and ``xor0``. The
 inventory of every spare, used or left, with each island's centre, is
-``doc/spare_inventory_1_4.csv``, written by the spare check.
+``doc/spare_inventory_1_4.csv``, written by the spare check of run 025.
 
 Test coverage of the fix
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -315,8 +323,8 @@ chip team it differs from 1.4 as follows:
    :header-rows: 1
 
    * - Item
-     - Release 1.4
-     - Release 1.5
+     - Release 1.4 (run 025)
+     - Release 1.5 (runs/029)
    * - Rate
      - one beat a cycle at 800 ps
      - one beat every two cycles at 889 ps; ``s_axis_tready`` is low in the
@@ -359,9 +367,10 @@ driver that paces its fetch engine by ``s_axis_tready`` needs no change.
 The views are built by ``make lane2_views`` into ``build/2lane/flow/views``:
 GDS, LEF, Liberty models at SS, TT and FF, the netlists, SPEF per corner,
 the SDC of each mode (func, shift, bist) and the scan chain file. The pin
-table is ``doc/pin_table_2lane.rst``, and the port timing is the 1.5 column
-of the table under Speed grade 1.25 GHz. The stream budgets are 355 ps in
-and 400 ps out from the mean clock arrival, as in 1.0.
+table, from the final DEF of runs/029, is ``doc/pin_table_2lane.rst``, and
+the port timing is the 1.5 column of the table under Speed grade 1.25 GHz.
+The stream budgets are 355 ps in and 400 ps out from the mean clock arrival,
+as in 1.0.
 
 .. list-table:: Bumps and currents of the derivative (runs/029, virus workload)
    :header-rows: 1
@@ -422,14 +431,14 @@ and 400 ps out from the mean clock arrival, as in 1.0.
      - 15.08 mA
 
 Each rail carries 56.6 mA at the virus power. The feed points are listed in
-``signoff/guillemot_dfu_2lane.bumps.toml``, the IR map is
-``doc/images/ir_map_1_5.png`` and the worst 20 instances of each rail are in
-``doc/ir/worst_instances_1_5.csv``.
+``signoff/guillemot_dfu_2lane.bumps.toml``. The IR map of runs/029 is
+``doc/images/ir_map_1_5.png``, and the worst 20 instances of each rail in that
+run are in ``doc/ir/worst_instances_1_5.csv``.
 
 Every standard cell lies within 16.7 um of a complete spare island (7 x 3
 islands about 20.9 x 18.7 um apart below the SRAMs, and one in each SRAM
-channel). The inventory is ``doc/spare_inventory_1_5.csv``. A metal fix on
-the derivative starts from its routed database
+channel). The inventory, from runs/029, is ``doc/spare_inventory_1_5.csv``.
+A metal fix on the derivative starts from its routed database
 (``build/2lane/flow/results/6_final.odb``) as Starting the next metal fix
 describes for 1.4.
 
@@ -722,6 +731,12 @@ rail against the block's limit of 2.4% at that power. That limit is 3% at
 levels, so whatever the package and the chip lose before the bumps comes on
 top, and your chip budget must hold the block's 3% as part of its own.
 
+The worst 20 instances of each rail are listed in ``doc/ir/`` for each
+release: ``worst_instances.csv`` from run 010, ``worst_instances_1_1.csv`` and
+``worst_instances_1_2.csv`` from run 017, ``worst_instances_1_3.csv`` from run
+021, ``worst_instances_1_4.csv`` from run 025 and ``worst_instances_1_5.csv``
+from runs/029.
+
 Test
 ----
 
@@ -741,10 +756,10 @@ synchronizer are not on the chains.
 ``scan_in`` and ``scan_out`` ports,
 its length and its flip-flops in shift order. The chains of release 1.0
 (run 010) hold 787 or 788 flip-flops, and those of releases 1.1, 1.2 and 1.3
-hold 789 or 790 (``make eco_views``, ``make grade_views`` and ``make
-recovery_views`` write them into their own folders). In release 1.3 the
-flops of each clock leaf are consecutive, and the file also counts the 72
-spare flip-flops, which are on no chain.
+(runs 013, 017 and 021) hold 789 or 790 (``make eco_views``, ``make
+grade_views`` and ``make recovery_views`` write them into their own folders).
+In release 1.3 the flops of each clock leaf are consecutive, and the file also
+counts the 72 spare flip-flops, which are on no chain (run 021).
 
 Memory test and TAP
 ~~~~~~~~~~~~~~~~~~~
@@ -907,7 +922,8 @@ Known limitations
   proof of each hand-off netlist against its RTL leaves it free, which is how
   the fault of the 1.1 views of run 013 was found (Correction to the
   revision 2 views).
-* The grade's hold slack at FF is +2.8 ps inside the block (1.3: +7.6 ps).
+* The grade's hold slack at FF is +2.8 ps inside the block (run 017; 1.3:
+  +7.6 ps, run 021).
   Flat timing at the top can read hold inside a block a few ps worse than the
   block alone, so time the grade flat before tape-out.
 * Open items of the sign-off are listed in Release notes, Open items.

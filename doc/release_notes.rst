@@ -94,7 +94,8 @@ where 1.3 put it, and only M2 to M7 and V1 to V6 differ from 1.3's GDS. It was
 signed off by run 025 in the run table: ``make signoff`` from a clean checkout
 of commit c9c2148 with an empty build folder, which also rebuilt and signed off
 releases 1.0 to 1.3. ``signoff run signoff/guillemot_dfu_1g25m.toml --release``
-printed ``SIGNOFF PASS`` with the pending list empty.
+printed ``SIGNOFF PASS`` with the pending list empty. Its figures below come from that run unless
+they name another.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +127,7 @@ printed ``SIGNOFF PASS`` with the pending list empty.
 The views of release 1.4 are built by ``make metal_views`` into
 ``build/1g25m/flow/views``, as listed in Integration notes, Revision 3 as a
 metal fix. The spare inventory after the fix is
-``doc/spare_inventory_1_4.csv``. Every DRC window that holds a net of the
+``doc/spare_inventory_1_4.csv`` (run 025). Every DRC window that holds a net of the
 fix was checked by the release run's draw and four more (runs/026).
 
 Pictures of release 1.4
@@ -168,7 +169,8 @@ no patch, and it is the same drop-in as 1.2. It was signed off by run 021 in
 the run table: ``make signoff`` from a clean checkout of commit f94e609 with
 an empty build folder, which also rebuilt and signed off releases 1.0, 1.1
 and 1.2. ``signoff run signoff/guillemot_dfu_1g25r.toml --release`` printed
-``SIGNOFF PASS`` with the pending list empty.
+``SIGNOFF PASS`` with the pending list empty. Its figures below come from that run unless
+they name another.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +199,7 @@ and 1.2. ``signoff run signoff/guillemot_dfu_1g25r.toml --release`` printed
        the chains
    * - Timing
      - setup +17.7 ps at SS and hold +7.6 ps at FF in every mode; no path
-       class under +17 ps
+       class under +17 ps (path classes of runs/020, run C, the same layout)
    * - Liberty models and mode SDC
      - new models at 800 ps; the mean clock insertion delay is 3.5 ps later
        than 1.1's at SS and 1.7 ps at FF
@@ -254,7 +256,8 @@ Release 1.2 is a 1.25 GHz speed grade of revision 2: the same function (IDCODE
 signed off by run 017 in the run table: ``make signoff`` from a clean checkout
 of commit dda79ec with an empty build folder, which also rebuilt and signed off
 releases 1.0 and 1.1. ``signoff run signoff/guillemot_dfu_1g25.toml --release``
-printed ``SIGNOFF PASS`` with the pending list empty.
+printed ``SIGNOFF PASS`` with the pending list empty. Its figures below come from that run unless
+they name another.
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +330,7 @@ bits were cleared while the rest of the core was not (runs/015). The ECO
 stage matched nets with ``test_mode`` held low, which sign-off's equiv and rtl
 checks also hold. It now leaves ``test_mode`` free. The corrected ECO added
 786 cells, removed 439, resized 27 and moved 18 of the 1.0
-layout, as sign-off's frozen check counts them (the ECO stage's own log says
+layout, as sign-off's frozen check counts them in run 017 (the ECO stage's own log says
 784 added, because it counts only cells of the LEF class CORE and leaves out
 the patch's two tie cells), its netlist is proved equal to the patched RTL with ``test_mode``
 free, and ``make eco_test_mode_reset`` checks the case at the ports. Run 017
@@ -343,7 +346,8 @@ database of release 1.0 and signed off by run 013 in the run table: ``make
 signoff`` from a clean checkout of commit 62c5c24 with an empty build folder,
 which rebuilt and signed off release 1.0, then applied the ECO and signed it
 off. ``signoff run signoff/guillemot_dfu_eco.toml --release`` printed
-``SIGNOFF PASS`` with the pending list empty.
+``SIGNOFF PASS`` with the pending list empty. Its figures below come from that run unless
+they name another.
 
 .. list-table::
    :header-rows: 1
@@ -362,8 +366,9 @@ off. ``signoff run signoff/guillemot_dfu_eco.toml --release`` printed
 
 Ports, pins, outline, power grid, budgets, latency and throughput are those
 of release 1.0. The ECO added 790 cells, removed 439, resized 28 and moved 18
-of the 1.0 layout, and routed 2,435 nets again (sign-off's frozen check
-against the 1.0 database). Every DRC window of both layouts was checked by
+of the 1.0 layout, and routed 2,438 nets again (sign-off's frozen check
+against the 1.0 database in run 013; the development run of runs/012 routed
+2,435). Every DRC window of both layouts was checked by
 extra sign-off draws (runs/011).
 
 The views of release 1.1 are built by ``make eco_views`` into
@@ -413,7 +418,8 @@ freeze (173.772 x 108.0 um die). It was signed off from commit
 1e310fa by run 010 in the run table, ``make signoff`` from a clean checkout
 with an empty build folder, whose ``signoff run --release`` printed
 ``SIGNOFF PASS`` with the pending list empty, and whose own checks and view
-read-back all passed.
+read-back all passed. Its figures below come from that run unless
+they name another.
 
 Compared with the layout of run 005, it contains the following changes.
 
@@ -454,7 +460,8 @@ Pictures
 --------
 
 The README shows the routed layout again at 128 colours
-(``doc/images/layout_readme.png``, ``make readme_picture``).
+(``doc/images/layout_readme.png``, ``make readme_picture`` on run 032's
+final DEF, which is run 010's byte for byte).
 
 .. figure:: images/layout.png
    :width: 800
@@ -490,7 +497,7 @@ open outside the sign-off, each with its reason.
   figure that rests on its timing is an estimate, and its layout is its LEF
   abstract.
 * The closure changes to the RTL took the synthesized area to 53.0% of the
-  frozen core, which was sized from the frozen netlist at 51.9%; the layout
+  frozen core (runs/009), which was sized from the frozen netlist at 51.9%; the layout
   holds 64.5% of the core, under the 65% that the flow allows.
 
 Make targets

@@ -759,9 +759,9 @@ layout uses the tree builder's own tree with a 60 ps skew bound and its
 non-default rule on the root nets. The SRAM clock pins hang on buffers of
 their own, fed from measured tree nets, and arrive 5 ps late to 30 ps early
 against the registers. Leaf clusters of up to 64 sinks gave the fewest clock
-cells (455 against 1,465 at 40 sinks), but registers behind different gates
-sit mixed, so the clusters stay small and the worst window holds 13 clock
-cells, above the limit of four.
+cells (455 against 1,465 at 40 sinks, run 005), but registers behind
+different gates sit mixed, so the clusters stay small and the worst window of
+run 005 holds 13 clock cells, above the limit of four.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -827,7 +827,8 @@ about 1.6:1.
    * - Item
      - Value
    * - Synthesized area
-     - 9,110.9 um2 (44,768 cells, 12,235 registers; SRAMs at their Liberty area)
+     - 9,110.9 um2 (44,768 cells, 12,235 registers; SRAMs at their Liberty
+       area), synthesis of run 005
    * - Core
      - 169.452 x 103.68 um, 17,568.8 um2, 1.63:1, 51.9% utilization
    * - Die
@@ -1001,7 +1002,7 @@ Estimate and goals
 
 The ECO's goals are on the figures that sign-off's frozen check reports
 against the 1.0 database. The estimate counts the cells of the patch script
-and allows for the repair.
+in the development trials of runs/012 and allows for the repair.
 
 .. list-table:: ECO estimate and goals
    :header-rows: 1
@@ -1044,6 +1045,8 @@ specification's, so only the core period changes. The grade builds in
 (``flow/1g25/config.mk``), constraints (``constraints/1g25``), design file
 (``1g25/design.json``) and sign-off configuration
 (``signoff/guillemot_dfu_1g25.toml``). Releases 1.0 and 1.1 keep their files.
+Figures of release 1.1 in this section come from run 013, and those of the
+grade from run 017, unless they name another run.
 
 Constraints
 ~~~~~~~~~~~
@@ -1098,11 +1101,12 @@ entry and credit with it (G3).
 Release 1.1 at 800 ps
 ~~~~~~~~~~~~~~~~~~~~~
 
-The routed 1.1 database was timed against the grade's functional constraints
-with its sign-off parasitics at SS (``scripts/path_classes.tcl``, the worst
-path to each of 26,534 endpoints, sorted by class).
+The routed 1.1 database of run 013 was timed against the grade's functional
+constraints with its sign-off parasitics at SS before the grade's first
+layout (runs/016, ``scripts/path_classes.tcl``, the worst path to each of
+26,534 endpoints, sorted by class).
 
-.. list-table:: Release 1.1 setup slack by path class at SS
+.. list-table:: Release 1.1 setup slack by path class at SS (runs/016, layout of run 013)
    :header-rows: 1
 
    * - Class
@@ -1176,10 +1180,10 @@ Area ledger
 
 1.1's layout fills 64.7% of the core (11,367 um2 of cells, taps and SRAMs)
 against the 65% limit, about 50 um2 of headroom (G4). The grade's synthesis at
-800 ps gives 9,358.1 um2 (45,246 cells), 67.1 um2 more than revision 2's
-synthesis at 889 ps (9,291.0 um2, 45,966 cells), before any layout repair. The
-ledger in the grade's run records counts what each repair adds and
-what downsizing returns. A Vt swap moves no area. An upsizing is paid for by
+800 ps gives 9,358.1 um2 (45,246 cells, runs/016), 67.1 um2 more than revision
+2's synthesis at 889 ps (9,291.0 um2, 45,966 cells), before any layout repair.
+The ledger in the grade's run records counts what each repair adds and what
+downsizing returns. A Vt swap moves no area. An upsizing is paid for by
 downsizing elsewhere, and a FIFO entry (about 74 um2 with its credit) would
 need recovered area first. If the rows cannot hold the repaired design, the
 cause is found before any change to the floorplan, and the outline does not
@@ -1191,20 +1195,20 @@ Outcome
 The grade met 800 ps without an RTL change, so its RTL is revision 2's and
 its latency stays at 19 cycles. The repair swapped 2.9% of the cells to SLVT
 and closed every class. The worst path is in the lane datapath at +23.7 ps,
-and the combine loop keeps +67.3 ps at sign-off, on a path that starts at the
-result register rather than at an SRAM. Its paths from the SRAM outputs kept
-+69.3 ps after placement (runs/016).
+and the combine loop keeps +67.3 ps at sign-off (runs/016, trial 3), on a
+path that starts at the result register rather than at an SRAM. Its paths
+from the SRAM outputs kept +69.3 ps after placement (runs/016).
 
-Two estimates were missed at the first layout. The hold repair, not the setup
-repair, filled the rows: 7,083 hold buffers (568 um2) took the core to 65.2%.
-The kit's HB delay cells, freed for hold repair only, brought it to 64.2%. The
-drop reached 2.60% on VDD at 61.9 mW, about the estimated 2.5%, but the worst
-instances were the clock cells on their lattice and the SRAM clock buffers,
-where the M2 rails run 5.4 um between M5 vias. M5 straps every 2.7 um outside
-the south band took it to 1.96% on VDD and 2.16% on VSS at 61.0 mW, and an
-added strap that would cover a stream pin's M5 track stops at the band's top.
-No power recovery was needed. The mean clock insertion delay stays within
-4 ps of 1.1's at SS and FF.
+Two estimates were missed at the first layout (runs/016, trial 1). The hold
+repair, not the setup repair, filled the rows: 7,083 hold buffers (568 um2) of
+trial 1 took the core to 65.2%. The kit's HB delay cells, freed for hold
+repair only, brought it to 64.2%. The drop of trial 1 reached 2.60% on VDD at
+61.9 mW, about the estimated 2.5%, but the worst instances were the clock
+cells on their lattice and the SRAM clock buffers, where the M2 rails run 5.4
+um between M5 vias. M5 straps every 2.7 um outside the south band took it to
+1.96% on VDD and 2.16% on VSS at 61.0 mW, and an added strap that would cover
+a stream pin's M5 track stops at the band's top. No power recovery was needed.
+The mean clock insertion delay stays within 4 ps of 1.1's at SS and FF.
 
 .. list-table:: The grade against its estimates
    :header-rows: 1
@@ -1213,17 +1217,17 @@ No power recovery was needed. The mean clock insertion delay stays within
      - Estimate
      - Outcome (run 017)
    * - Worst setup slack at SS
-     - 286 endpoints to repair, worst -63.3 ps before repair
+     - 286 endpoints to repair, worst -63.3 ps before repair (runs/016)
      - +23.7 ps
    * - Combine loop at SS
-     - about 415 ps for logic, -13.4 ps before repair
-     - +67.3 ps
+     - about 415 ps for logic, -13.4 ps before repair (runs/016)
+     - +67.3 ps (runs/016, trial 3)
    * - Virus power
      - 61 to 63 mW and the SLVT leakage
      - 61.0 mW
    * - IR drop at the virus power
      - about 2.5% on 1.0's grid
-     - 2.60% on 1.0's grid, 1.96% on the grade's
+     - 2.60% on 1.0's grid (runs/016, trial 1), 1.96% on the grade's
    * - Utilization
      - 64.7% and the repair's growth
      - 64.2%
@@ -1244,7 +1248,8 @@ outline, ports, pin positions and order, bumps and feed points, scan ports and
 ``build/1g25r`` from ``1g25r/release.mk`` with its own flow settings
 (``flow/1g25r/config.mk``), reads ``constraints/1g25`` unchanged, and is signed
 off with ``signoff/guillemot_dfu_1g25r.toml``. Releases 1.0, 1.1 and 1.2 keep
-their files and rebuild byte for byte.
+their files and rebuild byte for byte. Figures of 1.2 in this section come
+from run 017 unless they are marked as estimates or name another run.
 
 Where the area and power are
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1413,13 +1418,14 @@ that the power estimate does not count (P5).
 Outcome
 ~~~~~~~
 
-Every goal was met on the first layout, and the third (runs/020, run C) is
-the release. Two changes were made after the first layout: each ``scan_out``
-gets a buffer of its own after the restitch, and the scripted logic recovery
-stands in for the layout tool's, which changed no cell. The walk through each
-leaf was then shortened. The margins of the scripted recovery (60 ps for a Vt
-move, 250 ps for a size step) were set by trials on the first layout's
-database, after the goals.
+Every goal was met on the first layout, and the third (runs/020, run C) is the
+release. Figures of 1.3 here come from run C, whose layout run 021 rebuilt
+byte for byte, unless they name another run. Two changes were made after the
+first layout: each ``scan_out`` gets a buffer of its own after the restitch,
+and the scripted logic recovery stands in for the layout tool's, which changed
+no cell. The walk through each leaf was then shortened. The margins of the
+scripted recovery (60 ps for a Vt move, 250 ps for a size step) were set by
+trials on the first layout's database, after the goals.
 
 .. list-table:: Release 1.3 against its estimates and goals (runs/020, run C)
    :header-rows: 1
@@ -1453,14 +1459,14 @@ database, after the goals.
      - every unit within about 20 um
      - 36, all complete, 19.8 um worst
 
-The ledger closed mainly on the hold cells, which fell from 416.9 to
-68.1 um2. The RVT registers' longer clock to output helps hold on every scan
-link, so fewer links needed a hold cell than estimated. Downsizing at a
-margin that kept the worst slack gave about 19 um2 rather than 40. The scan
-link wire grew from 20.5 to 27.0 mm, since the flops of one leaf lie among
-those of other leaves and gates; its power is inside the virus figure, and
-the total wire length equals 1.2's. The mean clock insertion delay is 3.5 ps
-later than 1.1's at SS and 1.7 ps at FF.
+The ledger closed mainly on the hold cells, which fell from 416.9 to 68.1 um2.
+The RVT registers' longer clock to output helps hold on every scan link, so
+fewer links needed a hold cell than estimated. Downsizing at a margin that
+kept the worst slack gave about 19 um2 rather than 40 (runs/020, run B). The
+scan link wire grew from 20.5 to 27.0 mm (runs/020), since the flops of one
+leaf lie among those of other leaves and gates; its power is inside the virus
+figure, and the total wire length equals 1.2's. The mean clock insertion delay
+is 3.5 ps later than 1.1's at SS and 1.7 ps at FF.
 
 Revision 3 as a metal-only ECO (release 1.4)
 --------------------------------------------
@@ -1633,7 +1639,8 @@ for spare buffers that a slew or hold fix could need.
 Outcome
 ~~~~~~~
 
-The second ECO layout is the release (runs/024). The first routed only its 47
+The second ECO layout is the release, and the figures here come from
+runs/024 unless they name run 025. The first routed only its 47
 nets, but its router moved 17 neighbouring wires, four clock branches among
 them, and the two decode NAND2s loaded ``accepted``, which starts the table
 write's critical path, so the flow's report read setup -21.1 ps and hold
@@ -1720,9 +1727,10 @@ swap is a miss of the requirement.
 Outline
 ~~~~~~~
 
-Synthesis of the derivative at 889 ps (``make lane2_synth``) gives 31,793
-cells, 8,583 of them registers, and 6,911.9 um2 with the SRAMs, 0.5% over the
-plan's estimate of 6,880 um2. The outline follows the requirements' rule:
+Synthesis of the derivative at 889 ps (``make lane2_synth``, runs/027) gives
+31,793 cells, 8,583 of them registers, and 6,911.9 um2 with the SRAMs, 0.5%
+over the plan's estimate of 6,880 um2. The outline follows the requirements'
+rule:
 
 .. list-table:: Outline derivation
    :header-rows: 1
@@ -1783,20 +1791,21 @@ track, where the router could not reach them without breaking M4 spacing
 
 Lane 0 lies in the west half under pairs 0 and 1 and lane 1 in the east half
 under pairs 2 and 3, each lane's accumulate logic in its pairs' channels. At
-two lanes the output FIFO and egress are the largest unit (about 12,700
-cells) and take the centre and east of the middle band, with ingress west of
-them above the stream pins. The power grid is 1.0's design (M1 and M2 rails,
-M5 straps at 5.4 um with every other M6 strap removed over the 12 um south
-band, M7 straps, M8 and M9 for power only), laid out by the same scripts on
-the new die, and the bumps' feed points (``signoff/guillemot_dfu_2lane.bumps.toml``)
-are written from the placed database by ``flow/bumps.py``.
+two lanes the output FIFO and egress are the largest unit (about 12,700 cells
+in runs/027) and take the centre and east of the middle band, with ingress
+west of them above the stream pins. The power grid is 1.0's design (M1 and M2
+rails, M5 straps at 5.4 um with every other M6 strap removed over the 12 um
+south band, M7 straps, M8 and M9 for power only), laid out by the same scripts
+on the new die, and the bumps' feed points
+(``signoff/guillemot_dfu_2lane.bumps.toml``) are written from the placed
+database by ``flow/bumps.py``.
 
 Estimates and goals
 ~~~~~~~~~~~~~~~~~~~
 
-The goals were set from the synthesized netlist and from releases 1.0 and 1.3
-before the first layout, and are sign-off goals in the derivative's
-configuration or limits in its own checks.
+The goals were set from the synthesized netlist (runs/027) and from releases
+1.0 and 1.3 (runs 010 and 021) before the first layout, and are sign-off goals
+in the derivative's configuration or limits in its own checks.
 
 .. list-table:: Derivative estimates and goals
    :header-rows: 1
@@ -1848,7 +1857,7 @@ the derivative's copy (design review D1). Each change below was made after a
 run of the unchanged testbench at two lanes failed on it, and the patch's
 header quotes each failing line.
 
-.. list-table:: Testbench changes of the derivative
+.. list-table:: Testbench changes of the derivative (runs/028)
    :header-rows: 1
 
    * - Change
@@ -1879,14 +1888,14 @@ header quotes each failing line.
      - mutant 104 (``dec_pixel`` inverted as the load condition of
        ``lane_tolerance``) passed every run; with the check it fails test=config
 
-No change touches the RTL, and the released testbench is unchanged. The
-twelve runs take about 2 s of simulation together, against sign-off's 40 s
-budget; the carry, status and virus runs about double in cycles. The
-throughput figure comes from the virus run, which crosses 20 tile
-boundaries, a table swap (the first tile after the configuration packet) and
-two status requests with the sink ready, each accepted beat two edges after
-the one before. It reads 2.00 on the RTL, on the synthesized netlist and on
-the final netlist, from every start of sign-off's gate-level runs.
+No change touches the RTL, and the released testbench is unchanged. The twelve
+runs take about 2 s of simulation together, against sign-off's 40 s budget;
+the carry, status and virus runs about double in cycles (runs/028). The
+throughput figure comes from the virus run, which crosses 20 tile boundaries,
+a table swap (the first tile after the configuration packet) and two status
+requests with the sink ready, each accepted beat two edges after the one
+before. It reads 2.00 on the RTL, on the synthesized netlist and on the final
+netlist, from every start of sign-off's gate-level runs (runs/029).
 
 The test-mode reset test's early-reset fault moves each count bit's reset
 pin. At two lanes synthesis gave ``rejected_count[7]`` a gate that reads the
@@ -1898,11 +1907,11 @@ Ready watch at two lanes
 
 At two lanes ``s_axis_tready`` must be low in exactly the cycle after each
 transfer and in no other cycle, through each frequency's output burst of a
-subframe-major tile (``make lane2_ready_watch``). A credit is out for about
-20 cycles and a grant comes every second cycle at most, so at most 10 of the
-12 FIFO entries are in use, and the FIFO has two entries of margin. The check
-therefore passes on a copy with 11 entries, and its faults sit at the
-boundary (``make lane2_ready_watch_fault``): 9 entries, or every credit
+subframe-major tile (``make lane2_ready_watch``). A credit is out for about 20
+cycles and a grant comes every second cycle at most, so at most 10 of the 12
+FIFO entries are in use, and the FIFO has two entries of margin. The check
+therefore passes on a copy with 11 entries (runs/028), and its faults sit at
+the boundary (``make lane2_ready_watch_fault``): 9 entries, or every credit
 returned 5 cycles late (design review D3).
 
 Outcome
@@ -1950,8 +1959,9 @@ the netlist, the constraints or a goal (runs/029).
 
 The cell area estimate applied 1.3's ratio of signed-off to synthesized area
 to the synthesized area with the SRAMs, whereas sign-off's cell area leaves
-the SRAMs out. Applied to the 4,710.4 um2 of standard cells alone, the same
-ratio (1.20) gives about 5,690 um2 with the spares, 1.4% under the outcome.
-The goal, written before the first layout, was not changed. The hold cells
-came out at 974 against about 660, 0.11 per register where 1.3 needed 0.08,
-inside the goal; where the extra hold cells sit was not traced.
+the SRAMs out. Applied to the 4,710.4 um2 of standard cells alone (runs/027),
+the same ratio (1.20) gives about 5,690 um2 with the spares, 1.4% under the
+outcome. The goal, written before the first layout, was not changed. The hold
+cells came out at 974 (runs/029) against about 660, 0.11 per register where
+1.3 needed 0.08 (run 021), inside the goal; where the extra hold cells sit was
+not traced.
