@@ -885,7 +885,8 @@ The outline, the die and the bumps stay as frozen above.
        its window, and the testbench reads only the ports.
 
 Synthesis of the changed RTL, by the same script and constraints as the frozen
-netlist, gives the figures below. The latest path is in the variance
+netlist, gives the figures below (a synthesis at commit d15aa1a, ahead of the
+run table's records). The latest path is in the variance
 multipliers in both, which these changes do not touch, so the worst slack
 moves only with their mapping. The slice, the monitor and ``gates_open`` meet
 the clock with 200 ps or more by the synthesis estimate, and
@@ -955,8 +956,8 @@ and the low three bits plus the step reaching eight, which equals the carry
 out of the 16-bit sum for a step of at most four. Two kit AND cells per high
 bit join the carry to the per-bit term. A first synthesis let the carry run
 through the ripple of the low half's sum and then along a ripple of the high
-bits, 800 ps past the clock on the layout, and the timing repair could not
-recover it. With the kit cells the carry reaches each high bit through one
+bits, 800 ps past the clock on a development layout that the run table does
+not record, and the timing repair could not recover it. With the kit cells the carry reaches each high bit through one
 gate.
 
 The counter is proved for every step of 0 to 4 from any state (Guillemot-DFU
