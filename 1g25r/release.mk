@@ -116,6 +116,16 @@ path_classes_1g25r:
 	  echo "== $$1"; grep "^path classes:" $(RECOVERY)/path_classes/$$1.log; \
 	done
 
+# Hold cells by path class, with the DEF and output folder movable as for lane2_hold_trace
+HOLD_TRACE_BUILD ?= $(CURDIR)/build
+RECOVERY_HOLD_TRACE = $(HOLD_TRACE_BUILD)/1g25r/hold_trace
+
+.PHONY: hold_trace_1g25r
+hold_trace_1g25r:
+	@mkdir -p $(RECOVERY_HOLD_TRACE)
+	python3 scripts/hold_trace.py --def $(or $(HOLD_TRACE_DEF),$(RECOVERY_RESULTS)/6_final.def) --label 1.3 \
+	  --csv $(RECOVERY_HOLD_TRACE)/classes.csv --cells $(RECOVERY_HOLD_TRACE)/cells.csv
+
 # DRC over every window of the recovery's layout: the default draws leave
 # windows 11, 17, 66 and 96, which seed 747 draws (runs/022)
 RECOVERY_DRC_SEEDS := 1 12063 25613 36818 90808 94640 122321 151197 157200 170399 171200 747

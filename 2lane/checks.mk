@@ -155,6 +155,31 @@ lane2_drc_coverage:
 	$(MAKE) --no-print-directory drc_coverage CONFIG=signoff/$(DESIGN)_2lane.toml RESULTS_DIR=$(LANE2_RESULTS) \
 	  SEEDS="$(LANE2_DRC_SEEDS)"
 
+# Hold cells by path class
+# HOLD_TRACE_DEF points the trace at another build's DEF, and HOLD_TRACE_BUILD
+# puts its output under another folder than build/
+HOLD_TRACE_BUILD ?= $(CURDIR)/build
+LANE2_HOLD_TRACE = $(HOLD_TRACE_BUILD)/2lane/hold_trace
+LANE2_HOLD_TRACE_DEF = $(or $(HOLD_TRACE_DEF),$(LANE2_RESULTS)/6_final.def)
+
+.PHONY: lane2_hold_trace lane2_hold_trace_fault
+
+lane2_hold_trace:
+	@mkdir -p $(LANE2_HOLD_TRACE)
+	python3 scripts/hold_trace.py --def $(LANE2_HOLD_TRACE_DEF) --label 1.5 \
+	  --csv $(LANE2_HOLD_TRACE)/classes.csv --cells $(LANE2_HOLD_TRACE)/cells.csv
+
+# Cut the first hold cell's output out of its net in a copy of the DEF. The
+# trace must stop on it with exit 2 instead of leaving the cell out.
+lane2_hold_trace_fault:
+	@mkdir -p $(LANE2_HOLD_TRACE)/fault
+	sed '0,/( hold[0-9]* Y )/s/( hold[0-9]* Y )//' $(LANE2_HOLD_TRACE_DEF) > $(LANE2_HOLD_TRACE)/fault/cut.def
+	@status=0; python3 scripts/hold_trace.py --def $(LANE2_HOLD_TRACE)/fault/cut.def \
+	  --csv $(LANE2_HOLD_TRACE)/fault/classes.csv > $(LANE2_HOLD_TRACE)/fault/cut.log 2>&1 || status=$$?; \
+	tail -1 $(LANE2_HOLD_TRACE)/fault/cut.log; \
+	if [ $$status -eq 2 ]; then echo "lane2_hold_trace_fault: cut output net shown"; \
+	else echo "lane2_hold_trace_fault: cut output net NOT shown (exit $$status)"; exit 1; fi
+
 # Sign-off
 # Rebuild to the views, run the whole sign-off, then every check above; the
 # target fails if any of them does

@@ -540,6 +540,8 @@ The targets below make one release's stages, views and checks alone.
      - release 1.5: revision 3's sources with ``LANES`` = 2 and the patches in ``2lane/``, laid out in its own outline into ``build/2lane/flow/``, its views and their read-back with the proof against the derivative's RTL
    * - ``make signoff_2lane``, ``make own_checks_2lane``, ``make own_checks_faults_2lane``, ``make lane2_ready_watch``, ``make lane2_ready_watch_fault``, ``make lane2_test_mode_reset``, ``make lane2_drc_coverage``, ``make lane2_pin_table``
      - release 1.5's sign-off with its own checks and their faults, the ready watch at two lanes with its faults at the boundary, the test-mode reset test, DRC draws over every window of its die, and its pin table
+   * - ``make lane2_hold_trace``, ``make lane2_hold_trace_fault``, ``make hold_trace_1g25r``
+     - the hold cells of release 1.5 and of 1.3 by path class and kind (runs/033), and the trace seen to stop on a hold cell with its output cut
    * - ``make formal_counter``, ``make formal_counter_fault``, ``make formal_mutants``
      - the proofs in ``tests/formal/``
    * - ``make drc_coverage``
