@@ -25,9 +25,9 @@ start unit, the end unit and the kind of end pin, with the units named as in
 stops the script with exit 2.
 
 The 1.5 DEF is the released one of run 030, byte for byte that of
-runs/029. It will be compared with run 032's DEF, which is expected to be
-byte for byte equal; that comparison is still to be made. The 1.3 DEF is
-release 1.3's from the same build folder. Both targets ran with
+runs/029, and the 1.3 DEF is release 1.3's from the same build folder. Run
+032's DEFs of both are byte for byte the same (runs/032), and the trace on
+them wrote the same class tables. Both targets ran with
 ``HOLD_TRACE_DEF`` set to those DEFs and ``HOLD_TRACE_BUILD`` set to a
 scratch folder outside the checkout::
 

@@ -397,6 +397,29 @@ SRAMs, in um2.
      - n/a
      - 0
      - n/a
+   * - 032
+     - b0333ad
+     - make signoff from a clean checkout, releases 1.0 to 1.5 in one
+       uninterrupted run (191 minutes, build folder 19.4 GB): SIGNOFF PASS
+       six times, every DEF and sign-off figure as run 030
+     - 36,040 placed (1.5)
+     - +21.5
+     - 0
+     - +6.8
+     - 3
+     - 0
+     - 5,773
+   * - 033
+     - b0333ad
+     - hold cells of release 1.5 and 1.3 by path class and kind, on the DEFs
+       of runs 030 and 032
+     - 974 hold cells (1.5)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 67.6 (hold cells)
 
 The cell counts of run 001 come from synthesis of the whole top with a
 clocks-and-ports constraint file and include the clock gates and SRAM wrappers.
