@@ -76,84 +76,70 @@ requirements' limits at 889 ps with the goals of its own section.
 
 ## Status
 
-Closed, for every release: its specification section, RTL or patch, model
-and testbench runs on the RTL and on the synthesized and final netlists,
-coverage and mutants, the layout to GDS with DRC and LVS, timing in every mode
-at SS, TT and FF, power and IR drop, the hand-off views and their read-back,
-the project's proof of the hand-off netlist with `test_mode` free, the own
-checks with each fault shown, and the release and integration notes. The
-design review's cases E1 to E5 (revision 2), G1 to G5 (the grade), P1 to P5
-(recovery), T1 to T7 (revision 3) and D1 to D4 (the derivative) each have
-their test or run. Run 032 signed off all six releases in one uninterrupted
-`make signoff`, and the signoff/pending list is empty.
+Closed, for every release: specification, RTL or patch, model and testbench
+runs on the RTL and both netlists, coverage and mutants, layout to GDS with
+DRC and LVS, timing in every mode and corner, power and IR drop, views and
+their read-back, the proof of the hand-off netlist with `test_mode` free, the
+own checks with each fault shown, the release and integration notes, and the
+design review's cases E1 to E5, G1 to G5, P1 to P5, T1 to T7 and D1 to D4.
+Run 032 signed off all six releases in one uninterrupted `make signoff`, and
+the pending list in `signoff/` is empty.
 
 Open, and not part of the sign-off:
 
 All releases
 - Sign-off's equiv and rtl checks hold `scan_en` and `test_mode` low, which
-  is how the test-mode fault of 1.1's first netlist passed them. The
-  project's proofs leave `test_mode` free and the test-mode reset tests check
-  the case at the ports, but no sign-off check covers it (runs/015).
-- Figures that rest on the SRAM's typical-only view (its clock-to-output and
-  pin timing) are estimates, as sign-off notes, and its GDS cell is empty.
+  let the test-mode fault of 1.1's first netlist pass; the project's proofs
+  and test-mode reset tests cover that case, but no sign-off check does
+  (runs/015).
+- Figures that rest on the SRAM's typical-only view are estimates, as
+  sign-off notes, and its GDS cell is empty.
 - The south pin order follows the specification; the neighbour's hardened
   abstract was not available to confirm it (design review, case S4).
-- The layouts at `LANES` = 4 hold about 57,000 placed cells (50,550 in 1.3
-  and 1.4) where the plan named about 47,000; only four lanes reach the rate
-  (runs/001).
+- At `LANES` = 4 the layouts hold about 57,000 placed cells (50,550 in 1.3
+  and 1.4) where the plan named about 47,000 (runs/001).
 
 Releases 1.0 and 1.1
-- Three mutants survive 1.0's bench; they are proved equivalent, survivor 96
-  by a written argument above ingress and lane 0 (runs/014). A high-half
-  toggle mutant of revision 2 survives the bench and only the counter proof
-  kills it (runs/012).
+- Three mutants survive 1.0's bench and are proved equivalent, survivor 96 by
+  a written argument above ingress and lane 0 (runs/014). A high-half toggle
+  mutant of revision 2 is killed only by the counter proof (runs/012).
 - The closure changes took the synthesized area to 53.0% of the frozen core
-  (runs/009), and the grade's synthesis at 800 ps to 53.5% (its floorplan
-  report in run 032); the core was sized from the frozen netlist at 51.9%
-  and does not grow.
-- The ECO's goals were written after development trials of the stage on the
-  1.0 database, not before its first run (runs/012).
+  (runs/009), and the grade's to 53.5% (run 032); the core was sized from
+  the frozen netlist at 51.9%.
+- The ECO's goals were written after development trials of the stage
+  (runs/012).
 
 Releases 1.2 and 1.3
-- The grade's hold slack is +2.8 ps at FF against +4.1 ps in 1.0, inside the
-  limit with its 8 ps uncertainty (runs/016).
-- On 1.2 the flow's power recovery stopped on the layout tool's multi-corner
-  power report and was not run again (runs/016). On 1.3 the layout tool's
-  recovery changed no cell, so a scripted pass stands in, with margins set by
-  trials after the goals were written (runs/020).
-- The open timer's estimate of the grade's placement read the variance
-  multipliers 65.9 ps short where the layout tool read +14.6 ps; the gap was
-  not traced (runs/016).
-- 1.3's scan link wire grew from 20.5 to 27.0 mm, because the flops of one
-  clock leaf lie among other leaves' (case P5, runs/020).
-- Spare flip-flops stay out of the scan chains, because sign-off's equivalence
-  check leaves a chained register with no RTL partner undecided (runs/019).
+- The grade's hold slack is +2.8 ps at FF against 1.0's +4.1 ps (runs/016).
+- The flow's power recovery stopped on 1.2, and the layout tool's changed no
+  cell on 1.3, so a scripted pass stands in, with margins set after the goals
+  were written (runs/016, runs/020).
+- The open timer read the grade's variance multipliers 65.9 ps short where
+  the layout tool read +14.6 ps; the gap was not traced (runs/016).
+- 1.3's scan link wire grew from 20.5 to 27.0 mm (case P5, runs/020), and the
+  spare flip-flops stay out of the chains, since sign-off's equivalence check
+  leaves a chained register with no RTL partner undecided (runs/019).
 
 Release 1.4
-- The flag's spare flip-flop is outside the chains, so scan leaves it, its
-  three next-state gates and the flag's input of bit 123's select untested
-  (integration notes, Test coverage of the fix).
-- The proof of the hand-off netlist passes only with that flip-flop given its
-  register's name in the proof's copy (runs/024).
+- The flag's spare flip-flop is outside the chains, so scan leaves it and its
+  next-state logic untested (integration notes, Test coverage of the fix).
+- The proof of the hand-off netlist passes only with that flip-flop under its
+  register's name (runs/024).
 - The reserved-beat cases run inside test=status, because sign-off allows a
-  bench twelve runs and the design file has twelve (runs/024).
-- The fix changes twelve masks (M2 to M7, V1 to V6); a fix held to fewer
-  layers would need fewer (runs/025).
+  bench twelve runs (runs/024).
+- The fix changes twelve masks, M2 to M7 and V1 to V6 (runs/025).
 
 Release 1.5
 - Four mutants survive at two lanes (93 to 96), none with an effect at the
-  ports that a test could find (runs/028).
-- Global route reported 3 tracks of M6 overflow above an SRAM pin edge, each
-  with free tracks; detailed routing closed there with no violation
-  (runs/027).
+  ports (runs/028).
+- Global route left 3 tracks of M6 overflow above an SRAM pin edge, with free
+  tracks; detailed routing closed clean (runs/027).
 - The cell area goal came from an estimate that counted the SRAMs, so it is
   looser than meant (specification, The two-lane derivative, Outcome).
-- Hold cells came out at 974 against an estimate of about 660. 407 start at
-  input ports, which two lanes keep, and most of the rest sit on short paths
-  between ingress clock leaves that arrive 13 to 18 ps apart; a later layout
-  can hold those arrivals together (runs/033).
-- There is no insertion-delay check, since 1.5 is not a drop-in; its own mean
-  insertion delay is in its models and the integration notes.
+- Hold cells came out at 974 against an estimate of about 660: 407 start at
+  input ports, which two lanes keep, and most of the rest sit between ingress
+  clock leaves that arrive 13 to 18 ps apart (runs/033).
+- There is no insertion-delay check, since 1.5 is not a drop-in.
 
 ## Tools
 
