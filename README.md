@@ -33,7 +33,10 @@ release notes, each with its run.
 Every column comes from run 032, `make signoff` on a clean checkout of commit
 b0333ad with an empty build folder: `signoff run --release` on each routed GDS
 and the own checks in `scripts/signoff/` on the same layouts. Cells that name
-another run come from it. Excerpts of the reports are in
+another run come from it. The commits after b0333ad change documents, run
+records, pictures' captions, the tools' README and log excerpts, and add the
+hold-cell trace and the build comparison with their make targets, none of
+which `make signoff` runs. Excerpts of the reports are in
 [runs/032_release_signoff.rst](runs/032_release_signoff.rst), and every run
 that decided something is in [runs/](runs/README.rst). The limits of 1.2 to 1.4
 are 1.0's with the core clock at 800 ps, 1.3 adds the recovery goals and 1.4
