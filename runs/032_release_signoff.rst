@@ -127,6 +127,15 @@ byte for byte as committed (209,299 bytes). The grade's floorplan report gives
 derivative's). The hold-cell trace of runs/033 gave the same classes on this
 run's DEFs of 1.3 and 1.5 as on run 030's.
 
+After the run
+-------------
+
+Commit cfd5813 took a message id out of a comment in ``flow/layer_rc.tcl``,
+which the final stage reads, so it came after run 032's commit. Release 1.0's
+layout was rebuilt from the clock tree at commit fe44e94 in this run's build
+folder (``make final``, 8 threads), and its final DEF is byte for byte run
+032's. The other releases read the same hook and were not rebuilt.
+
 Not done
 --------
 

@@ -36,7 +36,8 @@ and the own checks in `scripts/signoff/` on the same layouts. Cells that name
 another run come from it. The commits after b0333ad change documents, run
 records, pictures' captions, the tools' README and log excerpts, and add the
 hold-cell trace and the build comparison with their make targets, none of
-which `make signoff` runs. Excerpts of the reports are in
+which `make signoff` runs, and a comment in a layout hook; release 1.0 was
+rebuilt from its clock tree after that change to the same DEF (runs/032). Excerpts of the reports are in
 [runs/032_release_signoff.rst](runs/032_release_signoff.rst), and every run
 that decided something is in [runs/](runs/README.rst). The limits of 1.2 to 1.4
 are 1.0's with the core clock at 800 ps, 1.3 adds the recovery goals and 1.4
