@@ -748,7 +748,7 @@ The block has 16 scan chains of mux-D flip-flops, from ``scan_in[15:0]`` to
 shift. ``scan_en`` is also the test enable of every clock gate, so the gates
 are open while you shift and behave as in functional use during capture.
 Hold ``test_mode`` high in shift and capture to bypass the reset
-synchronizers. The TAP, the reset synchronizer and the first stage of every
+synchronizers. The TAP, the reset synchronizer and both stages of every
 synchronizer are not on the chains.
 
 ``make views`` writes the chains as traced from the final netlist into
@@ -774,8 +774,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register.
      - Data register
    * - IDCODE
      - 0001
-     - 32 bits, 0x2DF00001 in release 1.1 (0x1DF00001 in 1.0), selected by
-       Test-Logic-Reset
+     - 32 bits, 0x1DF00001 in release 1.0, 0x2DF00001 in 1.1 to 1.3 and
+       0x3DF00001 in 1.4 and 1.5, selected by Test-Logic-Reset
    * - MBIST_RUN
      - 0100
      - 1 bit, the test request, written in Update-DR
@@ -842,13 +842,14 @@ register each, selected by ``tdata[4:0]``.
    * - 18 to 31
      - ignored
 
-A beat with ``s_axis_tuser[1:0]`` = 2 requests a two-beat status packet,
-which leaves in order with the fused beats. The first beat counts pixel
-beats, fused beats, rejected and saturated subframes (32 bits each in release
-1.1, split over two fields) and configuration beats. The second gives the active tolerance and threshold, the shadow and
-swap state, the status revision (2 in release 1.1), the memory test state and fail mask, the address 17 control in
-bit 35, and in bit 36 whether every clock gate was enabled on every cycle
-since the previous status packet.
+A beat with ``s_axis_tuser[1:0]`` = 2 requests a two-beat status packet, which
+leaves in order with the fused beats. The first beat counts pixel beats, fused
+beats, rejected and saturated subframes (32 bits each from release 1.1 on,
+split over two fields) and configuration beats. The second gives the active
+tolerance and threshold, the shadow and swap state, the status revision (2 in
+releases 1.1 to 1.3, 3 in 1.4 and 1.5), the memory test state and fail mask,
+the address 17 control in bit 35, and in bit 36 whether every clock gate was
+enabled on every cycle since the previous status packet.
 
 Latency and throughput
 ----------------------

@@ -321,20 +321,24 @@ accepted up to 15 cycles after the request. Bit 36 is 1 when the enable of
 every clock gate, held open by ``gates_open`` or not, was high in every cycle
 from the assembly of the previous status packet (or from the end of reset) to
 the cycle before this packet's assembly. With ``gates_open`` at 1 and
-``m_axis_tready`` held high through the window it reads 1. In normal use
-without ``gates_open`` it reads 0, because the configuration table's gates
-open only for configuration beats.
+``m_axis_tready`` held high from the cycle before the window to its end it
+reads 1. In normal use without ``gates_open`` it reads 0, because the
+configuration table's gates open only for configuration beats.
 
 Flow control and throughput
 ---------------------------
 
 ``s_axis_tready`` comes from a register. At ``LANES`` = 2 the block takes at
 most one beat every two cycles, so ``tready`` is low in the cycle after each
-transfer. At ``LANES`` = 4 it can take one beat every cycle. The pipeline
-never stalls. Beats that produce output are admitted against credits for the
-output FIFO (12 beats at ``LANES`` = 2, 20 at ``LANES`` = 4), so with the sink
-ready the block sustains its full rate, and with the sink stalled ``tready``
-falls once the FIFO and the beats in flight fill it. ``tready`` is also low
+transfer. While credits remain it alternates high and low in every cycle,
+whether or not a beat is offered, so a beat offered when it is low is taken
+one cycle later. At ``LANES`` = 4 it can take one beat every cycle. The
+pipeline never stalls. Beats that produce output are admitted against credits
+for the output FIFO (12 beats at ``LANES`` = 2, 20 at ``LANES`` = 4), so with
+the sink ready the block sustains its full rate, and with the sink stalled
+``tready`` falls once the FIFO and the beats in flight fill it. At ``LANES`` =
+4 a status request among beats that all make output can cost one input cycle,
+because its packet takes two output cycles. ``tready`` is also low
 during the init sweep after reset and while the memory test owns the banks.
 
 ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast``
@@ -348,19 +352,24 @@ sink stalled the block holds the FIFO's entries and three more beats.
 
 The latency from the transfer of a last-subframe beat to the first cycle its
 fused beat is valid, with the sink ready and the FIFO empty, is 19 cycles.
-The limit is 22.
+The limit is 22. A status packet's first beat has the same latency from its
+request, and its second beat follows in the cycle after the first is taken.
 
 Memory test and TAP
 -------------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
-loads 0001. Test-Logic-Reset selects IDCODE.
+loads 0001. Test-Logic-Reset, entered through ``trst_n`` or ``tms``, selects
+IDCODE and sets the request low.
 
 ============ ====== ======== ===============================================
 Instruction  Code   DR width Data register
 ============ ====== ======== ===============================================
-IDCODE       0001   32       0x3DF00001 (version field, bits 31:28, is 3)
-MBIST_RUN    0100   1        the test request; Update-DR writes it
+IDCODE       0001   32       0x3DF00001 (version field, bits 31:28, is 3);
+                             bits 11:1 are zero, since no JEDEC
+                             manufacturer code is assigned
+MBIST_RUN    0100   1        the test request; Capture-DR loads it and
+                             Update-DR writes it
 MBIST_STATUS 0101   12       see below; read only
 BYPASS       1111   1        bypass; every unused code selects it too
 ============ ====== ======== ===============================================
@@ -385,17 +394,17 @@ when the next test starts and whenever the request is low, so ``trst_n`` at
 power-up leaves it clear. ``tdo`` is 0 outside Shift-IR and
 Shift-DR.
 
-A test starts on a rising edge of the request as seen by the core. The core
-then lets the open tile finish: it keeps accepting beats until it accepts a
-pixel beat with ``tlast``, or at once if no tile is open. It then holds
-``s_axis_tready`` low, waits until no accepted beat still has to reach the
-banks, and runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
-up r0) at speed on all eight banks in parallel, each read through the read
-port and each write through the write port. A bank fails if any read differs
-from the expected word. The test leaves every entry zero, sets done, passed
-and the fail mask, and gives the banks back to the stream. Fused beats in the
-output FIFO are not affected. A request that stays high does not start
-another test.
+A test starts on a rising edge of the request as seen by the core. A rising
+edge of the request while busy is set is ignored. The core lets the open tile
+finish: it keeps accepting beats until it accepts a pixel beat with ``tlast``,
+or at once if no tile is open. It then holds ``s_axis_tready`` low, waits
+until no accepted beat still has to reach the banks, and runs March C- (up w0;
+up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) at speed on all eight banks
+in parallel, each read through the read port and each write through the write
+port. A bank fails if any read differs from the expected word. The test leaves
+every entry zero, sets done, passed and the fail mask, and gives the banks
+back to the stream. Fused beats in the output FIFO are not affected. A request
+that stays high does not start another test.
 
 Resets
 ------
@@ -410,14 +419,14 @@ stage asserts after edge 3 and resets the rest of the core from edge 4 on. So
 no port accepts or offers a transfer while the logic behind it is in reset.
 Beats taken before ``s_axis_tready`` falls are lost with everything else in
 flight. Reset clears the pipeline, the output FIFO, both configuration copies
-and the counters, stops a memory test, and clears busy, done and the fail
-mask, so the TAP reports the test as aborted. The core leaves reset at the
-fourth edge after ``rst_n`` is sampled high. After release, the
-core writes zero to all 1,024 entries in 128 cycles and then raises
-``s_axis_tready``. With ``test_mode`` high the synchronizer is bypassed:
-``s_axis_tready`` and ``m_axis_tvalid`` are low from the first edge that
-samples ``rst_n`` low, and the core leaves reset at the first edge that
-samples it high.
+and the counters, stops a running memory test and clears busy, done and the
+fail mask. A test stopped while the request is high reads as aborted. After
+release, the core writes zero to all 1,024 entries in 128 cycles and then
+raises ``s_axis_tready``. Counting the first edge that samples ``rst_n`` high
+as edge 1, the core leaves reset at edge 4, and ``s_axis_tready`` rises at
+edge 132 (with ``test_mode`` high, at edges 1 and 129). With ``test_mode``
+high the synchronizer is bypassed, so ``s_axis_tready`` and ``m_axis_tvalid``
+are low from the first edge that samples ``rst_n`` low.
 
 ``trst_n`` clears the TAP asynchronously: Test-Logic-Reset, IDCODE selected,
 request low. ``tck`` may be stopped meanwhile. Keep ``trst_n`` low for at least

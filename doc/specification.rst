@@ -434,7 +434,7 @@ stay off the chains:
 
 * the TAP, which has its own clock and reset
 * the reset synchronizer
-* the first stage of every synchronizer
+* both stages of every synchronizer
 
 Clock gates are instantiated through one wrapper, ``dfu_clock_gate``, around
 the ASAP7 integrated clock gate (``u_icg``). ``scan_en`` drives the cell's test
