@@ -74,8 +74,10 @@ added to this table.
      - A test request held through a ``rst_n`` pulse was seen again after
        release, so the memory test restarted while the init sweep and then
        pixel beats used the banks.
-     - The test starts only on a rising edge of the synchronized request,
-       whose previous value resets to one. ``rst_n`` aborts a test and
+     - The test starts only on a rising edge of the synchronized request.
+       In reset its previous value holds a one and takes a zero, so a held
+       request starts no test and one raised in reset starts one after the
+       init sweep. ``rst_n`` aborts a test and
        MBIST_STATUS reports it. ``s_axis_tready`` stays low while the test
        owns the banks.
      - test=bist

@@ -778,7 +778,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register.
        0x3DF00001 in 1.4 and 1.5, selected by Test-Logic-Reset
    * - MBIST_RUN
      - 0100
-     - 1 bit, the test request, written in Update-DR
+     - 1 bit, the test request, written on the falling edge of ``tck`` in
+       Update-DR
    * - MBIST_STATUS
      - 0101
      - 12 bits, read only

@@ -359,8 +359,10 @@ Memory test and TAP
 -------------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
-loads 0001. Test-Logic-Reset, entered through ``trst_n`` or ``tms``, selects
-IDCODE and sets the request low.
+loads 0001. Update-IR and Update-DR write the instruction and the request on
+the falling edge of ``tck``, so ``tck`` can stop low in either state.
+Test-Logic-Reset, entered through ``trst_n`` or ``tms``, selects IDCODE and
+sets the request low.
 
 ============ ====== ======== ===============================================
 Instruction  Code   DR width Data register
@@ -395,16 +397,18 @@ power-up leaves it clear. ``tdo`` is 0 outside Shift-IR and
 Shift-DR.
 
 A test starts on a rising edge of the request as seen by the core. A rising
-edge of the request while busy is set is ignored. The core lets the open tile
-finish: it keeps accepting beats until it accepts a pixel beat with ``tlast``,
-or at once if no tile is open. It then holds ``s_axis_tready`` low, waits
-until no accepted beat still has to reach the banks, and runs March C- (up w0;
-up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) at speed on all eight banks
-in parallel, each read through the read port and each write through the write
-port. A bank fails if any read differs from the expected word. The test leaves
-every entry zero, sets done, passed and the fail mask, and gives the banks
-back to the stream. Fused beats in the output FIFO are not affected. A request
-that stays high does not start another test.
+edge while ``rst_n`` holds the core in reset counts too, and its test starts
+after the init sweep. A rising edge of the request while busy is set is
+ignored. The core lets the open tile finish: it keeps accepting beats until it
+accepts a pixel beat with ``tlast``, or at once if no tile is open. It then
+holds ``s_axis_tready`` low, waits until no accepted beat still has to reach
+the banks, and runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1
+w0; up r0) at speed on all eight banks in parallel, each read through the read
+port and each write through the write port. A bank fails if any read differs
+from the expected word. The test leaves every entry zero, sets done, passed
+and the fail mask, and gives the banks back to the stream. Fused beats in the
+output FIFO are not affected. A request that stays high, through a ``rst_n``
+pulse too, does not start another test.
 
 Resets
 ------

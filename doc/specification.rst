@@ -293,17 +293,19 @@ before it takes the banks (S2):
 Fused beats already in the output FIFO are not affected and leave as the
 sink takes them.
 
-The test starts only on a rising edge of the synchronized request, and the
-previous value of the request resets to one. A request that the TAP holds
-through a ``rst_n`` pulse therefore does not restart the test (R6). A
-``rst_n`` pulse during the test stops it and clears busy, done and the fail
-mask, and the init sweep then clears the banks. The aborted mark is set when
-the pulse comes while the request is still high, and it clears when the next
-test starts or whenever the request is low. ``trst_n`` at power-up lowers the
-request, so the mark has a known value from then on.
+The test starts only on a rising edge of the synchronized request. In reset
+the previous value of the request keeps a one and takes the request's zero, so
+a request that the TAP holds through a ``rst_n`` pulse does not restart the
+test (R6), and one that rises while ``rst_n`` is low starts it after the init
+sweep. A ``rst_n`` pulse during the test stops it and clears busy, done and
+the fail mask, and the init sweep then clears the banks. The aborted mark is
+set when the pulse comes while the request is still high, and it clears when
+the next test starts or whenever the request is low. ``trst_n`` at power-up
+lowers the request, so the mark has a known value from then on.
 
 The TAP follows IEEE 1149.1, so ``tdo`` changes on the falling edge of
-``tck``.
+``tck``, and Update-IR and Update-DR load the instruction and the request on
+the falling edge too.
 
 Clocks and resets
 -----------------
@@ -395,7 +397,7 @@ Clock-domain crossings
    * - test request
      - TAP to core
      - two-flop synchronizer, then a rising-edge detect whose previous value
-       resets to one
+       holds a one and takes a zero in reset
    * - busy, done, aborted
      - core to TAP
      - one two-flop synchronizer each

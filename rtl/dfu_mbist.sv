@@ -195,7 +195,7 @@ module dfu_mbist
     if (rst) begin
       check_valid <= 1'b0;
       check_value <= 1'b0;
-      request_prev <= 1'b1;
+      request_prev <= request_prev && request_sync;
     end else begin
       check_valid <= op_read;
       check_value <= op_value;

@@ -84,23 +84,25 @@ module dfu_tap
     end
   end
 
-  // shift and update the instruction
+  // shift the instruction
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift <= IR_CAPTURE;
-      instruction <= IR_IDCODE;
-    end else begin
-      if (state == CAPTURE_IR) begin
-        ir_shift <= IR_CAPTURE;
-      end else if (state == SHIFT_IR) begin
-        ir_shift <= {tdi, ir_shift[IR_W-1:1]};
-      end
+    end else if (state == CAPTURE_IR) begin
+      ir_shift <= IR_CAPTURE;
+    end else if (state == SHIFT_IR) begin
+      ir_shift <= {tdi, ir_shift[IR_W-1:1]};
+    end
+  end
 
-      if (state == TEST_LOGIC_RESET) begin
-        instruction <= IR_IDCODE;
-      end else if (state == UPDATE_IR) begin
-        instruction <= ir_shift;
-      end
+  // update the instruction on the falling edge
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      instruction <= IR_IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= IR_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= ir_shift;
     end
   end
 
@@ -145,8 +147,8 @@ module dfu_tap
     end
   end
 
-  // write the memory test request
-  always_ff @(posedge tck or negedge trst_n) begin
+  // write the memory test request on the falling edge
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_request <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin
