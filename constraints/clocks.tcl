@@ -18,6 +18,7 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Widen the SRAM derate
-# The fakeregfile_128x64 view is typical only, so its arcs get 10% instead of 5%.
+# The fakeregfile_128x64 view is typical only, so its early arcs get 10% instead of 5%.
+# Its late arcs get 40%, because the kit's flip-flops are 1.4 times slower at SS than at TT, which times the 218 ps clock-to-output at 305 ps.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.40 [get_lib_cells */fakeregfile_128x64]

@@ -118,9 +118,12 @@ added to this table.
      - minor
      - The SRAM clock-to-output was planned at 240 ps. The kit's flip-flops
        are 1.4 times slower at SS than at TT, so about 305 ps is realistic.
-     - The combine stage is planned with 305 ps, and figures that rest on
-       the typical-only SRAM view are marked as estimates.
-     - Placed timing of the combine stage at SS
+     - The combine stage is planned with 305 ps, and the constraints time
+       the SRAM's clock-to-output at 305 ps with a late derate of 1.40.
+       Figures that rest on the typical-only SRAM view are marked as
+       estimates.
+     - Placed timing of the combine stage at SS, and sign-off's setup at SS
+       of every release
    * - R12
      - minor
      - The SRAM clock, 30 ps early, is only about 17 ps early at FF, short of

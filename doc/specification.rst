@@ -799,13 +799,14 @@ Timing budgets
        less 10 ns output delay
      - 10 ns (R14)
 
-The SRAM view is typical only. Sign-off applies its 218 ps clock-to-output with
-a 10% derate, 240 ps, but the kit's flip-flops are 1.4 times slower at SS than
-at TT, so the plan takes 305 ps (R11). The early SRAM clock gives the combine
-stage about 30 ps more. Stream port budgets count from the mean clock arrival
-at the registers, because the fabric abuts and shares the balanced core clock.
-``tdo`` against the rising edge would leave no time, which is why its output
-delay is referenced to the falling edge.
+The SRAM view is typical only, and the kit's flip-flops are 1.4 times slower
+at SS than at TT, so the plan takes 305 ps (R11). The constraints of every
+mode and of the layout give the SRAM's 218 ps clock-to-output a late derate of
+1.40, which times it at 305 ps, and an early derate of 0.90. The early SRAM
+clock gives the combine stage about 30 ps more. Stream port budgets count from
+the mean clock arrival at the registers, because the fabric abuts and shares
+the balanced core clock. ``tdo`` against the rising edge would leave no time,
+which is why its output delay is referenced to the falling edge.
 
 Vt plan
 ~~~~~~~
