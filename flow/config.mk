@@ -70,13 +70,13 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)layer_rc.tcl
 # and y, so that no 10 x 10 um window holds more than four clock cells. About
 # 12,700 registers over 15,000 um2 of rows need some 400 leaves, and the
 # lattice has 499 sites. A buffer leaf takes up to 48 register clock pins
-# (24 fF). A gated leaf takes up to 36 and an estimated 34 fF with its wire,
-# because the strongest narrow ICG reached 61 ps of slew at TT (limit 60)
-# with 38 fF. Stray groups of fewer than eight join their nearest leaf. Twelve
-# leaves make a branch and four quadrants split the branches. The balance
-# passes size each leaf toward the 80th percentile of the leaves' arrivals,
-# slowing the early ones, but never past 60 ps of slew at SS, and any leaf
-# over 70 ps at SS is upsized again.
+# (24 fF). A gated leaf is the x8 ICG and takes up to 44 registers or an
+# estimated 50 fF with its wire, because the strongest narrow ICG reached 61
+# ps of slew at TT (limit 60) with 38 fF. Stray groups of fewer than eight
+# join their nearest leaf. Twelve leaves make a branch and four quadrants
+# split the branches. The balance passes size each leaf toward the 80th
+# percentile of the leaves' arrivals, slowing the early ones, but never past
+# 60 ps of slew at SS, and any leaf over 70 ps at SS is upsized again.
 export PRE_CTS_TCL = $(FLOW_DIR)cts.tcl
 export CLOCK_SINKS_PER_LEAF = 48
 export CLOCK_SINKS_PER_GATE = 44
