@@ -20,6 +20,28 @@ proc centre {inst} {
   return "[expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
 }
 
+# Centre of the cells that a clock cell drives
+proc load_centre {inst} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [clock_loads [$iterm getNet]] {
+      lassign [centre [$load getInst]] load_x load_y
+      incr x $load_x
+      incr y $load_y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return [centre $inst]
+  }
+  return "[expr {$x / $count}] [expr {$y / $count}]"
+}
+
 # Write the rows, the obstacles and every clock domain's registers for the planner
 set input [open $plan_dir/clock_plan_input.txt w]
 puts $input "dbu $dbu"
@@ -54,9 +76,15 @@ foreach root {clk tck} {
       lappend gates $inst
       continue
     }
-    puts $input "sink $domain [$inst getName] [[$iterm getMTerm] getName] [centre $inst]"
+    # Stand a synthesized clock inverter among its registers
+    # Global placement can leave it far from them, because it sees the clock as one more net, and 23 um of wire
+    # on the TAP's falling-edge registers took their clock slew to 66 ps at TT.
     if {[regexp {^(BUF|INV)} $master]} {
-      puts $input "loose [$inst getName] $master [centre $inst]"
+      set point [load_centre $inst]
+      puts $input "sink $domain [$inst getName] [[$iterm getMTerm] getName] $point"
+      puts $input "loose [$inst getName] $master $point"
+    } else {
+      puts $input "sink $domain [$inst getName] [[$iterm getMTerm] getName] [centre $inst]"
     }
   }
 }
@@ -172,6 +200,12 @@ while {[gets $plan line] >= 0} {
     move {
       lassign $fields - inst_name centre y orient
       set inst [$block findInst $inst_name]
+
+      # Drive the wire from a lattice site that the leaves left free
+      # The nearest free site can lie 20 um or more from the registers, so a synthesized clock inverter becomes an x4.
+      if {[string match INV* [[$inst getMaster] getName]]} {
+        $inst swapMaster [$db findMaster INVx4_ASAP7_75t_L]
+      }
       clock_place $inst $centre $y $orient
       lappend ::clock_tree_cells $inst
     }
