@@ -18,34 +18,40 @@ if {!$trial} {
 }
 
 # Nets of the late stage and the sideband's last stage
+set late_status_gate [eco_driver {u_egress.late_status$_SDFF_PP0_} D NOR2]
+set late_config_gate [eco_driver {u_egress.late_config$_SDFF_PP0_} D NOR2]
+set entry_123_gate [eco_driver {u_egress.assembly_data[123]$_DFFE_PP_} D AO32]
+set entry_124_gate [eco_driver {u_egress.assembly_data[124]$_DFFE_PP_} D AO32]
 set config_n [eco_pin_net {u_sideband.stage_config[13]$_SDFF_PP0_} QN]
 set status_n [eco_pin_net {u_sideband.stage_status[13]$_SDFF_PP0_} QN]
-set late_status [eco_net _014512_ _048339_ Y]
-set late_status_far [eco_net net2509 rebuffer2509 Y]
-set late_status_n [eco_net net2513 rebuffer2513 Y]
-set load_assembly [eco_net net2587 rebuffer2587 Y]
+set load_assembly [eco_pin_net $entry_123_gate A1]
+set late_status_n [eco_pin_net $entry_123_gate A2]
 
-# Egress reset nets, after the test-mode bypass
-set rst_late [eco_pin_net _078871_ B]
+# late_status beside its register, and a copy near entry bit 123
+set late_status [eco_net net2618 rebuffer2618 Y]
+set late_status_far [eco_net net2625 rebuffer2625 Y]
+
+# Egress reset, after the test-mode bypass
+set rst_late [eco_pin_net $late_status_gate B]
 
 # Flag: reserved_seen <= !rst && (pair || (reserved_seen && !late_status))
-eco_take spare_r3c2_ff0 "flag register reserved_seen, clocked from the leaf of stage_status[13]"
-eco_take spare_r3c2_oai0 "pair or (flag and not late_status), from the inverted inputs"
-eco_take spare_r3c2_inv0 "inverts the OAI22 output for the reset NOR2"
-eco_take spare_r3c2_nor0 "clears the flag on reset, on late_status's own reset net"
-eco_record register spare_r3c2_ff0 {u_egress.reserved_seen$_SDFF_PP0_} "synthesis's name of the register that the spare holds"
-set flag_n [eco_drive spare_r3c2_ff0 QN eco_reserved_seen_n "flag, inverted"]
-set hold_or_pair [eco_drive spare_r3c2_oai0 Y eco_reserved_next "pair or a held flag"]
-set hold_or_pair_n [eco_drive spare_r3c2_inv0 Y eco_reserved_next_n "pair or a held flag, inverted"]
-set flag_d [eco_drive spare_r3c2_nor0 Y eco_reserved_d "flag next state"]
-eco_connect spare_r3c2_oai0 A1 $config_n "configuration bit of the sideband's last stage, inverted"
-eco_connect spare_r3c2_oai0 A2 $status_n "status bit of the sideband's last stage, inverted"
-eco_connect spare_r3c2_oai0 B1 $flag_n "flag, inverted"
-eco_connect spare_r3c2_oai0 B2 $late_status "late_status clears a held flag"
-eco_connect spare_r3c2_inv0 A $hold_or_pair "OAI22 output"
-eco_connect spare_r3c2_nor0 A $rst_late "egress reset"
-eco_connect spare_r3c2_nor0 B $hold_or_pair_n "inverted OAI22 output"
-eco_connect spare_r3c2_ff0 D $flag_d "flag next state"
+eco_take spare_r3c3_ff0 "flag register reserved_seen, clocked from the leaf of late_status"
+eco_take spare_r3c3_oai0 "pair or (flag and not late_status), from the inverted inputs"
+eco_take spare_r3c3_inv0 "inverts the OAI22 output for the reset NOR2"
+eco_take spare_r3c3_nor0 "clears the flag on reset, on late_status's own reset net"
+eco_record register spare_r3c3_ff0 {u_egress.reserved_seen$_SDFF_PP0_} "synthesis's name of the register that the spare holds"
+set flag_n [eco_drive spare_r3c3_ff0 QN eco_reserved_seen_n "flag, inverted"]
+set hold_or_pair [eco_drive spare_r3c3_oai0 Y eco_reserved_next "pair or a held flag"]
+set hold_or_pair_n [eco_drive spare_r3c3_inv0 Y eco_reserved_next_n "pair or a held flag, inverted"]
+set flag_d [eco_drive spare_r3c3_nor0 Y eco_reserved_d "flag next state"]
+eco_connect spare_r3c3_oai0 A1 $config_n "configuration bit of the sideband's last stage, inverted"
+eco_connect spare_r3c3_oai0 A2 $status_n "status bit of the sideband's last stage, inverted"
+eco_connect spare_r3c3_oai0 B1 $flag_n "flag, inverted"
+eco_connect spare_r3c3_oai0 B2 $late_status "late_status clears a held flag"
+eco_connect spare_r3c3_inv0 A $hold_or_pair "OAI22 output"
+eco_connect spare_r3c3_nor0 A $rst_late "egress reset"
+eco_connect spare_r3c3_nor0 B $hold_or_pair_n "inverted OAI22 output"
+eco_connect spare_r3c3_ff0 D $flag_d "flag next state"
 
 # Entry bit 123: late_status selects the flag, else the collected pixel bit
 eco_take spare_r3c6_aoi0 "select of the flag against collect_data[123]"
@@ -54,13 +60,13 @@ eco_connect spare_r3c6_aoi0 A1 $late_status_far "late_status"
 eco_connect spare_r3c6_aoi0 A2 $flag_n "flag, inverted"
 eco_connect spare_r3c6_aoi0 B1 $late_status_n "late_status, inverted"
 eco_connect spare_r3c6_aoi0 B2 [eco_pin_net {u_egress.g_single.collect_data[123]$_DFFE_PP_} QN] "collect_data[123], inverted"
-eco_connect _048799_ A2 $load_assembly "the load term no longer needs !late_status"
-eco_connect _048799_ A3 $bit_123 "selected bit"
+eco_connect $entry_123_gate A2 $load_assembly "the load term no longer needs !late_status"
+eco_connect $entry_123_gate A3 $bit_123 "selected bit"
 
 if {$trial} {
   if {[info exists ::env(ECO_RENAME)] && $::env(ECO_RENAME)} {
-    [eco_inst spare_r3c2_ff0] rename {u_egress.reserved_seen$_SDFF_PP0_}
-    puts "eco: spare_r3c2_ff0 renamed u_egress.reserved_seen\$_SDFF_PP0_"
+    [eco_inst spare_r3c3_ff0] rename {u_egress.reserved_seen$_SDFF_PP0_}
+    puts "eco: spare_r3c3_ff0 renamed u_egress.reserved_seen\$_SDFF_PP0_"
   }
   file mkdir $::env(ECO_RESULTS)
   write_def $::env(ECO_RESULTS)/6_final.def
@@ -71,45 +77,48 @@ if {$trial} {
 }
 
 # Entry bit 124: the revision field's low bit is 1 in a status entry
-eco_take spare_r3c5_nand0 "late_status or collect_data[124]"
-set bit_124 [eco_drive spare_r3c5_nand0 Y eco_entry_124 "entry bit 124 before the load enable"]
-eco_connect spare_r3c5_nand0 A [eco_net net2507 rebuffer2507 Y] "late_status, inverted"
-eco_connect spare_r3c5_nand0 B [eco_pin_net {u_egress.g_single.collect_data[124]$_DFFE_PP_} QN] "collect_data[124], inverted"
-eco_connect _048802_ A2 $load_assembly "the load term no longer needs !late_status"
-eco_connect _048802_ A3 $bit_124 "late_status or the pixel bit"
+eco_take spare_r3c6_nand0 "late_status or collect_data[124]"
+set bit_124 [eco_drive spare_r3c6_nand0 Y eco_entry_124 "entry bit 124 before the load enable"]
+eco_connect spare_r3c6_nand0 A [eco_pin_net $entry_124_gate A2] "late_status, inverted"
+eco_connect spare_r3c6_nand0 B [eco_pin_net {u_egress.g_single.collect_data[124]$_DFFE_PP_} QN] "collect_data[124], inverted"
+eco_connect $entry_124_gate A2 [eco_pin_net $entry_124_gate A1] "the load term no longer needs !late_status"
+eco_connect $entry_124_gate A3 $bit_124 "late_status or the pixel bit"
 
 # Late stage: configuration and status registers take only the pure kinds
-eco_take spare_r1c5_nand0 "reset or status, for late_config's NOR2"
-set config_clear [eco_drive spare_r1c5_nand0 Y eco_late_config_clear "reset or status bit"]
-eco_connect spare_r1c5_nand0 A [eco_net net3962 rebuffer3962 Y] "egress reset, inverted"
-eco_connect spare_r1c5_nand0 B $status_n "status bit, inverted"
-eco_connect _078900_ B $config_clear "late_config <= config && !status && !rst"
-eco_take spare_r3c2_nand0 "reset or configuration, for late_status's NOR2"
-set status_clear [eco_drive spare_r3c2_nand0 Y eco_late_status_clear "reset or configuration bit"]
-eco_connect spare_r3c2_nand0 A [eco_net net2611 rebuffer2611 Y] "egress reset, inverted"
-eco_connect spare_r3c2_nand0 B $config_n "configuration bit, inverted"
-eco_connect _078871_ B $status_clear "late_status <= status && !config && !rst"
+eco_take spare_r2c5_nand0 "reset or status, for late_config's NOR2"
+set config_clear [eco_drive spare_r2c5_nand0 Y eco_late_config_clear "reset or status bit"]
+eco_connect spare_r2c5_nand0 A [eco_net net3696 rebuffer3696 Y] "egress reset, inverted"
+eco_connect spare_r2c5_nand0 B $status_n "status bit, inverted"
+eco_connect $late_config_gate B $config_clear "late_config <= config && !status && !rst"
+eco_take spare_r3c3_nand0 "reset or configuration, for late_status's NOR2"
+set status_clear [eco_drive spare_r3c3_nand0 Y eco_late_status_clear "reset or configuration bit"]
+eco_connect spare_r3c3_nand0 A [eco_net net3693 rebuffer3693 Y] "egress reset, inverted"
+eco_connect spare_r3c3_nand0 B $config_n "configuration bit, inverted"
+eco_connect $late_status_gate B $status_clear "late_status <= status && !config && !rst"
 
 # Decode register: a reserved beat sets both kind bits, and only there
 # The accepted and tuser nets start the table write's critical path, so each
-# is buffered by a spare beside its driver before it runs to the far islands.
-eco_take spare_r1c2_buf0 "buffers accepted for the decode register's spares"
-eco_take spare_r1c2_buf1 "buffers in_user[0] for dec_config's NAND2"
-eco_take spare_r0c2_buf0 "buffers in_user[1] for dec_status's NAND2"
-set accepted [eco_drive spare_r1c2_buf0 Y eco_accepted "accepted beat, buffered"]
-set user_0 [eco_drive spare_r1c2_buf1 Y eco_in_user_0 "in_user[0], buffered"]
-set user_1 [eco_drive spare_r0c2_buf0 Y eco_in_user_1 "in_user[1], buffered"]
-eco_connect spare_r1c2_buf0 A [eco_net _014199_ _048026_ Y] "accepted beat"
-eco_connect spare_r1c2_buf1 A [eco_net _014263_ _048090_ Y] "in_user[0]"
-eco_connect spare_r0c2_buf0 A [eco_net _022452_ _056239_ Y] "in_user[1]"
-eco_take spare_r1c1_nand0 "accepted and tuser[0]"
-eco_take spare_r1c1_nor0 "clears dec_config on reset"
-set config_set_n [eco_drive spare_r1c1_nand0 Y eco_dec_config_set_n "accepted and tuser[0], inverted"]
-set config_d [eco_drive spare_r1c1_nor0 Y eco_dec_config_d "dec_config next state"]
-eco_connect spare_r1c1_nand0 A $accepted "accepted beat"
-eco_connect spare_r1c1_nand0 B $user_0 "in_user[0]"
-eco_connect spare_r1c1_nor0 A [eco_net net3438 rebuffer3438 Y] "ingress reset"
-eco_connect spare_r1c1_nor0 B $config_set_n "accepted and tuser[0], inverted"
+# is buffered by a spare near its driver before it runs to the far islands.
+# in_user[0] has no true copy in 1.3, so an inverter on its QN gives one.
+set in_valid_n [eco_pin_net {u_ingress.in_valid$_DFF_P_} QN]
+set in_ready_n [eco_pin_net {u_ingress.in_ready$_SDFF_PP0_} QN]
+eco_take spare_r1c3_buf0 "buffers accepted for the decode register's spares"
+eco_take spare_r1c3_inv0 "in_user[0] from its QN, for dec_config's NAND2"
+eco_take spare_r1c3_buf1 "buffers in_user[1] for dec_status's NAND2"
+set accepted [eco_drive spare_r1c3_buf0 Y eco_accepted "accepted beat, buffered"]
+set user_0 [eco_drive spare_r1c3_inv0 Y eco_in_user_0 "in_user[0]"]
+set user_1 [eco_drive spare_r1c3_buf1 Y eco_in_user_1 "in_user[1], buffered"]
+eco_connect spare_r1c3_buf0 A [eco_gate_net NOR2 $in_valid_n $in_ready_n] "accepted beat"
+eco_connect spare_r1c3_inv0 A [eco_pin_net {u_ingress.in_user[0]$_DFF_P_} QN] "in_user[0], inverted"
+eco_connect spare_r1c3_buf1 A [eco_gate_net INV [eco_pin_net {u_ingress.in_user[1]$_DFF_P_} QN]] "in_user[1]"
+eco_take spare_r1c2_nand0 "accepted and tuser[0]"
+eco_take spare_r1c2_nor0 "clears dec_config on reset"
+set config_set_n [eco_drive spare_r1c2_nand0 Y eco_dec_config_set_n "accepted and tuser[0], inverted"]
+set config_d [eco_drive spare_r1c2_nor0 Y eco_dec_config_d "dec_config next state"]
+eco_connect spare_r1c2_nand0 A $accepted "accepted beat"
+eco_connect spare_r1c2_nand0 B $user_0 "in_user[0]"
+eco_connect spare_r1c2_nor0 A [eco_net net3531 rebuffer3531 Y] "ingress reset"
+eco_connect spare_r1c2_nor0 B $config_set_n "accepted and tuser[0], inverted"
 eco_connect {u_ingress.dec_config$_SDFF_PP0_} D $config_d "configuration or reserved beat"
 eco_take spare_r1c4_nand0 "accepted and tuser[1]"
 eco_take spare_r1c4_nor0 "clears dec_status on reset"
@@ -117,17 +126,18 @@ set status_set_n [eco_drive spare_r1c4_nand0 Y eco_dec_status_set_n "accepted an
 set status_d [eco_drive spare_r1c4_nor0 Y eco_dec_status_d "dec_status next state"]
 eco_connect spare_r1c4_nand0 A $accepted "accepted beat"
 eco_connect spare_r1c4_nand0 B $user_1 "in_user[1]"
-eco_connect spare_r1c4_nor0 A [eco_net net3933 rebuffer3933 Y] "ingress reset"
+eco_connect spare_r1c4_nor0 A [eco_net net2753 rebuffer2753 Y] "ingress reset"
 eco_connect spare_r1c4_nor0 B $status_set_n "accepted and tuser[1], inverted"
 eco_connect {u_ingress.dec_status$_SDFF_PP0_} D $status_d "status request or reserved beat"
 
 # IDCODE bit 28 is 1 on capture
+set capture_idcode [eco_pin_net [eco_driver {u_tap.dr_shift[27]$_DFFE_PN0P_} D AO221] C]
 eco_take spare_ch2_nor0 "old next state or IDCODE capture"
 eco_take spare_ch2_inv0 "restores the polarity for dr_shift[28]"
 set idcode_n [eco_drive spare_ch2_nor0 Y eco_dr_shift_28_n "dr_shift[28] next state, inverted"]
 set idcode_d [eco_drive spare_ch2_inv0 Y eco_dr_shift_28_d "dr_shift[28] next state"]
 eco_connect spare_ch2_nor0 A [eco_pin_net {u_tap.dr_shift[28]$_DFFE_PN0P_} D] "revision 2's next state"
-eco_connect spare_ch2_nor0 B [eco_net _046466_ _078731_ Y] "Capture-DR with IDCODE selected, the term of bit 27"
+eco_connect spare_ch2_nor0 B $capture_idcode "Capture-DR with IDCODE selected, the term of bit 27"
 eco_connect spare_ch2_inv0 A $idcode_n "inverted next state"
 eco_connect {u_tap.dr_shift[28]$_DFFE_PN0P_} D $idcode_d "next state with bit 28 set on capture"
 

@@ -36,6 +36,48 @@ proc eco_pin_net {name pin} {
   return $net
 }
 
+# Return the instance that drives the net on an instance's pin, checking its kind
+proc eco_driver {name pin kind} {
+  set net [eco_pin_net $name $pin]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {![string match ${kind}* [[$inst getMaster] getName]]} {
+        utl::error FLW 87 "eco: $name/$pin is driven by [$inst getName], not a $kind"
+      }
+      return [$inst getName]
+    }
+  }
+  utl::error FLW 88 "eco: nothing drives $name/$pin"
+}
+
+# Return the output net of the one cell of a kind whose inputs are exactly the given nets
+proc eco_gate_net {kind args} {
+  set found {}
+  foreach iterm [[lindex $args 0] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match ${kind}* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set inputs {}
+    set output NULL
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend inputs [$pin getNet]
+      } elseif {[$pin isOutputSignal]} {
+        set output [$pin getNet]
+      }
+    }
+    if {[lsort $inputs] eq [lsort $args] && $output ne "NULL"} {
+      lappend found $output
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 89 "eco: [llength $found] cells of kind $kind on [lmap net $args {$net getName}]"
+  }
+  return [lindex $found 0]
+}
+
 # Record a line of the ECO list
 proc eco_record {kind name detail comment} {
   lappend ::eco_list [list $kind $name $detail $comment]
