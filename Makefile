@@ -316,6 +316,29 @@ signoff: views $(MACRO_VIEW)
 	$(MAKE) --no-print-directory signoff_2lane || status=1; \
 	exit $$status
 
+# Setup slack by path class at SS with sign-off's parasitics, in every release,
+# the combine loop from the SRAM outputs among them (design review R11)
+PATH_CLASSES := build/path_classes
+PATH_CLASS_RELEASES = 1.0:$(RESULTS):constraints/func.sdc:build/signoff/$(DESIGN) \
+	1.1:$(ECO_RESULTS):constraints/func.sdc:build/signoff/$(DESIGN)_eco \
+	1.2:$(GRADE_RESULTS):constraints/1g25/func.sdc:build/signoff/$(DESIGN)_1g25 \
+	1.3:$(RECOVERY_RESULTS):constraints/1g25/func.sdc:build/signoff/$(DESIGN)_1g25r \
+	1.4:$(METAL_RESULTS):constraints/1g25/func.sdc:build/signoff/$(DESIGN)_1g25m \
+	1.5:$(LANE2_RESULTS):constraints/func.sdc:$(LANE2_SIGNOFF)
+
+.PHONY: path_classes
+path_classes:
+	mkdir -p $(PATH_CLASSES)
+	status=0; \
+	for release in $(PATH_CLASS_RELEASES); do \
+	  set -- $$(echo $$release | tr : ' '); \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CORNER=slow CHECK_DEF=$$2/6_final.def CHECK_SDC=$$3 \
+	  CHECK_SPEF=$$4/parasitics/SS.spef CHECK_RCX= CHECK_WORK=$(PATH_CLASSES) \
+	  $(LAYOUT) scripts/path_classes.tcl > $(PATH_CLASSES)/$$1.log 2>&1 || { status=1; tail -5 $(PATH_CLASSES)/$$1.log; continue; }; \
+	  echo "== $$1"; grep "^path classes:" $(PATH_CLASSES)/$$1.log; \
+	done; \
+	exit $$status
+
 # Revision 2, an ECO on the routed database of release 1.0, and the formal proofs
 include eco/eco.mk
 include tests/test_mode_reset/test_mode_reset.mk
