@@ -59,7 +59,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 355 $stream_inputs
 
-set_input_delay {*}$outside -min 0 $stream_inputs
+# Take the stream inputs 10 ps early for hold
+# At FF sign-off's extraction gave the ingress input paths up to 13.4 ps less
+# hold slack than the layout's timing did, which left two of them short.
+set_input_delay {*}$outside -min -10 $stream_inputs
 set_output_delay {*}$outside -max 400 $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 

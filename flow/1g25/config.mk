@@ -11,3 +11,9 @@ export ASAP7_USE_VT = LVT RVT SLVT
 # M5 straps at half release 1.0's pitch outside the south band (specification, Speed grade 1.25 GHz)
 export PDN_TCL = $(FLOW_DIR)1g25/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)1g25/pdn_bands.tcl
+
+# Hold margin
+# At FF sign-off's extraction gave two ingress register paths of the grade
+# 11 ps less hold slack than the layout's timing, so the grade repairs hold to
+# 12 ps.
+export HOLD_SLACK_MARGIN = 12

@@ -11,7 +11,9 @@ export SPARE_COLUMNS = 8
 export SPARE_ROWS = 4
 
 # Restitch, recovery and hold repair after the tree
+# The recovery keeps a hold margin of 10 ps, with which its sign-off passes.
 export POST_CTS_TCL = $(FLOW_DIR)1g25r/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
 export SCAN_LEAF_BUCKET_UM = 10
 export RVT_REGISTER_SLACK = 50
 export RECOVER_POWER_PERCENT = 100
