@@ -238,7 +238,7 @@ metals.
 Spare cells after the fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fix took 17 of the 468 spare cells, in 9 of the 36 islands:
+The fix took 17 of the 468 spare cells, in 7 of the 36 islands:
 
 .. list-table:: Spares taken by revision 3
    :header-rows: 1
@@ -246,50 +246,45 @@ The fix took 17 of the 468 spare cells, in 9 of the 36 islands:
    * - Island
      - Taken
      - Use
-   * - ``r0c2``
-     - ``buf0``
-     - buffers ``in_user[1]`` for the decode register
-   * - ``r1c1``
+   * - ``r1c2``
      - ``nand0``, ``nor0``
      - ``dec_config`` next state
-   * - ``r1c2``
-     - ``buf0``, ``buf1``
-     - buffer ``accepted`` and ``in_user[0]``
+   * - ``r1c3``
+     - ``buf0``, ``inv0``, ``buf1``
+     - buffer ``accepted`` and ``in_user[1]``, and give ``in_user[0]`` from its inverted output
    * - ``r1c4``
      - ``nand0``, ``nor0``
      - ``dec_status`` next state
-   * - ``r1c5``
+   * - ``r2c5``
      - ``nand0``
      - keeps ``late_config`` pure
-   * - ``r3c2``
+   * - ``r3c3``
      - ``ff0``, ``oai0``, ``inv0``, ``nor0``, ``nand0``
      - the flag and its next state; keeps ``late_status`` pure
-   * - ``r3c5``
-     - ``nand0``
-     - entry bit 124
    * - ``r3c6``
-     - ``aoi0``
-     - entry bit 123
+     - ``aoi0``, ``nand0``
+     - entry bits 123 and 124
    * - ``ch2``
      - ``nor0``, ``inv0``
      - IDCODE bit 28
 
-The other 27 islands are complete, and every standard cell still has an
+The other 29 islands are complete, and every standard cell still has an
 unused flip-flop, an unused NAND2, NOR2, AOI22 or OAI22, and an unused
-inverter or buffer within 19.8 um (``own_spare_use``). Island ``r3c2`` keeps
+inverter or buffer within 19.8 um (``own_spare_use``). Island ``r3c3`` keeps
 only ``ff1``, ``inv1``, ``buf0``, ``buf1``, ``aoi0`` and ``xor0``. The
 inventory of every spare, used or left, with each island's centre, is
-``doc/spare_inventory_1_4.csv``, written by the spare check of run 025.
+``doc/spare_inventory_1_4.csv``, written by the spare check of release 1.4's
+sign-off.
 
 Test coverage of the fix
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The flag's flip-flop (``spare_r3c2_ff0``) stays out of the scan chains, as
+The flag's flip-flop (``spare_r3c3_ff0``) stays out of the scan chains, as
 every spare does, because sign-off's equivalence check leaves a chained
 spare undecided (runs/019). Scan can neither load nor read it, so
 single-capture ATPG leaves these faults untested: the flip-flop's own pins,
-its next-state gates ``spare_r3c2_oai0``, ``spare_r3c2_inv0`` and
-``spare_r3c2_nor0``, and the flag's input of ``spare_r3c6_aoi0``. The other
+its next-state gates ``spare_r3c3_oai0``, ``spare_r3c3_inv0`` and
+``spare_r3c3_nor0``, and the flag's input of ``spare_r3c6_aoi0``. The other
 gates of the fix lie between scanned flip-flops and are covered like any
 other logic. The functional status test covers the flag: send a beat of type
 3 and a status request, and bit 19 must read 1 in that packet and 0 in the

@@ -420,6 +420,18 @@ SRAMs, in um2.
      - n/a
      - n/a
      - 67.6 (hold cells)
+   * - 034
+     - 0ec89c9
+     - every release laid out again with the memory-test and TAP mends and
+       the SRAM at 305 ps, and signed off with ``--record``: 1.0, 1.4 and
+       1.5 pass, 1.2 and 1.3 miss hold at FF by 3.4 and 0.2 ps
+     - 49,921 placed (1.3)
+     - +16.6
+     - 0
+     - -0.2
+     - n/a
+     - 0
+     - 8,623
 
 The cell counts of run 001 come from synthesis of the whole top with a
 clocks-and-ports constraint file and include the clock gates and SRAM wrappers.
