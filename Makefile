@@ -335,7 +335,7 @@ path_classes:
 	  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CORNER=slow CHECK_DEF=$$2/6_final.def CHECK_SDC=$$3 \
 	  CHECK_SPEF=$$4/parasitics/SS.spef CHECK_RCX= CHECK_WORK=$(PATH_CLASSES) \
 	  $(LAYOUT) scripts/path_classes.tcl > $(PATH_CLASSES)/$$1.log 2>&1 || { status=1; tail -5 $(PATH_CLASSES)/$$1.log; continue; }; \
-	  echo "== $$1"; grep "^path classes:" $(PATH_CLASSES)/$$1.log; \
+	  echo "== $$1"; grep -E "^(path classes|class):" $(PATH_CLASSES)/$$1.log; \
 	done; \
 	exit $$status
 
