@@ -432,6 +432,18 @@ SRAMs, in um2.
      - n/a
      - 0
      - 8,623
+   * - 035
+     - 8dc7b0c
+     - make signoff from a clean checkout, releases 1.0 to 1.4, and make
+       signoff_2lane beside it on a second clean checkout for 1.5: SIGNOFF
+       PASS six times
+     - 50,127 placed (1.3)
+     - +11.7
+     - 0
+     - +6.7
+     - n/a
+     - 0
+     - 8,640
 
 The cell counts of run 001 come from synthesis of the whole top with a
 clocks-and-ports constraint file and include the clock gates and SRAM wrappers.
