@@ -1,5 +1,5 @@
 035: make signoff of the six releases with the mends
-===================================================
+====================================================
 
 Run 035 is ``make signoff`` on a clean checkout of commit 8dc7b0c with an
 empty build folder, at the default 8 threads. It started at 20:26:04 UTC.
