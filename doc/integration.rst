@@ -13,15 +13,15 @@ and M9 carry only the block's supply straps, so no chip wire can cross it.
 Port behaviour is specified in Guillemot-DFU interface, and the design and
 its budgets in Guillemot-DFU specification. This page gives what you need to
 place, time, supply and test the block. Every figure on it comes from run
-010, the release run of release 1.0 (see the run table in runs/), unless it
+035, the sign-off run in which every release was laid out again (see the run
+table in runs/ and Release notes, Re-spin of releases 1.0 to 1.5), unless it
 names another run.
 
 Revision 2
 ----------
 
 Release 1.1 is revision 2 of the block, made as an ECO on the routed
-database of release 1.0. The figures here come from run 013, its release
-run. For a chip team it changes the following:
+database of release 1.0. For a chip team it changes the following:
 
 * The status packet's rejected and gated counts are 32 bits and wrap. The low
   halves stay in beat 0 bits [79:64] and [95:80], the high halves are in beat
@@ -30,21 +30,21 @@ run. For a chip team it changes the following:
   the revision field (Guillemot-DFU interface, Status).
 * The IDCODE reads 0x2DF00001.
 * Ports, pins, outline, power grid, bumps, clock and port budgets, latency
-  and throughput are unchanged. About 0.4% of the cells changed, near the
-  egress counters and the output FIFO head.
+  and throughput are unchanged. The ECO added 803 cells, removed 436 and
+  resized or moved 37, near the egress counters and the output FIFO head.
 
 The views of revision 2 are built by ``make eco_views`` into
 ``build/eco/flow/views`` and must replace those of release 1.0: the GDS, the
 netlists, the SPEF, the Liberty models and the scan chain file all change.
-The LEF and the mode SDC have the same content, since pins and budgets did not
-move. The scan chains are 789 and 790 flops long, two longer than in 1.0,
+The LEF is the same file, and the mode SDC differs only in the register
+clock pin that stands for the mean clock arrival, since pins and budgets did
+not move. The scan chains are 789 and 790 flops long, two longer than in 1.0,
 because the 32 new flops went two into each chain. Figures on this page that
-differ between the releases are given for both, naming run 010 for 1.0 and
-run 013, the release run of 1.1, for 1.1. In run 013 the 1.1 layout has
-setup slack of +25.7 ps at SS and hold slack of +3.8 ps at FF in every mode,
-clock skew of 33.2 ps, and a mean clock latency of 224.4 ps at SS against
-224.2 ps in 1.0, since its tree gained only two leaf clones sized to the
-leaves they copy.
+differ between the releases are given for both. The 1.1 layout has setup
+slack of +25.6 ps at SS and hold slack of +3.6 ps at FF in every mode, clock
+skew of 36.5 ps, and a mean clock latency of 230.3 ps at SS against 229.8 ps
+in 1.0, since its tree gained only two leaf clones, each sized so that its
+registers' clock arrives with the leaf's.
 
 Correction to the revision 2 views
 ----------------------------------
@@ -58,9 +58,8 @@ use is not affected, but with ``test_mode`` raised within three clock edges
 of a short ``rst_n`` pulse these bits were cleared while the rest of the core
 was not (runs/015). The ECO stage now matches nets with ``test_mode`` free,
 and the corrected revision 2 netlist is proved equal to the RTL with
-``test_mode`` free. Take the revision 2 views of run 017 in place of those of
-run 013. Pins, timing models and the abstract are unchanged by the
-correction.
+``test_mode`` free. Take the revision 2 views of run 035 in place of those
+of runs 013 and 017.
 
 Speed grade 1.25 GHz
 --------------------
@@ -69,9 +68,8 @@ Release 1.2 is revision 2 laid out anew for 1.25 GHz (800 ps) at SS, and it
 drops into the slot of the 1.125 GHz block. Its function, ports, pins, pin
 order, outline, bumps, feed points, SRAMs, scan ports and 16 chains are those
 of release 1.1, and sign-off's frozen check holds its ports, pins, pin order
-and outline against release 1.0's routed database. The figures here come from
-run 017, the release run of 1.2, unless they name another run. For a chip team
-it changes the following:
+and outline against release 1.0's routed database. For a chip team it
+changes the following:
 
 * The Liberty models, at 800 ps, with new arcs at every corner. The table
   below gives the port timing of both releases.
@@ -81,47 +79,47 @@ it changes the following:
   core period follow it. The stream budgets stay at 355 ps in and 400 ps out
   from the mean clock arrival.
 * Nothing else. The LEF has the same pins and obstructions, and the mean
-  clock insertion delay stays within 4 ps of 1.1's, so a chip tree balanced
+  clock insertion delay stays within 6 ps of 1.1's, so a chip tree balanced
   to 1.1 stays balanced.
 
 The views of the grade are built by ``make grade_views`` into
-``build/1g25/flow/views``. In run 017 the grade has setup slack of +23.7 ps at
-SS and hold slack of +2.8 ps at FF in every mode, 2.9% SLVT cells, and 61.0 mW
-on the virus with 1.96% drop on VDD and 2.16% on VSS.
+``build/1g25/flow/views``. The grade has setup slack of +17.0 ps at SS and
+hold slack of +3.2 ps at FF in every mode, 2.6% SLVT cells, and 61.01 mW on
+the virus with 1.89% drop on VDD and 2.13% on VSS.
 
 .. list-table:: Mean clock insertion delay, ``clk`` to the register clock pins, from the views
    :header-rows: 1
 
    * - Corner
-     - 1.1 (run 013)
-     - 1.2 (run 017)
+     - 1.1
+     - 1.2
    * - SS 0.63 V 100 C
-     - 207.6 ps
-     - 205.9 ps
+     - 212.4 ps
+     - 207.3 ps
    * - TT 0.7 V 25 C
+     - 161.2 ps
      - 157.3 ps
-     - 155.8 ps
    * - FF 0.77 V 0 C
-     - 129.7 ps
-     - 128.3 ps
+     - 133.1 ps
+     - 130.1 ps
 
 Both figures of each corner come from the same view writer. The project's own
 insertion check, which drives ``clk`` as sign-off does and takes the late
-arrival, reads 243.6 ps at SS and 142.0 ps at FF for the grade against 246.9
-and 144.2 ps for 1.1, and it fails if either moves by more than 10 ps.
+arrival, reads 245.7 ps at SS and 144.2 ps at FF for the grade against 253.1
+and 147.6 ps for 1.1. It fails if either moves by more than 10 ps from 246.9
+and 144.2 ps, the figures of 1.1's layout of run 017.
 
 The port timing below is the block's own, from an ideal edge at the ``clk``
 pin with the extracted wires, as the models carry it. An input must arrive
 after the least time, for hold at FF, and before the latest, for setup at SS.
 An output changes no earlier and no later than the times given. The columns
-come from the views of run 017 (1.1 and 1.2), of runs/020, run C (1.3, whose
-layout run 021 rebuilt), of run 025 (1.4) and of runs/029 (1.5).
+come from the views of run 035.
 
 .. include:: port_timing.rst
 
 The grade's standby leakage, at sign-off's typical power corner and without
-the SRAMs, is 0.057 mW against 0.043 mW for 1.1; 0.015 mW of it comes from the
-SLVT cells. At SS the kit's leakage is about seven times that at TT.
+the SRAMs, is 0.053 mW against 0.043 mW for 1.1, and 0.012 mW of it comes
+from the SLVT cells. At SS the kit's leakage is about seven times that at TT.
 
 Recovery and spare cells (release 1.3)
 --------------------------------------
@@ -131,13 +129,12 @@ leakage and with spare cells for metal-only fixes. It is the same drop-in as
 1.2: function, ports, pins, pin order, outline, bumps and feed points, SRAMs,
 scan ports and 16 chains are unchanged, sign-off's frozen check holds ports,
 pins, pin order and outline against 1.0's routed database, and the mean clock
-insertion delay stays within 4 ps of 1.1's. The figures here come from run
-021, the release run of 1.3, unless they name another run. For a chip team it
-changes the following:
+insertion delay stays within 7 ps of 1.1's. For a chip team it changes the
+following:
 
 * The Liberty models, at 800 ps. Most flip-flops are now RVT, so clock to
-  output is a few ps longer at the stream outputs (see the port timing table)
-  and the standby leakage falls from 0.057 mW to 0.020 mW at sign-off's
+  output is longer at the stream outputs (see the port timing table)
+  and the standby leakage falls from 0.053 mW to 0.023 mW at sign-off's
   typical corner, without the SRAMs.
 * The netlists, the SPEF, the GDS and the scan chain file. The chains are
   still 789 and 790 flops long from the same ports, but their order is new:
@@ -179,7 +176,7 @@ an island centre (``own_spare_distance``).
 
 Every output is open. The spare flip-flops are clocked by the core clock, so
 every register pin of the block is clocked, and they stay out of the scan
-chains. They cost about 0.1 mW on the virus (runs/020, run C). The spares
+chains. The spare cells take 0.11 mW on the virus. The spares
 and their tie nets are marked dont_touch in the database, so no repair
 changes them.
 
@@ -200,9 +197,8 @@ Release 1.4 is revision 3 of the block, made in metal alone on release 1.3's
 routed database. Every cell, fill included, stands where 1.3 put it, and only
 wires and vias changed, so the chip needs new metal masks and no new base
 masks. Sign-off's frozen check holds the base layers, ports, pins, pin order
-and outline against 1.3's routed DEF, and the LEF is byte for byte 1.3's. The
-figures here come from run 025. For a chip team revision 3 changes the
-following:
+and outline against 1.3's routed DEF, and the LEF is byte for byte 1.3's. For
+a chip team revision 3 changes the following:
 
 * Status packets report a reserved beat. Beat 1 bit 19 reads 1 when a beat
   of type 3 (``s_axis_tuser[1:0]`` = 3) was accepted since the previous status
@@ -211,14 +207,14 @@ following:
   from 2 by either field.
 * The netlists, the SPEF, the GDS and the Liberty models are new files. The
   port timing table gives 1.4 beside 1.3. The mean clock insertion delay is
-  1.3's (250.4 ps at SS, 145.9 ps at FF), so a chip tree balanced to 1.1 stays
-  balanced.
+  1.3's within 0.1 ps (243.8 ps at SS and 142.5 ps at FF by the own
+  insertion check), so a chip tree balanced to 1.1 stays balanced.
 * The scan chains and their file are unchanged. The flag's flip-flop is a
   spare outside the chains (below).
 
 The views are built by ``make metal_views`` into ``build/1g25m/flow/views``.
 
-.. list-table:: GDS layers that differ from release 1.3 (``make metal_gds_layers``, run 025)
+.. list-table:: GDS layers that differ from release 1.3 (``make metal_gds_layers``, run 035)
    :header-rows: 1
 
    * - Layers
@@ -230,7 +226,7 @@ The views are built by ``make metal_views`` into ``build/1g25m/flow/views``.
 
 Every other layer, M1, V0, M8, M9 and every base layer among them, is the
 same as 1.3's. The fix routed its nets on M2 to M7, the layers 1.3 was
-routed on. The shape counts of every layer that differs, from run 025, are
+routed on. The shape counts of every layer that differs, from run 035, are
 in ``doc/gds_layers_1_4.rst``. A later fix that must save masks can confine
 its new wires to fewer layers, at the cost of longer detours on the lower
 metals.
@@ -274,7 +270,7 @@ inverter or buffer within 19.8 um (``own_spare_use``). Island ``r3c3`` keeps
 only ``ff1``, ``inv1``, ``buf0``, ``buf1``, ``aoi0`` and ``xor0``. The
 inventory of every spare, used or left, with each island's centre, is
 ``doc/spare_inventory_1_4.csv``, written by the spare check of release 1.4's
-sign-off.
+sign-off in run 035.
 
 Test coverage of the fix
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -310,16 +306,16 @@ Two-lane derivative (release 1.5)
 Release 1.5 is revision 3 at ``LANES`` = 2 for a second SoC that needs one
 input beat every two cycles and asks for the smallest block that gives it. It
 is laid out anew at 1.125 GHz (889 ps) at SS in an outline of its own and is
-not a drop-in for releases 1.0 to 1.4. The figures here come from the
-derivative's sign-off and own checks on its routed layout (runs/029). For a
-chip team it differs from 1.4 as follows:
+not a drop-in for releases 1.0 to 1.4. Its figures here come from its part
+of run 035, ``make signoff_2lane`` on a second clean checkout of the same
+commit. For a chip team it differs from 1.4 as follows:
 
 .. list-table:: Release 1.5 against release 1.4
    :header-rows: 1
 
    * - Item
-     - Release 1.4 (run 025)
-     - Release 1.5 (runs/029)
+     - Release 1.4
+     - Release 1.5
    * - Rate
      - one beat a cycle at 800 ps
      - one beat every two cycles at 889 ps; ``s_axis_tready`` is low in the
@@ -342,11 +338,11 @@ chip team it differs from 1.4 as follows:
      - 4 VDD and 4 VSS at x = 15.44, 55.44, 95.44, 135.44 um and
        y = 27.52, 67.52 um
    * - Mean clock insertion delay (views)
-     - 250.4 ps SS, 145.9 ps FF (own check)
-     - 189.5 ps SS, 143.4 ps TT, 118.3 ps FF
+     - 205.7 ps SS, 155.8 ps TT, 128.5 ps FF
+     - 192.0 ps SS, 145.2 ps TT, 119.7 ps FF
    * - Virus power, IR drop
-     - 59.26 mW, 2.08%
-     - 39.64 mW, 1.71% on VDD and 1.43% on VSS
+     - 59.33 mW, 2.08% on VSS and 1.93% on VDD
+     - 39.57 mW, 1.71% on VDD and 1.50% on VSS
    * - Scan
      - 16 chains of 789 and 790
      - 16 chains of 532 and 533, ports unchanged
@@ -362,12 +358,12 @@ driver that paces its fetch engine by ``s_axis_tready`` needs no change.
 The views are built by ``make lane2_views`` into ``build/2lane/flow/views``:
 GDS, LEF, Liberty models at SS, TT and FF, the netlists, SPEF per corner,
 the SDC of each mode (func, shift, bist) and the scan chain file. The pin
-table, from the final DEF of runs/029, is ``doc/pin_table_2lane.rst``, and
+table, from the final DEF of run 035, is ``doc/pin_table_2lane.rst``, and
 the port timing is the 1.5 column of the table under Speed grade 1.25 GHz.
 The stream budgets are 355 ps in and 400 ps out from the mean clock arrival,
 as in 1.0.
 
-.. list-table:: Bumps and currents of the derivative (runs/029, virus workload)
+.. list-table:: Bumps and currents of the derivative (virus workload)
    :header-rows: 1
 
    * - Bump
@@ -380,59 +376,59 @@ as in 1.0.
      - VDD
      - (15.44, 27.52)
      - 8.36, 13.56, 18.76
-     - 13.20 mA
-     - 16.50 mA
+     - 13.16 mA
+     - 16.45 mA
    * - B
      - VSS
      - (55.44, 27.52)
      - 52.56, 57.76, 62.96
-     - 14.32 mA
-     - 17.90 mA
+     - 14.27 mA
+     - 17.83 mA
    * - C
      - VDD
      - (95.44, 27.52)
      - 91.56, 96.76, 101.96
-     - 16.29 mA
-     - 20.36 mA
+     - 16.32 mA
+     - 20.40 mA
    * - D
      - VSS
      - (135.44, 27.52)
      - 130.56, 135.76, 140.96
-     - 10.79 mA
-     - 13.49 mA
+     - 10.92 mA
+     - 13.65 mA
    * - E
      - VSS
      - (15.44, 67.52)
      - 10.96, 16.16, 21.36
-     - 14.17 mA
-     - 17.71 mA
+     - 14.21 mA
+     - 17.76 mA
    * - F
      - VDD
      - (55.44, 67.52)
      - 49.96, 55.16, 60.36
-     - 15.09 mA
-     - 18.86 mA
+     - 14.98 mA
+     - 18.72 mA
    * - G
      - VSS
      - (95.44, 67.52)
      - 88.96, 94.16, 99.36
-     - 17.36 mA
-     - 21.70 mA
+     - 17.13 mA
+     - 21.41 mA
    * - H
      - VDD
      - (135.44, 67.52)
      - 127.96, 133.16, 138.36
-     - 12.06 mA
+     - 12.07 mA
      - 15.08 mA
 
-Each rail carries 56.6 mA at the virus power. The feed points are listed in
-``signoff/guillemot_dfu_2lane.bumps.toml``. The IR map of runs/029 is
-``doc/images/ir_map_1_5.png``, and the worst 20 instances of each rail in that
-run are in ``doc/ir/worst_instances_1_5.csv``.
+Each rail carries 56.5 mA at the virus power. The feed points are listed in
+``signoff/guillemot_dfu_2lane.bumps.toml``. The IR map is
+``doc/images/ir_map_1_5.png``, and the worst 20 instances of each rail are in
+``doc/ir/worst_instances_1_5.csv``.
 
-Every standard cell lies within 16.7 um of a complete spare island (7 x 3
+Every standard cell lies within 17.0 um of a complete spare island (7 x 3
 islands about 20.9 x 18.7 um apart below the SRAMs, and one in each SRAM
-channel). The inventory, from runs/029, is ``doc/spare_inventory_1_5.csv``.
+channel). The inventory, from run 035, is ``doc/spare_inventory_1_5.csv``.
 A metal fix on the derivative starts from its routed database
 (``build/2lane/flow/results/6_final.odb``) as Starting the next metal fix
 describes for 1.4.
@@ -493,7 +489,7 @@ else, but the ``m_axis_tready`` and ``s_axis_tready`` paths must then be
 timed again.
 
 The table follows the rule of the pin script. Every pin of run
-010's final DEF is listed in Guillemot-DFU pin table, which
+035's final DEF of release 1.0 is listed in Guillemot-DFU pin table, which
 ``scripts/pin_table.py`` generates, and that listing is the reference where
 the two differ.
 
@@ -537,9 +533,9 @@ from there.
 The insertion delays below are the block's own timing on its extracted
 wires, from an ideal edge at the ``clk`` pin, as the timing models carry
 them (``make views``). Sign-off, which drives ``clk`` with the BUFx4 of the
-limits, reads a mean latency of 224 ps at SS.
+limits, reads a mean latency of 230 ps at SS.
 
-.. list-table:: Clock pin and insertion delay (run 010)
+.. list-table:: Clock pin and insertion delay of release 1.0
    :header-rows: 1
 
    * - Figure
@@ -547,13 +543,13 @@ limits, reads a mean latency of 224 ps at SS.
      - TT 0.7 V 25 C
      - FF 0.77 V 0 C
    * - Mean insertion delay, ``clk`` to the register clock pins
-     - 207.2 ps
-     - 157.0 ps
-     - 129.5 ps
+     - 211.9 ps
+     - 160.8 ps
+     - 132.8 ps
    * - Load of the ``clk`` pin
-     - 14.7 fF
-     - 14.9 fF
-     - 15.2 fF
+     - 16.3 fF
+     - 16.4 fF
+     - 16.7 fF
 
 Port budgets
 ------------
@@ -650,7 +646,7 @@ die, with VDD and VSS alternating in both directions. These eight bumps are
 the block's only feed points. Place the block so that the chip's bump array
 falls on them, or run the IR analysis again with the real positions.
 
-.. list-table:: Bumps and currents (run 010, virus workload)
+.. list-table:: Bumps and currents of release 1.0 (virus workload)
    :header-rows: 1
 
    * - Bump
@@ -663,74 +659,70 @@ falls on them, or run the IR analysis again with the real positions.
      - VDD
      - (26.89, 34.00)
      - 23.96, 29.16, 34.36
-     - 20.87 mA
-     - 26.09 mA
+     - 21.11 mA
+     - 26.39 mA
    * - B
      - VSS
      - (66.89, 34.00)
      - 62.96, 68.16, 73.36
-     - 16.03 mA
-     - 20.04 mA
+     - 16.25 mA
+     - 20.31 mA
    * - C
      - VDD
      - (106.89, 34.00)
      - 101.96, 107.16, 112.36
-     - 21.39 mA
-     - 26.73 mA
+     - 21.08 mA
+     - 26.35 mA
    * - D
      - VSS
      - (146.89, 34.00)
      - 140.96, 146.16, 151.36
-     - 16.27 mA
-     - 20.34 mA
+     - 15.91 mA
+     - 19.89 mA
    * - E
      - VSS
      - (26.89, 74.00)
      - 21.36, 26.56, 31.76
-     - 23.72 mA
-     - 29.65 mA
+     - 23.98 mA
+     - 29.98 mA
    * - F
      - VDD
      - (66.89, 74.00)
      - 60.36, 65.56, 70.76
-     - 20.58 mA
-     - 25.72 mA
+     - 20.90 mA
+     - 26.13 mA
    * - G
      - VSS
      - (106.89, 74.00)
      - 99.36, 104.56, 109.76
-     - 25.12 mA
-     - 31.40 mA
+     - 25.21 mA
+     - 31.51 mA
    * - H
      - VDD
      - (146.89, 74.00)
      - 143.56, 148.76, 153.96
-     - 18.31 mA
-     - 22.89 mA
+     - 18.26 mA
+     - 22.83 mA
 
-In release 1.1 (run 013) the bump currents move by at most 0.05 mA: from
-16.07 mA at bump B to 25.20 mA at bump G, 31.50 mA at 1.25 times, at a virus
-power of 56.9 mW with the same worst drop of 2.31% (16.2 mV, VSS).
-The corrected 1.1 of run 017 gives the same currents. In release 1.2 (run
-017) the currents run from 17.27 mA at bump B to 26.60 mA at bump G, 33.25 mA
-at 1.25 times, at a virus power of 61.0 mW. Its worst drop is 2.16% (15.1 mV)
-on VSS and 1.96% (13.7 mV) on VDD, since its grid has M5 straps at twice the
-density of 1.0's outside the south band. The bumps and feed points are the
-same.
+In release 1.1 the bump currents move by at most 0.08 mA: from 15.96 mA at
+bump D to 25.29 mA at bump G, 31.61 mA at 1.25 times, at a virus power of
+57.08 mW with a worst drop of 2.29% (16.0 mV, VDD). In release 1.2 the
+currents run from 17.36 mA at bump B to 26.52 mA at bump G, 33.15 mA at 1.25
+times, at a virus power of 61.01 mW. Its worst drop is 2.13% (14.9 mV) on VSS
+and 1.89% (13.2 mV) on VDD, since its grid has M5 straps at twice the density
+of 1.0's outside the south band. The bumps and feed points are the same.
 
 Each bump joins the three M9 straps of its own net under its 16 um pad. The
-virus power of run 010 is 56.8 mW, of which the eight
-SRAMs count exactly 16 mW, and its worst static drop is 2.31% (16.2 mV, on VSS) per
-rail against the block's limit of 2.4% at that power. That limit is 3% at
+virus power of release 1.0 is 56.95 mW, of which the eight SRAMs count
+exactly 16 mW, and its worst static drop is 2.29% (16.0 mV, on VDD; 2.17% on VSS)
+against the block's limit of 2.4% per rail at that power. That limit is 3% at
 1.25 times the virus power, measured from the bumps. Drops add across
 levels, so whatever the package and the chip lose before the bumps comes on
 top, and your chip budget must hold the block's 3% as part of its own.
 
 The worst 20 instances of each rail are listed in ``doc/ir/`` for each
-release: ``worst_instances.csv`` from run 010, ``worst_instances_1_1.csv`` and
-``worst_instances_1_2.csv`` from run 017, ``worst_instances_1_3.csv`` from run
-021, ``worst_instances_1_4.csv`` from run 025 and ``worst_instances_1_5.csv``
-from runs/029.
+release, all from run 035: ``worst_instances.csv`` for 1.0 and
+``worst_instances_1_1.csv`` to ``worst_instances_1_5.csv`` for the others.
 
 Test
 ----
@@ -750,11 +742,11 @@ synchronizer are not on the chains.
 ``build/flow/views/guillemot_dfu_scan_chains.txt``: for each chain, its
 ``scan_in`` and ``scan_out`` ports,
 its length and its flip-flops in shift order. The chains of release 1.0
-(run 010) hold 787 or 788 flip-flops, and those of releases 1.1, 1.2 and 1.3
-(runs 013, 017 and 021) hold 789 or 790 (``make eco_views``, ``make
-grade_views`` and ``make recovery_views`` write them into their own folders).
-In release 1.3 the flops of each clock leaf are consecutive, and the file also
-counts the 72 spare flip-flops, which are on no chain (run 021).
+hold 787 or 788 flip-flops, and those of releases 1.1 to 1.4 hold 789 or 790
+(``make eco_views``, ``make grade_views``, ``make recovery_views`` and
+``make metal_views`` write them into their own folders). In releases 1.3 and
+1.4 the flops of each clock leaf are consecutive, and the file also counts
+the 72 spare flip-flops, which are on no chain.
 
 Memory test and TAP
 ~~~~~~~~~~~~~~~~~~~
@@ -902,7 +894,8 @@ read by the layout tool on a small top that instantiates the block beside a
 few flops (``tests/views/``), each model's port timing is compared with the
 block's own timing on the same layout within 5 ps or 2% (and a model with one
 arc scaled by 1.2 must fail), and the netlist without physical-only cells is
-proved equivalent to the RTL. All of it passed in run 010.
+proved equivalent to the RTL. All of it passed for every release in run
+035.
 
 Figures that rest on the SRAM's typical-only view (its clock-to-output, the
 early SRAM clock and the hold margin into the SRAMs) are estimates.
@@ -919,8 +912,11 @@ Known limitations
   proof of each hand-off netlist against its RTL leaves it free, which is how
   the fault of the 1.1 views of run 013 was found (Correction to the
   revision 2 views).
-* The grade's hold slack at FF is +2.8 ps inside the block (run 017; 1.3:
-  +7.6 ps, run 021).
+* The grade's hold slack at FF is +3.2 ps inside the block (1.3: +6.7 ps,
+  1.4: +6.7 ps).
   Flat timing at the top can read hold inside a block a few ps worse than the
   block alone, so time the grade flat before tape-out.
+* Release 1.5's own skew check with the SRAM clock pins reads 104.2 ps at
+  SS, over the 80 ps limit, while sign-off's skew is 47.2 ps (Release notes,
+  Open items of release 1.5).
 * Open items of the sign-off are listed in Release notes, Open items.

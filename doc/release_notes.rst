@@ -1,6 +1,42 @@
 Release notes
 =============
 
+Re-spin of releases 1.0 to 1.5
+------------------------------
+
+Every release was laid out again and signed off by run 035 in the run table:
+``make signoff`` from a clean checkout of commit 8dc7b0c with an empty build
+folder, with release 1.5 run by ``make signoff_2lane`` on a second clean
+checkout of the same commit beside it. Every configuration printed
+``SIGNOFF PASS`` with the pending list empty. Release 1.5's own skew check
+with the SRAM clock pins fails, and the fault targets of the test-mode reset
+test of 1.1 and 1.5 could not show their faults (Open items of releases 1.1
+and 1.5). Every layout is new, so each release has new GDS, netlists, SPEF,
+Liberty models, mode SDC and scan chain file. The figures in the sections
+below come from run 035 unless they name another run.
+
+Two things changed at the ports of every release (Guillemot-DFU interface,
+Memory test and TAP):
+
+* A memory-test request written to MBIST_RUN while ``rst_n`` holds the core
+  in reset now starts its test after the init sweep. A request that stays
+  high through an ``rst_n`` pulse still starts no new test.
+* MBIST_RUN and the instruction register are written on the falling edge of
+  ``tck`` in Update-DR and Update-IR, so ``tck`` may stop low in either
+  state.
+
+Nothing else changed at the ports. Pins, pin order, outline, bumps, scan
+ports, status fields, IDCODEs, latency and throughput are those of each
+release before. The SRAM's clock-to-output is now timed at 305 ps at SS, the
+plan's figure (Guillemot-DFU specification, Timing budgets), so every setup
+slack below is taken against it. Release 1.4 is still a metal-only fix on
+release 1.3's routed database. On the new 1.3 layout it takes 17 spare cells
+in 7 islands and routes 50 nets again.
+
+Sign-off's DRC draw covered 40 of the 198 windows of each layout of 1.0 to
+1.4 and 36 of the 160 windows of 1.5's. The extra draws that checked every
+window of the earlier layouts were not repeated on these.
+
 Release 1.5
 -----------
 
@@ -9,9 +45,9 @@ anew at 1.125 GHz (889 ps) in its own 150.876 x 95.04 um outline for a second
 SoC that needs one input beat every two cycles. It is revision 3 bit for bit
 at the ports apart from the rate and the 12-beat output FIFO, which the
 interface lets depend on ``LANES``, and it keeps the status revision field 3
-and the IDCODE 0x3DF00001. Its figures come from runs/029, the sign-off of
-its layout, and ``signoff run signoff/guillemot_dfu_2lane.toml --release``
-is run by ``make signoff`` from a clean checkout (runs/030).
+and the IDCODE 0x3DF00001. It was first signed off by runs/029 and run 030.
+In the re-spin, run 035 printed ``SIGNOFF PASS`` for it with the pending list
+empty, but one of the own checks fails (Open items of release 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -28,18 +64,19 @@ is run by ``make signoff`` from a clean checkout (runs/030).
        the 422 stream pins in 1.0's order along the south edge at 0.336 um,
        the 41 other pins on the west edge (``doc/pin_table_2lane.rst``)
    * - Bumps
-     - 4 VDD and 4 VSS at 40 um pitch centred on the new die; 10.8 to
-       17.4 mA each at the virus power
+     - 4 VDD and 4 VSS at 40 um pitch centred on the new die; 10.9 to
+       17.1 mA each at the virus power
    * - Timing
-     - setup +21.5 ps at SS and hold +6.8 ps at FF in every mode; skew
-       39.2 ps (sign-off), 67.8 ps with the SRAM clock pins; mean clock
-       insertion delay 189.5 ps at SS and 118.3 ps at FF
+     - setup +32.0 ps at SS and hold +3.2 ps at FF in every mode; skew
+       47.2 ps (sign-off), 104.2 ps at SS and 57.8 ps at FF with the SRAM
+       clock pins (own check, limit 80 ps); mean clock insertion delay
+       192.0 ps at SS and 119.7 ps at FF
    * - Area and power
-     - cell area 5,772.9 um2 (goal at most 6,750 um2), virus power 39.64 mW
-       (at most 45.0 mW), leakage 0.0159 mW (at most 0.030 mW), 974 hold
-       cells, IR drop 1.71%
+     - cell area 5,741.8 um2 (goal at most 6,750 um2), virus power 39.57 mW
+       (at most 45.0 mW), leakage 0.0107 mW (at most 0.030 mW), 826 hold
+       cells, IR drop 1.71% on VDD and 1.50% on VSS
    * - Spare cells
-     - 25 islands of 1.3's mix, every cell within 16.7 um of one
+     - 25 islands of 1.3's mix, every cell within 17.0 um of one
        (``doc/spare_inventory_1_5.csv``)
    * - Testbench
      - ``2lane/bench.patch``: the carry and status watchdogs raised, the
@@ -53,34 +90,43 @@ is run by ``make signoff`` from a clean checkout (runs/030).
 Pictures of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The pictures were drawn from the layout of runs/029, whose DEF run 030 rebuilt
-byte for byte. The IR map is in the integration notes.
+The pictures were drawn by run 035 (``make signoff_2lane``). The IR map is
+in the integration notes.
 
 .. figure:: images/layout_1_5.png
    :width: 800
 
-   Routed layout of release 1.5 (runs/029, ``make lane2_final``).
+   Routed layout of release 1.5 (run 035, ``make lane2_final``).
 
 .. figure:: images/placement_1_5.png
    :width: 800
 
-   Final placement of release 1.5 (runs/029): lane 0 yellow in channels 0 and 1, lane 1 cyan in channels 2 and 3, ingress green in the west, the output FIFO and egress purple in the centre and east, the stream pins along the south edge.
+   Final placement of release 1.5 (run 035): lane 0 yellow in channels 0 and 1, lane 1 cyan in channels 2 and 3, ingress green in the west, the output FIFO and egress purple in the centre and east, the stream pins along the south edge.
 
 .. figure:: images/spares_1_5.png
    :width: 800
 
-   Spare islands of release 1.5 (runs/029): 25 islands, a 20 um circle round each.
+   Spare islands of release 1.5 (run 035, ``make lane2_spare_map``): 25 islands, a 20 um circle round each.
 
 Open items of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No sign-off item is open. Four mutants survive at two lanes, none with an
-effect at the ports that a test could find (runs/028). The global route of
-the released layout reports an overflow of 3 tracks on M6 above an SRAM's
-pin edge, each with free tracks, and detailed routing closed there with no
-violation (runs/027). The cell area goal was set from an estimate that
-counted the SRAMs (Guillemot-DFU specification, The two-lane derivative
-(release 1.5), Outcome). The items of releases 1.0 to 1.4 that concern
+No sign-off item is open, but the own skew check with the SRAM clock pins
+fails. It reads 104.2 ps at SS against the specification's 80 ps, from an
+SRAM clock pin at 152.8 ps (``u_bank_f1_p1.u_macro/wclk``) to the spare
+flip-flop ``spare_r2c0_ff1`` at 257.0 ps, and its cause was not traced. The
+earlier layout of runs/029 read 67.8 ps. In run 035,
+``make lane2_test_mode_reset_fault`` could not show its fault, because the
+netlist with the fault planted already failed before the reset pulse, and
+this was not traced. The test itself passed on the RTL and on the hand-off
+netlist.
+
+Four mutants survive at two lanes, none with an effect at the ports that a
+test could find (runs/028). The global route of the released layout reports
+an overflow of 8 tracks on 8 gcell edges of M6, none short of tracks, and
+detailed routing closed with no violation. The cell area goal was set from
+an estimate that counted the SRAMs (Guillemot-DFU specification, The two-lane
+derivative (release 1.5), Outcome). The items of releases 1.0 to 1.4 that concern
 revision 3's function and the sign-off's ``test_mode`` apply to 1.5 too.
 
 Release 1.4
@@ -91,11 +137,9 @@ database of release 1.3 through its spare cells. A beat of type 3 now sets a
 flag reported in beat 1 bit 19 of the status packet, the status revision
 field reads 3, and the IDCODE is 0x3DF00001. Every cell, fill included, stands
 where 1.3 put it, and only M2 to M7 and V1 to V6 differ from 1.3's GDS. It was
-signed off by run 025 in the run table: ``make signoff`` from a clean checkout
-of commit c9c2148 with an empty build folder, which also rebuilt and signed off
-releases 1.0 to 1.3. ``signoff run signoff/guillemot_dfu_1g25m.toml --release``
-printed ``SIGNOFF PASS`` with the pending list empty. Its figures below come from that run unless
-they name another.
+first signed off by run 025 in the run table. In the re-spin the fix was made
+again on the new 1.3 layout, and run 035 printed ``SIGNOFF PASS`` for it with
+the pending list empty.
 
 .. list-table::
    :header-rows: 1
@@ -108,15 +152,15 @@ they name another.
        0x3DF00001 (Guillemot-DFU interface, Status); every other field,
        count, the latency of 19 cycles and one beat a cycle unchanged
    * - Layout
-     - 17 spare cells taken in 9 islands, 52 nets routed again; no cell
+     - 17 spare cells taken in 7 islands, 50 nets routed again; no cell
        added, removed, resized or moved (sign-off's goals); cell area
-       8,648.2 um2, virus power 59.26 mW, leakage 0.0199 mW, as 1.3
+       8,639.8 um2, virus power 59.33 mW, leakage 0.0232 mW, as 1.3
    * - Masks
      - M2 to M7 and V1 to V6 differ from 1.3's GDS; every base layer, M1,
        V0, M8 and M9 are the same
    * - Timing
-     - setup +17.6 ps at SS and hold +7.5 ps at FF in every mode; the paths
-       through the fix keep +224.0 ps of setup and +46.9 ps of hold
+     - setup +11.7 ps at SS and hold +6.7 ps at FF in every mode; the paths
+       through the fix keep +229.6 ps of setup and +53.4 ps of hold
    * - Views
      - new netlists, SPEF, GDS and Liberty models at 800 ps; the LEF and
        the scan chain file are 1.3's
@@ -127,8 +171,9 @@ they name another.
 The views of release 1.4 are built by ``make metal_views`` into
 ``build/1g25m/flow/views``, as listed in Integration notes, Revision 3 as a
 metal fix. The spare inventory after the fix is
-``doc/spare_inventory_1_4.csv`` (run 025). Every DRC window that holds a net of the
-fix was checked by the release run's draw and four more (runs/026).
+``doc/spare_inventory_1_4.csv`` (run 035). On run 025's layout, every DRC
+window that holds a net of the fix was checked by the release run's draw and
+four more (runs/026).
 
 Pictures of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -136,17 +181,17 @@ Pictures of release 1.4
 .. figure:: images/layout_1_4.png
    :width: 800
 
-   Routed layout of release 1.4 (run 025).
+   Routed layout of release 1.4 (run 035).
 
 .. figure:: images/spares_1_4.png
    :width: 800
 
-   Spare islands of release 1.4 (run 025, ``make spare_map_1g25m``): the 17 spares that revision 3 took in green, the others as in 1.3's picture.
+   Spare islands of release 1.4 (``scripts/spare_map.py``, the script of ``make spare_map_1g25m``, on run 035's DEF): the 17 spares that revision 3 took in green, the others as in 1.3's picture.
 
 .. figure:: images/ir_map_1_4.png
    :width: 800
 
-   Static IR drop map of release 1.4 at the virus power (run 025). The fix changed no cell and added no switching worth counting, so the drop is 1.3's, 2.08% on VSS.
+   Static IR drop map of release 1.4 at the virus power (run 035). The fix changed no cell and added no switching worth counting, so the drop is 1.3's, 2.08% on VSS.
 
 Open items of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -165,12 +210,9 @@ Release 1.3
 Release 1.3 is the 1.25 GHz grade laid out again with less area, virus power
 and standby leakage, and with spare cells in the base layers for metal-only
 fixes. Its function is revision 2 cycle for cycle, its RTL revision 2's with
-no patch, and it is the same drop-in as 1.2. It was signed off by run 021 in
-the run table: ``make signoff`` from a clean checkout of commit f94e609 with
-an empty build folder, which also rebuilt and signed off releases 1.0, 1.1
-and 1.2. ``signoff run signoff/guillemot_dfu_1g25r.toml --release`` printed
-``SIGNOFF PASS`` with the pending list empty. Its figures below come from that run unless
-they name another.
+no patch, and it is the same drop-in as 1.2. It was first signed off by run
+021 in the run table. In the re-spin, run 035 printed ``SIGNOFF PASS`` for it
+with the pending list empty.
 
 .. list-table::
    :header-rows: 1
@@ -179,16 +221,16 @@ they name another.
    * - Change
      - Effect
    * - Cell area
-     - 8,648.2 um2 against 8,961.2 um2 in 1.2 (goal at most 8,750 um2),
-       62.4% of the core against 64.2%, spare cells included
+     - 8,639.8 um2 against 9,027.8 um2 in 1.2 (goal at most 8,750 um2),
+       62.4% of the core against 64.6%, spare cells included
    * - Virus power
-     - 59.26 mW against 60.95 mW (goal at most 60.3 mW)
+     - 59.33 mW against 61.01 mW (goal at most 60.3 mW)
    * - Leakage at sign-off's typical corner, without the SRAMs
-     - 0.0199 mW against 0.0566 mW (goal at most 0.040 mW); 12,017 of the
-       12,693 flip-flops are RVT, and SLVT is 1.8% of the cells
+     - 0.0232 mW against 0.0534 mW (goal at most 0.040 mW); 12,037 of the
+       12,693 flip-flops are RVT, and SLVT is 2.3% of the cells
    * - Hold cells
-     - 967, 204 of them on scan links, against 6,816 and 5,656 (goals 2,500
-       and 800)
+     - 1,223, 217 of them on scan links, against 7,785 and 6,180 (goals
+       2,500 and 800)
    * - Scan chains
      - the same ports, 16 chains of 789 and 790 flops, stitched again after
        the clock tree so that each clock leaf's flops are consecutive; a new
@@ -198,22 +240,25 @@ they name another.
        within 20 um of one; two clocked spare flip-flops per island outside
        the chains
    * - Timing
-     - setup +17.7 ps at SS and hold +7.6 ps at FF in every mode; no path
-       class under +17 ps (path classes of runs/020, run C, the same layout)
+     - setup +11.7 ps at SS and hold +6.7 ps at FF in every mode; by path
+       class the lane datapath is the worst at +11.1 ps, and the combine
+       loop from the SRAM outputs keeps +37.9 ps (``make path_classes`` on
+       run 035's layouts)
    * - Liberty models and mode SDC
-     - new models at 800 ps; the mean clock insertion delay is 3.5 ps later
-       than 1.1's at SS and 1.7 ps at FF
+     - new models at 800 ps; the mean clock insertion delay is 6.7 ps
+       earlier than 1.1's at SS and 4.6 ps at FF
    * - Ports, pins, pin order, outline, bumps, feed points and scan ports
      - unchanged; sign-off's frozen check holds ports, pins, pin order and
        outline against release 1.0's routed database
 
 The views of release 1.3 are built by ``make recovery_views`` into
 ``build/1g25r/flow/views``, as listed in Integration notes, Recovery and spare
-cells. Every DRC window of the layout was checked by extra sign-off draws, and
-a metal-only dry run on a copy of the layout passed sign-off's frozen check
-with the base layers kept, routing, DRC and LVS (runs/022). The counters of
-sign-off's frozen check count every instance of the final DEF against 1.0's,
-and the own hold-cell count counts instances named ``hold<N>``.
+cells. Every DRC window of run 021's layout was checked by extra sign-off
+draws, and a metal-only dry run on a copy of that layout passed sign-off's
+frozen check with the base layers kept, routing, DRC and LVS (runs/022). The
+counters of sign-off's frozen check count every instance of the final DEF
+against 1.0's, and the own hold-cell count counts instances named
+``hold<N>``.
 
 Pictures of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -221,31 +266,31 @@ Pictures of release 1.3
 .. figure:: images/layout_1_3.png
    :width: 800
 
-   Routed layout of release 1.3 (run 021).
+   Routed layout of release 1.3 (run 035).
 
 .. figure:: images/placement_1_3.png
    :width: 800
 
-   Final placement of release 1.3 (run 021): the eight SRAMs along the north edge, each unit in its own colour, clock cells in blue, the stream pins along the south edge.
+   Final placement of release 1.3 (run 035): the eight SRAMs along the north edge, each unit in its own colour, clock cells in blue, the stream pins along the south edge.
 
 .. figure:: images/spares_1_3.png
    :width: 800
 
-   Spare islands of release 1.3 (run 021): spare flip-flops red, spare gates yellow, a 20 um circle round each island centre, the placed cells grey and the SRAMs olive.
+   Spare islands of release 1.3 (``scripts/spare_map.py``, the script of ``make spare_map_1g25r``, on run 035's DEF): spare flip-flops red, spare gates yellow, a 20 um circle round each island centre, the placed cells grey and the SRAMs olive.
 
 .. figure:: images/ir_map_1_3.png
    :width: 800
 
-   Static IR drop map of release 1.3 at the virus power with every clock gate held open (run 021). It shows the worse of the two rails in 2 um bins from blue (no drop) to red (the worst drop), 2.08% on VSS and 1.92% on VDD. The bumps sit at y = 34 and 74 um. Release 1.3 keeps the grade's grid, with M5 straps at twice the density of 1.0's outside the south band (runs/016). The worst 20 logic instances of each rail are in ``doc/ir/worst_instances_1_3.csv``, and the current through each bump is in the integration notes.
+   Static IR drop map of release 1.3 at the virus power with every clock gate held open (run 035). It shows the worse of the two rails in 2 um bins from blue (no drop) to red (the worst drop), 2.08% on VSS and 1.93% on VDD. The bumps sit at y = 34 and 74 um. Release 1.3 keeps the grade's grid, with M5 straps at twice the density of 1.0's outside the south band (runs/016). The worst 20 logic instances of each rail are in ``doc/ir/worst_instances_1_3.csv``, and the current through each bump is in the integration notes.
 
 Open items of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 No sign-off item was open when release 1.3 was signed off. The scan link wire
-grew from 20.5 to 27.0 mm, where the plan hoped to keep it near 1.2's. The
-layout tool's own power recovery changed no cell, and a scripted pass stands
-in for it, with margins set by trials after the goals were written. The items
-of releases 1.0 to 1.2 below apply to 1.3 too.
+grew from 20.3 mm in 1.2 to 25.6 mm, where the plan hoped to keep it near
+1.2's. The layout tool's own power recovery changed no cell, and a scripted
+pass stands in for it, with margins set by trials after the goals were
+written. The items of releases 1.0 to 1.2 below apply to 1.3 too.
 
 Release 1.2
 -----------
@@ -253,11 +298,8 @@ Release 1.2
 Release 1.2 is a 1.25 GHz speed grade of revision 2: the same function (IDCODE
 0x2DF00001, status revision field 2) laid out anew with the core clock at
 800 ps at SS, 0.63 V, 100 C, as a drop-in for the 1.125 GHz block. It was
-signed off by run 017 in the run table: ``make signoff`` from a clean checkout
-of commit dda79ec with an empty build folder, which also rebuilt and signed off
-releases 1.0 and 1.1. ``signoff run signoff/guillemot_dfu_1g25.toml --release``
-printed ``SIGNOFF PASS`` with the pending list empty. Its figures below come from that run unless
-they name another.
+first signed off by run 017 in the run table. In the re-spin, run 035 printed
+``SIGNOFF PASS`` for it with the pending list empty.
 
 .. list-table::
    :header-rows: 1
@@ -267,8 +309,8 @@ they name another.
      - Effect
    * - Core clock
      - 800 ps at SS in func and bist, with every other target of the
-       specification unchanged. Setup slack +23.7 ps at SS and hold slack
-       +2.8 ps at FF in every mode.
+       specification unchanged. Setup slack +17.0 ps at SS and hold slack
+       +3.2 ps at FF in every mode.
    * - Ports, pins, pin order, outline, bumps, feed points, scan ports and
        chains
      - unchanged; sign-off's frozen check holds ports, pins, pin order and
@@ -277,19 +319,19 @@ they name another.
      - revision 2 bit for bit; 19 cycles and 1.0 cycles per beat, as in 1.1.
        The grade's RTL is revision 2's, with no patch of its own.
    * - Liberty models and mode SDC
-     - new, at 800 ps; the mean clock insertion delay is within 4 ps of 1.1's
+     - new, at 800 ps; the mean clock insertion delay is within 6 ps of 1.1's
        at SS and FF
    * - Power grid
      - M5 straps at twice the density of 1.0's outside the south band, for a
-       drop of 1.96% on VDD and 2.16% on VSS at 61.0 mW on the virus
+       drop of 1.89% on VDD and 2.13% on VSS at 61.01 mW on the virus
    * - Cells
-     - 2.9% SLVT from the repair's Vt swaps; hold repair may use the kit's HB
-       delay cells; 64.2% of the core
+     - 2.6% SLVT from the repair's Vt swaps; hold repair may use the kit's HB
+       delay cells; 64.6% of the core
 
 The views of release 1.2 are built by ``make grade_views`` into
 ``build/1g25/flow/views``, as listed in Integration notes, Speed grade
-1.25 GHz. Every DRC window of the grade's layout was checked by extra
-sign-off draws (runs/018).
+1.25 GHz. Every DRC window of the grade's layout of run 017 was checked by
+extra sign-off draws (runs/018).
 
 Pictures of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,17 +339,17 @@ Pictures of release 1.2
 .. figure:: images/layout_1_2.png
    :width: 800
 
-   Routed layout of the 1.25 GHz grade, release 1.2 (run 017).
+   Routed layout of the 1.25 GHz grade, release 1.2 (run 035).
 
 .. figure:: images/placement_1_2.png
    :width: 800
 
-   Final placement of release 1.2 (run 017).
+   Final placement of release 1.2 (run 035).
 
 .. figure:: images/ir_map_1_2.png
    :width: 800
 
-   Static IR drop map of release 1.2 at the virus power (run 017): 2.16% on VSS, 1.96% on VDD.
+   Static IR drop map of release 1.2 at the virus power (run 035): 2.13% on VSS, 1.89% on VDD.
 
 Open items of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -328,26 +370,20 @@ test-mode bypass. The two are equal with ``test_mode`` low, so functional use
 is unaffected. With ``test_mode`` raised during a reset of two edges, those
 bits were cleared while the rest of the core was not (runs/015). The ECO
 stage matched nets with ``test_mode`` held low, which sign-off's equiv and rtl
-checks also hold. It now leaves ``test_mode`` free. The corrected ECO added
-786 cells, removed 439, resized 27 and moved 18 of the 1.0
-layout, as sign-off's frozen check counts them in run 017 (the ECO stage's own log says
-784 added, because it counts only cells of the LEF class CORE and leaves out
-the patch's two tie cells), its netlist is proved equal to the patched RTL with ``test_mode``
-free, and ``make eco_test_mode_reset`` checks the case at the ports. Run 017
-signed it off with ``--release``, and the default extra draws checked every
-DRC window of the corrected layout (runs/018). Replace the views of run 013
-with those of run 017; pins, abstract and timing models are unchanged.
+checks also hold. It now leaves ``test_mode`` free. The corrected ECO's
+netlist is proved equal to the patched RTL with ``test_mode`` free, and
+``make eco_test_mode_reset`` checks the case at the ports. Run 017 signed the
+corrected ECO off with ``--release``, and run 035 signed it off again on the
+re-spin's 1.0 layout. Replace the views of runs 013 and 017 with those of
+run 035.
 
 Release 1.1
 -----------
 
 Release 1.1 is revision 2 of ``guillemot_dfu``, made as an ECO on the routed
-database of release 1.0 and signed off by run 013 in the run table: ``make
-signoff`` from a clean checkout of commit 62c5c24 with an empty build folder,
-which rebuilt and signed off release 1.0, then applied the ECO and signed it
-off. ``signoff run signoff/guillemot_dfu_eco.toml --release`` printed
-``SIGNOFF PASS`` with the pending list empty. Its figures below come from that run unless
-they name another.
+database of release 1.0. It was first signed off by run 013 in the run
+table. In the re-spin the ECO ran on the new 1.0 layout, and run 035 printed
+``SIGNOFF PASS`` for it with the pending list empty.
 
 .. list-table::
    :header-rows: 1
@@ -365,11 +401,13 @@ they name another.
      - 0x2DF00001 (version 2).
 
 Ports, pins, outline, power grid, budgets, latency and throughput are those
-of release 1.0. The ECO added 790 cells, removed 439, resized 28 and moved 18
-of the 1.0 layout, and routed 2,438 nets again (sign-off's frozen check
-against the 1.0 database in run 013; the development run of runs/012 routed
-2,435). Every DRC window of both layouts was checked by
-extra sign-off draws (runs/011).
+of release 1.0. On the re-spin's 1.0 layout the ECO added 803 cells, removed
+436, resized 23 and moved 14, and routed 2,399 nets again, as sign-off's
+frozen check counts them against the 1.0 database. The ECO stage's own log
+says 801 added, because it counts only cells of the LEF class CORE and leaves
+out the patch's two tie cells. Setup slack is +25.6 ps at SS and hold slack
++3.6 ps at FF in every mode, the virus power is 57.08 mW and the worst IR
+drop 2.29% (16.0 mV, VDD).
 
 The views of release 1.1 are built by ``make eco_views`` into
 ``build/eco/flow/views``, as listed in Integration notes, Revision 2.
@@ -380,17 +418,17 @@ Pictures of release 1.1
 .. figure:: images/layout_1_1.png
    :width: 800
 
-   Routed layout of release 1.1, the corrected ECO (run 017).
+   Routed layout of release 1.1, the corrected ECO (run 035).
 
 .. figure:: images/placement_1_1.png
    :width: 800
 
-   Final placement of release 1.1 (run 017).
+   Final placement of release 1.1 (run 035).
 
 .. figure:: images/ir_map_1_1.png
    :width: 800
 
-   Static IR drop map of release 1.1 at the virus power (run 017): 2.31% on VSS.
+   Static IR drop map of release 1.1 at the virus power (run 035): 2.29% on VDD and 2.17% on VSS.
 
 Open items of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -405,6 +443,12 @@ open outside the sign-off.
 * A mutant of the new logic, a high-half toggle term of the gated count
   stuck at 0, survives the bench, because the bench cannot reach a high half
   of 16. The counter proof finds it (runs/012).
+* In run 035, ``make eco_test_mode_reset_fault`` could not build its faulty
+  netlist from the new hand-off netlist, because one of the seven count bits
+  takes its reset through an inverted copy of the core reset, which the
+  script does not rewire (``eco_cell_123``). The test itself passed on the
+  patched RTL and on the hand-off netlist, but it was not seen to fail on
+  the fault of runs/015, so ``make signoff`` ended with a failure.
 * The items of release 1.0 below, apart from the three survivors, which are
   now proved equivalent (runs/014; survivor 96 on ingress and lane 0 under the
   four-cycle minimum reset, with a written argument up to the block).
@@ -414,12 +458,10 @@ Release 1.0
 
 Release 1.0 of Guillemot-DFU is the flat block ``guillemot_dfu`` at
 ``LANES`` = 4, in ASAP7 for 1.125 GHz at SS, on the outline frozen at RTL
-freeze (173.772 x 108.0 um die). It was signed off from commit
-1e310fa by run 010 in the run table, ``make signoff`` from a clean checkout
-with an empty build folder, whose ``signoff run --release`` printed
-``SIGNOFF PASS`` with the pending list empty, and whose own checks and view
-read-back all passed. Its figures below come from that run unless
-they name another.
+freeze (173.772 x 108.0 um die). It was first signed off from commit
+1e310fa by run 010 in the run table. In the re-spin, run 035 printed
+``SIGNOFF PASS`` for it with the pending list empty, and its own checks and
+view read-back all passed.
 
 Compared with the layout of run 005, it contains the following changes.
 
@@ -460,23 +502,23 @@ Pictures
 --------
 
 The README shows the routed layout again at 128 colours
-(``doc/images/layout_readme.png``, ``make readme_picture`` on run 032's
-final DEF, which is run 010's byte for byte).
+(``doc/images/layout_readme.png``, ``make readme_picture`` on run 035's
+final DEF).
 
 .. figure:: images/layout.png
    :width: 800
 
-   Routed layout of release 1.0 (run 010).
+   Routed layout of release 1.0 (run 035).
 
 .. figure:: images/placement.png
    :width: 800
 
-   Final placement of release 1.0 (run 010): ingress green, lanes 0 to 3 yellow, cyan, magenta and red, output FIFO purple.
+   Final placement of release 1.0 (run 035): ingress green, lanes 0 to 3 yellow, cyan, magenta and red, output FIFO purple.
 
 .. figure:: images/ir_map.png
    :width: 800
 
-   Static IR drop map of release 1.0 at the virus power (run 010): 2.31% on VSS.
+   Static IR drop map of release 1.0 at the virus power (run 035): 2.29% on VDD and 2.17% on VSS.
 
 Open items
 ----------
@@ -496,9 +538,9 @@ open outside the sign-off, each with its reason.
 * The SRAM has a typical-only timing view and an empty GDS cell, so every
   figure that rests on its timing is an estimate, and its layout is its LEF
   abstract.
-* The closure changes to the RTL took the synthesized area to 53.0% of the
-  frozen core (runs/009), which was sized from the frozen netlist at 51.9%; the layout
-  holds 64.5% of the core, under the 65% that the flow allows.
+* The changes to the RTL since RTL freeze took the synthesized area to 53.2%
+  of the frozen core, which was sized from the frozen netlist at 51.9%. The
+  layout holds 64.7% of the core, under the 65% that the flow allows.
 
 Make targets
 ------------
@@ -542,6 +584,8 @@ The targets below make one release's stages, views and checks alone.
      - release 1.5's sign-off with its own checks and their faults, the ready watch at two lanes with its faults at the boundary, the test-mode reset test, DRC draws over every window of its die, and its pin table
    * - ``make lane2_hold_trace``, ``make lane2_hold_trace_fault``, ``make hold_trace_1g25r``
      - the hold cells of release 1.5 and of 1.3 by path class and kind (runs/033), and the trace seen to stop on a hold cell with its output cut
+   * - ``make path_classes``
+     - setup slack by path class at SS in every release, with sign-off's parasitics, the combine loop from the SRAM outputs among them
    * - ``make formal_counter``, ``make formal_counter_fault``, ``make formal_mutants``
      - the proofs in ``tests/formal/``
    * - ``make drc_coverage``

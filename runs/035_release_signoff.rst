@@ -100,9 +100,14 @@ guard band of +10 ps.
 Own checks
 ----------
 
-Every own check passed on every release's layout. The faults were shown,
-with two exceptions, both fault targets that could not plant their fault in
-the new netlists:
+Every own check passed on every release's layout but one: 1.5's clock skew
+with the SRAM clock pins read 104.2 ps at SS against 80 ps (57.8 ps at FF),
+from ``u_bank_f1_p1.u_macro/wclk`` at 152.8 ps to ``spare_r2c0_ff1`` at
+257.0 ps, where the earlier layout read 67.8 ps. The cause was not traced.
+Sign-off's own skew figure for 1.5 is 47.2 ps. The faults were shown, with
+two exceptions, both fault targets that could not plant their fault in the
+new netlists, so ``make signoff_eco`` and ``make signoff_2lane`` exit with a
+failure:
 
 * ``eco_test_mode_reset_fault`` (1.1) stopped with "cannot run:
   eco_cell_123.C reads an inverted core reset". The fault moves the reset of
