@@ -102,6 +102,8 @@ foreach buffer $sram_buffers {
   [$buffer findITerm A] disconnect
 
   # Try up to 20 nets in the order that the measured branch puts them near the aim, until one lands within 5 ps
+  # The root net is measured but never taken. A branch there loads the stage ahead of every register, and on
+  # release 1.5 the root-fed SRAM clock came 30 ps earlier routed than the placement estimate, 78 ps ahead.
   set ranked [lsort -real -index 1 [lmap entry $candidates {
     list [lindex $entry 0] [expr {abs([lindex $entry 2] + $branch_delay - $aim)}]
   }]]
@@ -112,6 +114,9 @@ foreach buffer $sram_buffers {
     estimate_parasitics -placement
     set error [expr {abs([clock_arrival $sram_pin] - $aim)}]
     [$buffer findITerm A] disconnect
+    if {[[lindex $candidate 0] getName] eq "clock_root_net"} {
+      continue
+    }
     if {$error < $best_error} {
       set best_error $error
       set best [lindex $candidate 0]
