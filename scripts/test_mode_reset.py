@@ -14,6 +14,7 @@ PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TESTBENCH = os.path.join(PROJECT, "tests", "test_mode_reset", "count_reset_tb.sv")
 TOP = "count_reset_tb"
 BYPASS = "u_reset_sync.u_rst_bypass"
+STAGE3 = "u_reset_sync.rst_sync_stage3"
 LOG_PREFIXES = ("reset:", "stream:", "status ", "pulse:", "RESULT")
 
 # Count bits whose reset read the synchronizer's third stage in the netlist of runs/013
@@ -48,9 +49,9 @@ def output_pins(instances):
     return outputs
 
 
-def reset_tree(instances, assigns, root):
-    """Nets reached from the core reset through buffers and inverters, each marked 1 where inverted."""
-    parity = {root: 0}
+def reset_tree(instances, assigns, roots):
+    """Nets reached from the roots through buffers and inverters, each marked 1 where inverted."""
+    parity = dict(roots)
     grew = True
     while grew:
         grew = False
@@ -68,59 +69,117 @@ def reset_tree(instances, assigns, root):
     return parity
 
 
+def named_flop(instances, prefix):
+    flops = [name for master, name, _ in instances
+             if (name == prefix or name.startswith(prefix + "$")) and netlist.is_flop(master)]
+    if len(flops) != 1:
+        raise netlist.CheckError(f"{len(flops)} flops named {prefix}")
+    return flops[0]
+
+
+class Graph:
+    """Instances by name, output pins by master and the driver of each net."""
+
+    def __init__(self, instances, assigns):
+        self.by_name = {name: (master, pins) for master, name, pins in instances}
+        self.outputs = output_pins(instances)
+        self.driver = {}
+        for master, name, pins in instances:
+            for pin in self.outputs[master]:
+                if pin in pins:
+                    self.driver[pins[pin]] = name
+        for sink, source in assigns.items():
+            if source in self.driver and sink not in self.driver:
+                self.driver[sink] = self.driver[source]
+
+    def inputs(self, name):
+        master, pins = self.by_name[name]
+        return {pin: net for pin, net in pins.items() if pin not in self.outputs[master]}
+
+    def logic_drivers(self, nets):
+        cells = {self.driver[net] for net in nets if net in self.driver}
+        return {cell for cell in cells if not netlist.is_flop(self.by_name[cell][0])}
+
+    def flop_drivers(self, nets):
+        cells = {self.driver[net] for net in nets if net in self.driver}
+        return {cell for cell in cells if netlist.is_flop(self.by_name[cell][0])}
+
+
+def cone_reset_pins(graph, tree, flop):
+    """Walk back from a D pin, level by level, to the first cells that read the core reset."""
+    level = graph.logic_drivers({graph.inputs(flop).get("D")} - {None})
+    seen = set(level)
+    for _ in range(CONE_DEPTH):
+        hits = [(name, pin, net) for name in sorted(level) for pin, net in graph.inputs(name).items()
+                if net in tree]
+        if hits:
+            return hits
+        nets = {net for name in level for net in graph.inputs(name).values()}
+        level = graph.logic_drivers(nets) - seen
+        seen |= level
+    return []
+
+
+def stage3_taps(graph, instances, assigns):
+    """A net of each polarity that carries the synchronizer's third stage, as the bypass reads it."""
+    flop = named_flop(instances, STAGE3)
+    master, pins = graph.by_name[flop]
+    roots = {pins[pin]: int(pin == "QN") for pin in graph.outputs[master] if pin in pins}
+    tree = reset_tree(instances, assigns, roots)
+
+    # Find the bypass input by its driver, not by pin name, because timing
+    # repair may swap the AO22's interchangeable inputs
+    found = sorted((pin, net) for pin, net in graph.inputs(BYPASS).items() if net in tree)
+    if len(found) != 1:
+        raise netlist.CheckError(f"{len(found)} inputs of {BYPASS} read {flop} through buffers and inverters, "
+                                 f"expected one")
+    pin, stage3 = found[0]
+    print(f"{NAME}: third stage {flop} reaches {BYPASS}.{pin} on {stage3}", flush=True)
+
+    taps = {0: stage3}
+    for net, inverted in tree.items():
+        taps.setdefault(inverted ^ tree[stage3], net)
+    return taps
+
+
 def find_reset_pins(instances, assigns):
-    """Return the stage-three net and, for each listed count bit, the pin in its D cone that reads the core reset."""
-    by_name = {name: (master, pins) for master, name, pins in instances}
-    if BYPASS not in by_name:
+    """Return each pin that the fault moves, with its core reset net and the stage-three net of its polarity."""
+    graph = Graph(instances, assigns)
+    if BYPASS not in graph.by_name:
         raise netlist.CheckError(f"no instance {BYPASS}")
-    bypass_pins = by_name[BYPASS][1]
-    stage3, core_reset = bypass_pins.get("B2"), bypass_pins.get("Y")
-    if not stage3 or not core_reset:
-        raise netlist.CheckError(f"{BYPASS} has no B2 or Y connection")
-    tree = reset_tree(instances, assigns, core_reset)
+    core_reset = graph.by_name[BYPASS][1].get("Y")
+    if not core_reset:
+        raise netlist.CheckError(f"{BYPASS} has no Y connection")
+    tree = reset_tree(instances, assigns, {core_reset: 0})
+    taps = stage3_taps(graph, instances, assigns)
 
-    outputs = output_pins(instances)
-    driver = {}
-    for master, name, pins in instances:
-        for pin in outputs[master]:
-            if pin in pins:
-                driver[pins[pin]] = name
-
-    # Walk back from each D pin, level by level, to the first cells that read the core reset
-    moves = []
+    hits = []
     for count, bit in EARLY_RESET_BITS:
         prefix = f"{count}[{bit}]"
-        flops = [name for _, name, _ in instances if name == prefix or name.startswith(prefix + "$")]
-        if len(flops) != 1:
-            raise netlist.CheckError(f"{len(flops)} flops named {prefix}")
-        level = {driver.get(by_name[flops[0]][1].get("D"))} - {None}
-        seen = set(level)
-        hits = []
-        for _ in range(CONE_DEPTH):
-            for name in sorted(level):
-                master, pins = by_name[name]
-                hits += [(name, pin, net) for pin, net in pins.items() if pin not in outputs[master] and net in tree]
-            if hits:
-                break
-            inputs = {net for name in level for pin, net in by_name[name][1].items()
-                      if pin not in outputs[by_name[name][0]]}
-            level = {driver[net] for net in inputs if net in driver and not netlist.is_flop(by_name[driver[net]][0])}
-            level -= seen
-            seen |= level
-        if len(hits) != 1:
-            raise netlist.CheckError(f"{len(hits)} reset pins found in the D cone of {prefix}, expected one")
-        name, pin, net = hits[0]
-        if tree[net]:
-            raise netlist.CheckError(f"{name}.{pin} reads an inverted core reset ({net})")
-        moves.append((prefix, name, pin, net))
-    return stage3, moves
+        found = cone_reset_pins(graph, tree, named_flop(instances, prefix))
+
+        # Take both pins where one gate reads the reset twice
+        cells = sorted({name for name, _, _ in found})
+        if len(cells) != 1:
+            raise netlist.CheckError(f"{len(found)} reset pins on {len(cells)} cells found in the D cone of "
+                                     f"{prefix}, expected one cell")
+        hits += [(prefix, hit) for hit in found]
+
+    # Keep each pin's polarity, since synthesis may read the reset inverted
+    moves = []
+    for register, (name, pin, net) in hits:
+        if tree[net] not in taps:
+            raise netlist.CheckError(f"{name}.{pin} reads the core reset inverted ({net}), "
+                                     f"and no inverted stage-three net was found")
+        moves.append((register, name, pin, net, taps[tree[net]]))
+    return moves
 
 
 def move_resets(netlist_path, out_path, instances, assigns):
     """Copy the netlist with the seven count bits reset from the synchronizer's third stage."""
-    stage3, moves = find_reset_pins(instances, assigns)
+    moves = find_reset_pins(instances, assigns)
     text = open(netlist_path).read()
-    for prefix, name, pin, net in moves:
+    for register, name, pin, net, stage3 in moves:
         start = re.search(r"\s" + re.escape(verilog_name(name).strip()) + r"\s*\(", text)
         if not start:
             raise netlist.CheckError(f"instance {name} not found in the text")
@@ -130,7 +189,7 @@ def move_resets(netlist_path, out_path, instances, assigns):
         if count != 1:
             raise netlist.CheckError(f"{name}.{pin} not found in the text")
         text = text[:start.end()] + body + text[end:]
-        print(f"{NAME}: fault: {prefix} reset pin {name}.{pin} moved from {net} to {stage3}", flush=True)
+        print(f"{NAME}: fault: {register} reset pin {name}.{pin} moved from {net} to {stage3}", flush=True)
     with open(out_path, "w") as handle:
         handle.write(text)
     return out_path
