@@ -107,9 +107,9 @@ port_timing:
 	    $(LANE2_BUILD)/views/$(DESIGN)_fast_ports.rpt \
 	  --out doc/port_timing.rst
 
-# DRC over every window of the grade's layout: the default draws leave windows
-# 17, 66 and 96, which seed 747 draws (runs/018)
-GRADE_DRC_SEEDS := 1 12063 25613 36818 90808 94640 122321 151197 157200 170399 171200 747
+# DRC over every window of the grade's layout of runs 035 and 036. The same seeds
+# cover the recovery's layout too (1g25r/release.mk).
+GRADE_DRC_SEEDS := 67308 175258 3775 128892 35896 45124 265 122011 158886 7673 31257
 
 .PHONY: grade_drc_coverage
 grade_drc_coverage:

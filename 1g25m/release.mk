@@ -179,10 +179,11 @@ metal_gds_layers:
 spare_map_1g25m:
 	python3 scripts/spare_map.py --def $(METAL_RESULTS)/6_final.def --used $(METAL_LIST) --picture $(METAL)/spare_map.png
 
-# DRC draws over every window that holds a net of the fix (design review T7):
-# the release run's own draw and these seeds cover the 63 windows (runs/024)
+# DRC draws over every window that holds a net of the fix (design review T7).
+# On the layout of runs 035 and 036 these seeds cover all 64 such windows
+# without the release run's own draw, which is read as well.
 METAL_DRC := build/drc_coverage/$(DESIGN)_1g25m
-METAL_DRC_SEEDS := 7349 9758 19146 14
+METAL_DRC_SEEDS := 1973 25413 60883 25193
 
 .PHONY: metal_drc_coverage
 metal_drc_coverage:

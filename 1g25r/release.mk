@@ -126,9 +126,9 @@ hold_trace_1g25r:
 	python3 scripts/hold_trace.py --def $(or $(HOLD_TRACE_DEF),$(RECOVERY_RESULTS)/6_final.def) --label 1.3 \
 	  --csv $(RECOVERY_HOLD_TRACE)/classes.csv --cells $(RECOVERY_HOLD_TRACE)/cells.csv
 
-# DRC over every window of the recovery's layout: the default draws leave
-# windows 11, 17, 66 and 96, which seed 747 draws (runs/022)
-RECOVERY_DRC_SEEDS := 1 12063 25613 36818 90808 94640 122321 151197 157200 170399 171200 747
+# DRC over every window of the recovery's layout of runs 035 and 036, with the
+# grade's seeds
+RECOVERY_DRC_SEEDS := 67308 175258 3775 128892 35896 45124 265 122011 158886 7673 31257
 
 .PHONY: recovery_drc_coverage
 recovery_drc_coverage:

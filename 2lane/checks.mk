@@ -145,9 +145,9 @@ lane2_spare_map:
 
 # DRC over every window of the derivative's die
 # Sign-off draws 36 of the 160 windows, weighted by wire, so the windows along
-# the empty margins come up rarely. Seed 0 is the release run's own draw, and
-# the other fourteen were chosen so that the fifteen draws cover every window.
-LANE2_DRC_SEEDS ?= 0 17916 2087 80699 21632 119055 3442 115202 93606 636 1361 42623 8756 23305 55
+# the empty margins come up rarely. These twelve draws cover every window of
+# the layout of run 036; another layout weights the windows otherwise.
+LANE2_DRC_SEEDS ?= 108360 103867 37097 51868 141736 35285 57063 144423 28889 22236 22503 115654
 
 .PHONY: lane2_drc_coverage
 

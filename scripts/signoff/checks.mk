@@ -88,12 +88,13 @@ own_checks_faults:
 # DRC over the whole die. Sign-off's drc check runs its deck on a draw of the
 # die's windows, 40 of 198 on this layout, and favours windows with many signal
 # wires. Each seed gives a fixed draw, and the default seeds together cover every
-# window of the 1.0 layout and of the revision 2 ECO layout (runs/011 and
-# runs/018). Another layout may need other seeds, as the grade does (1g25/grade.mk),
-# and drc_windows.py lists the windows that its draws leave unchecked.
+# window of the layouts of release 1.0 and of the revision 2 ECO
+# (release 1.1) in runs 035 and 036. Another layout may need other seeds, as the grade does
+# (1g25/grade.mk), and drc_windows.py lists the windows that its draws leave
+# unchecked.
 RESULTS_DIR ?= $(RESULTS)
 CONFIG ?= signoff/$(DESIGN).toml
-SEEDS ?= 1 12063 25613 36818 90808 94640 122321 151197 157200 170399 171200
+SEEDS ?= 180389 161803 120356 144300 137266 118843 194247 79811 144710 135652 141605
 DRC_CORES ?= 4
 DRC_JOBS ?= 2
 DRC_COVERAGE ?= build/drc_coverage/$(basename $(notdir $(CONFIG)))
