@@ -13,9 +13,10 @@ and M9 carry only the block's supply straps, so no chip wire can cross it.
 Port behaviour is specified in Guillemot-DFU interface, and the design and
 its budgets in Guillemot-DFU specification. This page gives what you need to
 place, time, supply and test the block. Every figure on it comes from run
-035, the sign-off run in which every release was laid out again (see the run
+036, the sign-off run of every release from one clean checkout (see the run
 table in runs/ and Release notes, Re-spin of releases 1.0 to 1.5), unless it
-names another run.
+names another run. The layouts of releases 1.0 to 1.4 in that run are byte
+for byte those of run 035.
 
 Revision 2
 ----------
@@ -113,7 +114,7 @@ The port timing below is the block's own, from an ideal edge at the ``clk``
 pin with the extracted wires, as the models carry it. An input must arrive
 after the least time, for hold at FF, and before the latest, for setup at SS.
 An output changes no earlier and no later than the times given. The columns
-come from the views of run 035.
+come from the views of run 036.
 
 .. include:: port_timing.rst
 
@@ -306,9 +307,9 @@ Two-lane derivative (release 1.5)
 Release 1.5 is revision 3 at ``LANES`` = 2 for a second SoC that needs one
 input beat every two cycles and asks for the smallest block that gives it. It
 is laid out anew at 1.125 GHz (889 ps) at SS in an outline of its own and is
-not a drop-in for releases 1.0 to 1.4. Its figures here come from its part
-of run 035, ``make signoff_2lane`` on a second clean checkout of the same
-commit. For a chip team it differs from 1.4 as follows:
+not a drop-in for releases 1.0 to 1.4. Its layout is new in run 036, and its
+figures here come from that run. For a chip team it differs from 1.4 as
+follows:
 
 .. list-table:: Release 1.5 against release 1.4
    :header-rows: 1
@@ -339,10 +340,10 @@ commit. For a chip team it differs from 1.4 as follows:
        y = 27.52, 67.52 um
    * - Mean clock insertion delay (views)
      - 205.7 ps SS, 155.8 ps TT, 128.5 ps FF
-     - 192.0 ps SS, 145.2 ps TT, 119.7 ps FF
+     - 188.8 ps SS, 142.4 ps TT, 117.3 ps FF
    * - Virus power, IR drop
      - 59.33 mW, 2.08% on VSS and 1.93% on VDD
-     - 39.57 mW, 1.71% on VDD and 1.50% on VSS
+     - 39.69 mW, 1.72% on VDD and 1.48% on VSS
    * - Scan
      - 16 chains of 789 and 790
      - 16 chains of 532 and 533, ports unchanged
@@ -358,7 +359,7 @@ driver that paces its fetch engine by ``s_axis_tready`` needs no change.
 The views are built by ``make lane2_views`` into ``build/2lane/flow/views``:
 GDS, LEF, Liberty models at SS, TT and FF, the netlists, SPEF per corner,
 the SDC of each mode (func, shift, bist) and the scan chain file. The pin
-table, from the final DEF of run 035, is ``doc/pin_table_2lane.rst``, and
+table, from the final DEF of run 036, is ``doc/pin_table_2lane.rst``, and
 the port timing is the 1.5 column of the table under Speed grade 1.25 GHz.
 The stream budgets are 355 ps in and 400 ps out from the mean clock arrival,
 as in 1.0.
@@ -376,59 +377,59 @@ as in 1.0.
      - VDD
      - (15.44, 27.52)
      - 8.36, 13.56, 18.76
-     - 13.16 mA
-     - 16.45 mA
+     - 13.20 mA
+     - 16.50 mA
    * - B
      - VSS
      - (55.44, 27.52)
      - 52.56, 57.76, 62.96
-     - 14.27 mA
-     - 17.83 mA
+     - 14.31 mA
+     - 17.89 mA
    * - C
      - VDD
      - (95.44, 27.52)
      - 91.56, 96.76, 101.96
-     - 16.32 mA
-     - 20.40 mA
+     - 16.36 mA
+     - 20.45 mA
    * - D
      - VSS
      - (135.44, 27.52)
      - 130.56, 135.76, 140.96
-     - 10.92 mA
-     - 13.65 mA
+     - 10.94 mA
+     - 13.68 mA
    * - E
      - VSS
      - (15.44, 67.52)
      - 10.96, 16.16, 21.36
-     - 14.21 mA
-     - 17.76 mA
+     - 14.26 mA
+     - 17.83 mA
    * - F
      - VDD
      - (55.44, 67.52)
      - 49.96, 55.16, 60.36
-     - 14.98 mA
-     - 18.72 mA
+     - 15.04 mA
+     - 18.79 mA
    * - G
      - VSS
      - (95.44, 67.52)
      - 88.96, 94.16, 99.36
-     - 17.13 mA
-     - 21.41 mA
+     - 17.17 mA
+     - 21.47 mA
    * - H
      - VDD
      - (135.44, 67.52)
      - 127.96, 133.16, 138.36
-     - 12.07 mA
-     - 15.08 mA
+     - 12.10 mA
+     - 15.12 mA
 
-Each rail carries 56.5 mA at the virus power. The feed points are listed in
+Each rail carries 56.7 mA at the virus power. The feed points are listed in
 ``signoff/guillemot_dfu_2lane.bumps.toml``. The IR map is
 ``doc/images/ir_map_1_5.png``, and the worst 20 instances of each rail are in
 ``doc/ir/worst_instances_1_5.csv``.
 
 Every standard cell lies within 17.0 um of a complete spare island (7 x 3
 islands about 20.9 x 18.7 um apart below the SRAMs, and one in each SRAM
-channel). The inventory, from run 035, is ``doc/spare_inventory_1_5.csv``.
+channel). The inventory, from run 036, is ``doc/spare_inventory_1_5.csv``.
 A metal fix on the derivative starts from its routed database
 (``build/2lane/flow/results/6_final.odb``) as Starting the next metal fix
 describes for 1.4.
@@ -721,7 +722,7 @@ levels, so whatever the package and the chip lose before the bumps comes on
 top, and your chip budget must hold the block's 3% as part of its own.
 
 The worst 20 instances of each rail are listed in ``doc/ir/`` for each
-release, all from run 035: ``worst_instances.csv`` for 1.0 and
+release, all from run 036: ``worst_instances.csv`` for 1.0 and
 ``worst_instances_1_1.csv`` to ``worst_instances_1_5.csv`` for the others.
 
 Test
@@ -895,7 +896,7 @@ few flops (``tests/views/``), each model's port timing is compared with the
 block's own timing on the same layout within 5 ps or 2% (and a model with one
 arc scaled by 1.2 must fail), and the netlist without physical-only cells is
 proved equivalent to the RTL. All of it passed for every release in run
-035.
+036.
 
 Figures that rest on the SRAM's typical-only view (its clock-to-output, the
 early SRAM clock and the hold margin into the SRAMs) are estimates.
@@ -916,7 +917,4 @@ Known limitations
   1.4: +6.7 ps).
   Flat timing at the top can read hold inside a block a few ps worse than the
   block alone, so time the grade flat before tape-out.
-* Release 1.5's own skew check with the SRAM clock pins reads 104.2 ps at
-  SS, over the 80 ps limit, while sign-off's skew is 47.2 ps (Release notes,
-  Open items of release 1.5).
 * Open items of the sign-off are listed in Release notes, Open items.

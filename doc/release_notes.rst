@@ -4,16 +4,22 @@ Release notes
 Re-spin of releases 1.0 to 1.5
 ------------------------------
 
-Every release was laid out again and signed off by run 035 in the run table:
-``make signoff`` from a clean checkout of commit 8dc7b0c with an empty build
-folder, with release 1.5 run by ``make signoff_2lane`` on a second clean
-checkout of the same commit beside it. Every configuration printed
-``SIGNOFF PASS`` with the pending list empty. Release 1.5's own skew check
-with the SRAM clock pins fails, and the fault targets of the test-mode reset
-test of 1.1 and 1.5 could not show their faults (Open items of releases 1.1
-and 1.5). Every layout is new, so each release has new GDS, netlists, SPEF,
-Liberty models, mode SDC and scan chain file. The figures in the sections
-below come from run 035 unless they name another run.
+Every release was laid out again and signed off by run 036 in the run table,
+one ``make signoff`` from a clean checkout of commit 46da9e8. Each of the six
+configurations printed ``SIGNOFF PASS`` with the pending list empty, every
+own check passed, every fault target showed its fault, and the command exited
+with status 0. The final DEFs of releases 1.0 to 1.4 are byte for byte those
+of run 035, so their figures below hold for both runs. Release 1.5 has a new
+layout in run 036, in which no SRAM clock buffer is fed from the clock root
+net (Release 1.5). Every layout is new against the releases before the
+re-spin, so each release has new GDS, netlists, SPEF, Liberty models, mode
+SDC and scan chain file. The figures in the sections below come from run 036
+unless they name another run.
+
+The test-mode reset test now finds the reset synchronizer's third stage as
+the bypass input that the stage-three flip-flop drives, and moves every reset
+pin of a gate that reads the reset on two pins. Its fault targets of 1.1, 1.4
+and 1.5 plant their faults in the new netlists and see the test fail.
 
 Two things changed at the ports of every release (Guillemot-DFU interface,
 Memory test and TAP):
@@ -33,9 +39,9 @@ slack below is taken against it. Release 1.4 is still a metal-only fix on
 release 1.3's routed database. On the new 1.3 layout it takes 17 spare cells
 in 7 islands and routes 50 nets again.
 
-Sign-off's DRC draw covered 40 of the 198 windows of each layout of 1.0 to
-1.4 and 36 of the 160 windows of 1.5's. The extra draws that checked every
-window of the earlier layouts were not repeated on these.
+Further sign-off draws checked every DRC window with no violation (run 037):
+the 198 windows of each layout of 1.0 to 1.3, the 160 of 1.5's, and for 1.4
+the 64 windows that hold a net of the fix.
 
 Release 1.5
 -----------
@@ -46,8 +52,11 @@ SoC that needs one input beat every two cycles. It is revision 3 bit for bit
 at the ports apart from the rate and the 12-beat output FIFO, which the
 interface lets depend on ``LANES``, and it keeps the status revision field 3
 and the IDCODE 0x3DF00001. It was first signed off by runs/029 and run 030.
-In the re-spin, run 035 printed ``SIGNOFF PASS`` for it with the pending list
-empty, but one of the own checks fails (Open items of release 1.5).
+In the re-spin, run 036 printed ``SIGNOFF PASS`` for it with the pending list
+empty, and every own check passed. In its layout the SRAM clock buffer of
+``u_bank_f1_p1`` is fed from a quadrant net instead of the clock root net,
+and every SRAM clock pin arrives 31 to 39 ps ahead of the mean register
+arrival at SS.
 
 .. list-table::
    :header-rows: 1
@@ -65,16 +74,18 @@ empty, but one of the own checks fails (Open items of release 1.5).
        the 41 other pins on the west edge (``doc/pin_table_2lane.rst``)
    * - Bumps
      - 4 VDD and 4 VSS at 40 um pitch centred on the new die; 10.9 to
-       17.1 mA each at the virus power
+       17.2 mA each at the virus power
    * - Timing
-     - setup +32.0 ps at SS and hold +3.2 ps at FF in every mode; skew
-       47.2 ps (sign-off), 104.2 ps at SS and 57.8 ps at FF with the SRAM
-       clock pins (own check, limit 80 ps); mean clock insertion delay
-       192.0 ps at SS and 119.7 ps at FF
+     - setup +29.9 ps at SS and hold +8.7 ps at FF in every mode; skew
+       44.3 ps (sign-off), 63.0 ps at SS and 36.4 ps at FF with the SRAM
+       clock pins (own check, limit 80 ps); clock slew at most 49.1 ps at
+       TT (limit 60 ps); mean clock insertion delay 188.8 ps at SS and
+       117.3 ps at FF
    * - Area and power
-     - cell area 5,741.8 um2 (goal at most 6,750 um2), virus power 39.57 mW
-       (at most 45.0 mW), leakage 0.0107 mW (at most 0.030 mW), 826 hold
-       cells, IR drop 1.71% on VDD and 1.50% on VSS
+     - cell area 5,749.1 um2 (goal at most 6,750 um2) in 34,816 placed
+       cells, 60.6% of the core; virus power 39.69 mW (at most 45.0 mW),
+       leakage 0.0171 mW (at most 0.030 mW), 896 hold cells, 192 of them on
+       scan links, IR drop 1.72% on VDD and 1.48% on VSS
    * - Spare cells
      - 25 islands of 1.3's mix, every cell within 17.0 um of one
        (``doc/spare_inventory_1_5.csv``)
@@ -90,44 +101,37 @@ empty, but one of the own checks fails (Open items of release 1.5).
 Pictures of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The pictures were drawn by run 035 (``make signoff_2lane``). The IR map is
-in the integration notes.
+The pictures were drawn by run 036 (``make signoff``). The IR map is in the
+integration notes.
 
 .. figure:: images/layout_1_5.png
    :width: 800
 
-   Routed layout of release 1.5 (run 035, ``make lane2_final``).
+   Routed layout of release 1.5 (run 036, ``make lane2_final``).
 
 .. figure:: images/placement_1_5.png
    :width: 800
 
-   Final placement of release 1.5 (run 035): lane 0 yellow in channels 0 and 1, lane 1 cyan in channels 2 and 3, ingress green in the west, the output FIFO and egress purple in the centre and east, the stream pins along the south edge.
+   Final placement of release 1.5 (run 036): lane 0 yellow in channels 0 and 1, lane 1 cyan in channels 2 and 3, ingress green in the west, the output FIFO and egress purple in the centre and east, the stream pins along the south edge.
 
 .. figure:: images/spares_1_5.png
    :width: 800
 
-   Spare islands of release 1.5 (run 035, ``make lane2_spare_map``): 25 islands, a 20 um circle round each.
+   Spare islands of release 1.5 (run 036, ``make lane2_spare_map``): 25 islands, a 20 um circle round each.
 
 Open items of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No sign-off item is open, but the own skew check with the SRAM clock pins
-fails. It reads 104.2 ps at SS against the specification's 80 ps, from an
-SRAM clock pin at 152.8 ps (``u_bank_f1_p1.u_macro/wclk``) to the spare
-flip-flop ``spare_r2c0_ff1`` at 257.0 ps, and its cause was not traced. The
-earlier layout of runs/029 read 67.8 ps. In run 035,
-``make lane2_test_mode_reset_fault`` could not show its fault, because the
-netlist with the fault planted already failed before the reset pulse, and
-this was not traced. The test itself passed on the RTL and on the hand-off
-netlist.
-
-Four mutants survive at two lanes, none with an effect at the ports that a
-test could find (runs/028). The global route of the released layout reports
-an overflow of 8 tracks on 8 gcell edges of M6, none short of tracks, and
-detailed routing closed with no violation. The cell area goal was set from
-an estimate that counted the SRAMs (Guillemot-DFU specification, The two-lane
-derivative (release 1.5), Outcome). The items of releases 1.0 to 1.4 that concern
-revision 3's function and the sign-off's ``test_mode`` apply to 1.5 too.
+No sign-off item was open when release 1.5 was signed off. Four mutants
+survive at two lanes, none with an effect at the ports that a test could
+find (runs/028). The global route of the released layout reports an overflow
+of 2 tracks on 2 gcell edges of M6, none short of tracks, and after timing
+repair one edge stays one track over its adjusted capacity, with free
+tracks. Detailed routing closed with no violation. The cell area goal was
+set from an estimate that counted the SRAMs (Guillemot-DFU specification, The
+two-lane derivative (release 1.5), Outcome). The items of releases 1.0 to 1.4
+that concern revision 3's function and the sign-off's ``test_mode`` apply to
+1.5 too.
 
 Release 1.4
 -----------
@@ -138,8 +142,8 @@ flag reported in beat 1 bit 19 of the status packet, the status revision
 field reads 3, and the IDCODE is 0x3DF00001. Every cell, fill included, stands
 where 1.3 put it, and only M2 to M7 and V1 to V6 differ from 1.3's GDS. It was
 first signed off by run 025 in the run table. In the re-spin the fix was made
-again on the new 1.3 layout, and run 035 printed ``SIGNOFF PASS`` for it with
-the pending list empty.
+again on the new 1.3 layout, and runs 035 and 036 printed ``SIGNOFF PASS``
+for it with the pending list empty.
 
 .. list-table::
    :header-rows: 1
@@ -171,9 +175,8 @@ the pending list empty.
 The views of release 1.4 are built by ``make metal_views`` into
 ``build/1g25m/flow/views``, as listed in Integration notes, Revision 3 as a
 metal fix. The spare inventory after the fix is
-``doc/spare_inventory_1_4.csv`` (run 035). On run 025's layout, every DRC
-window that holds a net of the fix was checked by the release run's draw and
-four more (runs/026).
+``doc/spare_inventory_1_4.csv`` (run 035). Every DRC window that holds a net
+of the fix was checked by the release run's draw and four more (run 037).
 
 Pictures of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,8 +214,8 @@ Release 1.3 is the 1.25 GHz grade laid out again with less area, virus power
 and standby leakage, and with spare cells in the base layers for metal-only
 fixes. Its function is revision 2 cycle for cycle, its RTL revision 2's with
 no patch, and it is the same drop-in as 1.2. It was first signed off by run
-021 in the run table. In the re-spin, run 035 printed ``SIGNOFF PASS`` for it
-with the pending list empty.
+021 in the run table. In the re-spin, runs 035 and 036 printed
+``SIGNOFF PASS`` for it with the pending list empty.
 
 .. list-table::
    :header-rows: 1
@@ -253,8 +256,8 @@ with the pending list empty.
 
 The views of release 1.3 are built by ``make recovery_views`` into
 ``build/1g25r/flow/views``, as listed in Integration notes, Recovery and spare
-cells. Every DRC window of run 021's layout was checked by extra sign-off
-draws, and a metal-only dry run on a copy of that layout passed sign-off's
+cells. Every DRC window of the layout was checked by eleven further sign-off
+draws (run 037), and a metal-only dry run on a copy of run 021's layout passed sign-off's
 frozen check with the base layers kept, routing, DRC and LVS (runs/022). The
 counters of sign-off's frozen check count every instance of the final DEF
 against 1.0's, and the own hold-cell count counts instances named
@@ -298,8 +301,8 @@ Release 1.2
 Release 1.2 is a 1.25 GHz speed grade of revision 2: the same function (IDCODE
 0x2DF00001, status revision field 2) laid out anew with the core clock at
 800 ps at SS, 0.63 V, 100 C, as a drop-in for the 1.125 GHz block. It was
-first signed off by run 017 in the run table. In the re-spin, run 035 printed
-``SIGNOFF PASS`` for it with the pending list empty.
+first signed off by run 017 in the run table. In the re-spin, runs 035 and
+036 printed ``SIGNOFF PASS`` for it with the pending list empty.
 
 .. list-table::
    :header-rows: 1
@@ -330,8 +333,8 @@ first signed off by run 017 in the run table. In the re-spin, run 035 printed
 
 The views of release 1.2 are built by ``make grade_views`` into
 ``build/1g25/flow/views``, as listed in Integration notes, Speed grade
-1.25 GHz. Every DRC window of the grade's layout of run 017 was checked by
-extra sign-off draws (runs/018).
+1.25 GHz. Every DRC window of the grade's layout was checked by eleven
+further sign-off draws (run 037).
 
 Pictures of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -373,17 +376,17 @@ stage matched nets with ``test_mode`` held low, which sign-off's equiv and rtl
 checks also hold. It now leaves ``test_mode`` free. The corrected ECO's
 netlist is proved equal to the patched RTL with ``test_mode`` free, and
 ``make eco_test_mode_reset`` checks the case at the ports. Run 017 signed the
-corrected ECO off with ``--release``, and run 035 signed it off again on the
-re-spin's 1.0 layout. Replace the views of runs 013 and 017 with those of
-run 035.
+corrected ECO off with ``--release``, and runs 035 and 036 signed it off
+again on the re-spin's 1.0 layout. Replace the views of runs 013 and 017
+with those of run 035.
 
 Release 1.1
 -----------
 
 Release 1.1 is revision 2 of ``guillemot_dfu``, made as an ECO on the routed
 database of release 1.0. It was first signed off by run 013 in the run
-table. In the re-spin the ECO ran on the new 1.0 layout, and run 035 printed
-``SIGNOFF PASS`` for it with the pending list empty.
+table. In the re-spin the ECO ran on the new 1.0 layout, and runs 035 and 036
+printed ``SIGNOFF PASS`` for it with the pending list empty.
 
 .. list-table::
    :header-rows: 1
@@ -443,12 +446,6 @@ open outside the sign-off.
 * A mutant of the new logic, a high-half toggle term of the gated count
   stuck at 0, survives the bench, because the bench cannot reach a high half
   of 16. The counter proof finds it (runs/012).
-* In run 035, ``make eco_test_mode_reset_fault`` could not build its faulty
-  netlist from the new hand-off netlist, because one of the seven count bits
-  takes its reset through an inverted copy of the core reset, which the
-  script does not rewire (``eco_cell_123``). The test itself passed on the
-  patched RTL and on the hand-off netlist, but it was not seen to fail on
-  the fault of runs/015, so ``make signoff`` ended with a failure.
 * The items of release 1.0 below, apart from the three survivors, which are
   now proved equivalent (runs/014; survivor 96 on ingress and lane 0 under the
   four-cycle minimum reset, with a written argument up to the block).
@@ -459,9 +456,9 @@ Release 1.0
 Release 1.0 of Guillemot-DFU is the flat block ``guillemot_dfu`` at
 ``LANES`` = 4, in ASAP7 for 1.125 GHz at SS, on the outline frozen at RTL
 freeze (173.772 x 108.0 um die). It was first signed off from commit
-1e310fa by run 010 in the run table. In the re-spin, run 035 printed
-``SIGNOFF PASS`` for it with the pending list empty, and its own checks and
-view read-back all passed.
+1e310fa by run 010 in the run table. In the re-spin, runs 035 and 036
+printed ``SIGNOFF PASS`` for it with the pending list empty, and its own
+checks and view read-back all passed.
 
 Compared with the layout of run 005, it contains the following changes.
 
@@ -577,9 +574,9 @@ The targets below make one release's stages, views and checks alone.
    * - ``make spare_trial``, ``make metal_dry_run``
      - the spare-cell trial on a copy of 1.2's database (runs/019), and the metal-only dry run on a copy of 1.3's, judged by sign-off's frozen check with the base layers kept, routing, DRC and LVS (runs/022)
    * - ``make grade_drc_coverage``, ``make recovery_drc_coverage``
-     - DRC over every window of the grade's and the recovery's layouts, each by twelve sign-off draws
+     - DRC over every window of the grade's and the recovery's layouts, each by eleven sign-off draws
    * - ``make lane2_src``, ``make lane2_place``, ``make lane2_final``, ``make lane2_views``, ``make lane2_check_views``
-     - release 1.5: revision 3's sources with ``LANES`` = 2 and the patches in ``2lane/``, laid out in its own outline into ``build/2lane/flow/``, its views and their read-back with the proof against the derivative's RTL
+     - release 1.5: revision 3's sources with ``LANES`` = 2 and ``2lane/bench.patch``, laid out in its own outline into ``build/2lane/flow/``, its views and their read-back with the proof against the derivative's RTL
    * - ``make signoff_2lane``, ``make own_checks_2lane``, ``make own_checks_faults_2lane``, ``make lane2_ready_watch``, ``make lane2_ready_watch_fault``, ``make lane2_test_mode_reset``, ``make lane2_drc_coverage``, ``make lane2_pin_table``
      - release 1.5's sign-off with its own checks and their faults, the ready watch at two lanes with its faults at the boundary, the test-mode reset test, DRC draws over every window of its die, and its pin table
    * - ``make lane2_hold_trace``, ``make lane2_hold_trace_fault``, ``make hold_trace_1g25r``

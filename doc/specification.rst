@@ -754,16 +754,17 @@ included. At 52% utilization a window full of scan flip-flops (0.36 um2) holds
 about 140 of them, so leaf clusters of about 40 sinks need at most four
 drivers there. The placement run reports the density by region (R8).
 
-As built, the tree differs from this plan in three ways (runs 005 and its
-predecessors). The trunk to four quadrant taps was built, but the tree
-builder then left the branches behind the clock gates 215 ps apart, so the
-layout uses the tree builder's own tree with a 60 ps skew bound and its
-non-default rule on the root nets. The SRAM clock pins hang on buffers of
-their own, fed from measured tree nets, and arrive 5 ps late to 30 ps early
-against the registers. Leaf clusters of up to 64 sinks gave the fewest clock
-cells (455 against 1,465 at 40 sinks, run 005), but registers behind
-different gates sit mixed, so the clusters stay small and the worst window of
-run 005 holds 13 clock cells, above the limit of four.
+As built, the tree differs from this plan (runs 005 and 007). The tree
+builder left the branches behind the clock gates 215 ps apart, so the layout
+builds its own tree on reserved sites of a 5.4 um lattice: a root at the
+center, four quadrant taps, branches, and leaves of at most 48 registers, with
+double width and spacing on the trunk. Each SRAM's two clock pins hang on a
+buffer of their own. It is fed from the tree net, below the root, whose
+measured arrival brings the pins closest to 30 ps ahead of the registers. The
+root net is never used, because a branch there loads the stage ahead of every
+register, and its routed delay lies furthest from the placement estimate. In
+the released layouts the SRAM clock pins arrive 31 to 47 ps ahead of the mean
+register arrival at SS (run 036).
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -1901,10 +1902,12 @@ requests with the sink ready, each accepted beat two edges after the one
 before. It reads 2.00 on the RTL, on the synthesized netlist and on the final
 netlist, from every start of sign-off's gate-level runs (runs/029).
 
-The test-mode reset test's early-reset fault moves each count bit's reset
-pin. At two lanes synthesis gave ``rejected_count[7]`` a gate that reads the
-reset on two pins, so ``2lane/test_mode_reset.patch`` lets the fault move
-every reset pin of that one gate; the fault could not be planted before.
+The test-mode reset test's early-reset fault moves the reset pins of seven
+count bits to the reset synchronizer's third stage. The third stage is found
+as the bypass input that the stage-three flip-flop drives, because timing
+repair may swap the bypass gate's inputs, and it is taken in the polarity
+that each pin reads. Where one gate reads the reset on two pins, as
+``rejected_count[7]`` does at two lanes, both pins move.
 
 Ready watch at two lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -444,6 +444,28 @@ SRAMs, in um2.
      - n/a
      - 0
      - 8,640
+   * - 036
+     - 46da9e8
+     - make signoff from a clean checkout after the SRAM clock feed and
+       test-mode reset fault mends, 1.5 laid out again: SIGNOFF PASS six
+       times, every own check and fault target passing, exit 0
+     - 34,816 placed (1.5)
+     - +29.9 (1.5)
+     - 0
+     - +8.7 (1.5)
+     - 1 track on 1 edge (1.5)
+     - 0
+     - 5,749
+   * - 037
+     - 46da9e8
+     - DRC draws over every window of the run-036 layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in every window
+     - n/a
 
 The cell counts of run 001 come from synthesis of the whole top with a
 clocks-and-ports constraint file and include the clock gates and SRAM wrappers.

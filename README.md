@@ -20,24 +20,25 @@ off from one checkout:
 | 1.4 | revision 3 (reserved-beat flag, revision field 3, IDCODE 0x3DF00001) in metal alone on 1.3, through 17 spare cells | 1.25 GHz | 4 | `signoff/guillemot_dfu_1g25m.toml` |
 | 1.5 | revision 3 with two lanes, one beat every two cycles, in its own 150.876 x 95.04 um outline for a second SoC | 1.125 GHz | 2 | `signoff/guillemot_dfu_2lane.toml` |
 
-![Routed layout of release 1.0 at 1.125 GHz, drawn by make readme_picture from run 035's final DEF](doc/images/layout_readme.png)
+![Routed layout of release 1.0 at 1.125 GHz, drawn by make readme_picture from the final DEF of runs 035 and 036](doc/images/layout_readme.png)
 
-The routed layout of release 1.0 (run 035), drawn from its final DEF by `make
-readme_picture` (`flow/picture.tcl`, reduced to 128 colours). The eight SRAMs
+The routed layout of release 1.0, drawn by `make readme_picture` from the
+final DEF of run 035, which run 036 reproduced byte for byte (`flow/picture.tcl`, reduced to 128 colours). The eight SRAMs
 stand along the north edge, and the stream pins lie along the south edge.
 The other releases' layouts, placements, spare islands and IR maps are in the
 release notes, each with its run.
 
 ## Targets and results
 
-Every column comes from run 035, `make signoff` on a clean checkout of commit
-8dc7b0c with an empty build folder: `signoff run --release` on each routed GDS
-and the own checks in `scripts/signoff/` on the same layouts. The combine-loop
-row comes from `make path_classes` on that run's layouts and parasitics, and
-cells that name another run come from it. The commits after 8dc7b0c change
-documents, run records, pictures and the printout of `make path_classes`
-only. Excerpts of the reports are in
-[runs/035_release_signoff.rst](runs/035_release_signoff.rst), and every run
+Every column comes from run 036, one `make signoff` on a clean checkout of
+commit 46da9e8 with an empty build folder: `signoff run --release` on each
+routed GDS and the own checks in `scripts/signoff/` on the same layouts. The
+combine-loop row comes from `make path_classes` on that run's layouts and
+parasitics, the DRC row from the draws of run 037 on the same layouts, and
+cells that name another run come from it. The commits after 46da9e8 change
+documents, run records, pictures and the seed lists of the DRC draws only.
+Excerpts of the reports are in
+[runs/036_skew_and_fault_mends.rst](runs/036_skew_and_fault_mends.rst), and every run
 that decided something is in [runs/](runs/README.rst). The limits of 1.2 to 1.4
 are 1.0's with the core clock at 800 ps, 1.3 adds the recovery goals and 1.4
 the metal-only goals of their specification sections, and 1.5 has the
@@ -45,38 +46,38 @@ requirements' limits at 889 ps with the goals of its own section.
 
 | Target | Limit | 1.0 | 1.1 | 1.2, 800 ps | 1.3, 800 ps | 1.4, 800 ps | 1.5, 2 lanes | Met |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| Core clock at SS, setup (func, shift, bist), SRAM clock-to-output at 305 ps | 889 ps (1.2 to 1.4: 800 ps), 25 ps uncertainty, 5% OCV | +25.8 ps | +25.6 ps | +17.0 ps | +11.7 ps | +11.7 ps | +32.0 ps | yes |
-| Hold at FF (func, shift, bist) | 0 ps slack, 8 ps uncertainty | +3.6 ps | +3.6 ps | +3.2 ps | +6.7 ps | +6.7 ps | +3.2 ps | yes |
-| Combine loop at SS, worst path of the class (`make path_classes`) | not negative | +89.2 ps | +89.2 ps | +16.6 ps | +37.9 ps | +37.8 ps | +43.4 ps | yes |
+| Core clock at SS, setup (func, shift, bist), SRAM clock-to-output at 305 ps | 889 ps (1.2 to 1.4: 800 ps), 25 ps uncertainty, 5% OCV | +25.8 ps | +25.6 ps | +17.0 ps | +11.7 ps | +11.7 ps | +29.9 ps | yes |
+| Hold at FF (func, shift, bist) | 0 ps slack, 8 ps uncertainty | +3.6 ps | +3.6 ps | +3.2 ps | +6.7 ps | +6.7 ps | +8.7 ps | yes |
+| Combine loop at SS, worst path of the class (`make path_classes`) | not negative | +89.2 ps | +89.2 ps | +16.6 ps | +37.9 ps | +37.8 ps | +61.0 ps | yes |
 | Throughput | at most 2.0 cycles per input beat | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 2.00 | yes |
 | Latency, last-subframe beat to fused beat | at most 22 cycles | 19 | 19 | 19 | 19 | 19 | 19 | yes |
 | `s_axis_tready` through a subframe-major output burst (G3, own check) | never low after the first beat | n/a | n/a | never low | never low | never low | low in exactly the cycle after each transfer (D3) | yes |
-| Static IR drop at the virus power (3% at 1.25 times) | 2.4% | 2.29% (VDD), 2.17% (VSS), 56.95 mW | 2.29% (VDD), 2.17% (VSS), 57.08 mW | 1.89% (VDD), 2.13% (VSS), 61.01 mW | 1.93% (VDD), 2.08% (VSS), 59.33 mW | 1.93% (VDD), 2.08% (VSS), 59.33 mW | 1.71% (VDD), 1.50% (VSS), 39.57 mW | yes |
-| Clock skew (sign-off) / with the SRAM clock pins (own check) | 80 ps | 36.2 ps / 66.0 ps SS, 43.0 ps FF | 36.5 ps / 66.2 ps SS, 43.1 ps FF | 36.1 ps / 64.3 ps SS, 42.6 ps FF | 30.4 ps / 63.2 ps SS, 39.9 ps FF | 30.3 ps / 63.1 ps SS, 40.0 ps FF | 47.2 ps / 104.2 ps SS, 57.8 ps FF | no: 1.5 with the SRAM pins, see Open |
+| Static IR drop at the virus power (3% at 1.25 times) | 2.4% | 2.29% (VDD), 2.17% (VSS), 56.95 mW | 2.29% (VDD), 2.17% (VSS), 57.08 mW | 1.89% (VDD), 2.13% (VSS), 61.01 mW | 1.93% (VDD), 2.08% (VSS), 59.33 mW | 1.93% (VDD), 2.08% (VSS), 59.33 mW | 1.72% (VDD), 1.48% (VSS), 39.69 mW | yes |
+| Clock skew (sign-off) / with the SRAM clock pins (own check) | 80 ps | 36.2 ps / 66.0 ps SS, 43.0 ps FF | 36.5 ps / 66.2 ps SS, 43.1 ps FF | 36.1 ps / 64.3 ps SS, 42.6 ps FF | 30.4 ps / 63.2 ps SS, 39.9 ps FF | 30.3 ps / 63.1 ps SS, 40.0 ps FF | 44.3 ps / 63.0 ps SS, 36.4 ps FF | yes |
 | Mean clock insertion delay against 1.1 (own check, G2) | within 10 ps at SS and FF | 252.6 ps SS (+5.7), 147.3 ps FF (+3.1) | 253.1 ps SS (+6.2), 147.6 ps FF (+3.4) | 245.7 ps SS (-1.2), 144.2 ps FF (+0.1) | 243.7 ps SS (-3.2), 142.4 ps FF (-1.8) | 243.8 ps SS (-3.1), 142.5 ps FF (-1.7) | n/a, 1.5 is not a drop-in | yes |
-| Clock slew at TT | 60 ps | 55.5 ps | 55.6 ps | 50.1 ps | 49.7 ps | 49.8 ps | 49.3 ps | yes |
+| Clock slew at TT | 60 ps | 55.5 ps | 55.6 ps | 50.1 ps | 49.7 ps | 49.8 ps | 49.1 ps | yes |
 | Clock buffers in any 10 x 10 um window (own check) | 4 | at most 4 | at most 4 | at most 4 | at most 4 | at most 4 | at most 4 | yes |
-| SLVT share of cells (own check) | 32% | 0.0% | 0.0% | 2.6% | 2.3% | 2.3% | 1.3% | yes |
-| Cell area, spares included (1.3 goal) | at most 8,750 um2 | 9,047.0 um2 | 9,087.5 um2 | 9,027.8 um2 | 8,639.8 um2 | 8,639.8 um2 | 5,741.8 um2 (1.5 goal at most 6,750 um2) | yes |
-| Virus power (1.3 goal) | at most 60.3 mW | 56.95 mW | 57.08 mW | 61.01 mW | 59.33 mW | 59.33 mW | 39.57 mW (1.5 goal at most 45.0 mW) | yes |
-| Leakage at sign-off's typical power corner, without SRAMs (1.3 goal) | at most 0.040 mW | 0.0425 mW | 0.0427 mW | 0.0534 mW | 0.0232 mW | 0.0232 mW | 0.0107 mW (1.5 goal at most 0.030 mW) | yes |
-| Hold cells, and on scan links (1.3 own check) | at most 2,500 and 800 | not counted | not counted | not counted | 1,223, 217 | 1,223, 217 | 826, 197 (1.5 goals 1,800 and 600) | yes |
+| SLVT share of cells (own check) | 32% | 0.0% | 0.0% | 2.6% | 2.3% | 2.3% | 3.3% | yes |
+| Cell area, spares included (1.3 goal) | at most 8,750 um2 | 9,047.0 um2 | 9,087.5 um2 | 9,027.8 um2 | 8,639.8 um2 | 8,639.8 um2 | 5,749.1 um2 (1.5 goal at most 6,750 um2) | yes |
+| Virus power (1.3 goal) | at most 60.3 mW | 56.95 mW | 57.08 mW | 61.01 mW | 59.33 mW | 59.33 mW | 39.69 mW (1.5 goal at most 45.0 mW) | yes |
+| Leakage at sign-off's typical power corner, without SRAMs (1.3 goal) | at most 0.040 mW | 0.0425 mW | 0.0427 mW | 0.0534 mW | 0.0232 mW | 0.0232 mW | 0.0171 mW (1.5 goal at most 0.030 mW) | yes |
+| Hold cells, and on scan links (1.3 own check) | at most 2,500 and 800 | not counted | not counted | not counted | 1,223, 217 | 1,223, 217 | 896, 192 (1.5 goals 1,800 and 600) | yes |
 | Spare islands, reach (1.3 own check) | every cell within about 20 um | none | none | none | islands 36, 36 with the full mix and wiring; worst unit distance 19.8 um (limit 20 um) | islands 36, 36 as the list says; 17 spares used in 7 islands, 17 listed; worst unit distance 19.8 um (limit 20 um); reach of what is left: flip-flop 19.8 um, gate 19.8 um, inverter or buffer 19.8 um | islands 25, 25 with the full mix and wiring; worst unit distance 17.0 um (limit 20 um) | yes |
-| Utilization of the frozen core (own check) | 65% | 64.7% | 64.9% | 64.6% | 62.4% | 62.4% | 60.5% | yes |
+| Utilization of the frozen core (own check) | 65% | 64.7% | 64.9% | 64.6% | 62.4% | 62.4% | 60.6% | yes |
 | Die area (goal) | at most 18,770 um2 | 18,767.4 um2 | 18,767.4 um2 | 18,767.4 um2 | 18,767.4 um2 | 18,767.4 um2 | 14,339.3 um2 (goal at most 14,600 um2) | yes |
 | Router violations, DRC, LVS | none | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass | 0, 0, pass | yes |
 | Coverage, lines and branches | 90% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | yes |
 | Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 | 30 of 30, 16 of 20 | yes |
 | Signal layers | M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | yes |
 | Outline, pins and pin order | 1.0's, kept by 1.1 to 1.4 | 169.452 x 103.68 um core, 1.63:1 | unchanged (frozen check) | unchanged (frozen check) | unchanged (frozen check) | unchanged, with every base layer (frozen check against 1.3) | its own: 146.556 x 90.72 um core, 1.62:1, 1.0's pin order | yes |
-| DRC windows checked by sign-off draws | the whole die | 40 of 198 | 40 of 198 | 40 of 198 | 40 of 198 | 40 of 198 | 36 of 160 | no, see Open |
+| DRC windows checked by sign-off draws (run 037) | the whole die | 198 of 198 | 198 of 198 | 198 of 198 | 198 of 198 | the 64 that hold a net of the fix, and 1.3's for the rest | 160 of 160 | yes |
 | Memory test of all eight macros on the final netlist | pass | pass | pass | pass | pass | pass | pass | yes |
 | Proof of the hand-off netlist against the RTL, `test_mode` free (own check) | pass | pass | pass | pass | pass | pass, the flag's spare under its register's name (runs/024) | pass | yes |
 | ECO against 1.0: cells added, removed, resized, moved; nets rerouted (goals) | 900, 550, 60, 40; 3,000 | n/a | 803, 436, 23, 14; 2,399 | n/a | n/a | n/a | n/a | yes |
 | Metal fix against 1.3: cells added, removed, resized, moved; nets rerouted (1.4 goals) | 0, 0, 0, 0; 60 | n/a | n/a | n/a | n/a | 0, 0, 0, 0; 50 | n/a | yes |
 | GDS layers that differ from 1.3 (hand-off figure) | metal and via layers only | n/a | n/a | n/a | n/a | M2 to M7, V1 to V6 | n/a | yes |
 | Status revision field, IDCODE, reserved-beat flag (beat 1 bit 19) | as the revision | 0, 0x1DF00001, none | 2, 0x2DF00001, none | 2, 0x2DF00001, none | 2, 0x2DF00001, none | 3, 0x3DF00001, set by a type-3 beat | 3, 0x3DF00001, set by a type-3 beat | yes |
-| Placed cells | about 47,000 | 57,153 | 57,520 | 56,734 | 50,127 | 50,127 | 34,765 | see Open |
+| Placed cells | about 47,000 | 57,153 | 57,520 | 56,734 | 50,127 | 50,127 | 34,816 | see Open |
 
 ## Status
 
@@ -84,15 +85,17 @@ Closed, for every release: specification, RTL or patch, model and testbench
 runs on the RTL and both netlists, coverage and mutants, layout to GDS with
 DRC and LVS, timing in every mode and corner with the SRAM's clock-to-output
 at the plan's 305 ps, power and IR drop, views and their read-back, the proof
-of the hand-off netlist with `test_mode` free, the own checks apart from
-1.5's clock skew with the SRAM clock pins, the release and integration notes, and the design review's cases E1 to E5, G1 to G5, P1
-to P5, T1 to T7 and D1 to D4. A memory-test request written while `rst_n` is
-low starts its test after the init sweep, and the TAP writes MBIST_RUN and
-the instruction on the falling edge of `tck`; test=bist and test=tap check
-both. Run 035 gave `SIGNOFF PASS` on all six releases, with 1.5 from a
-second clean checkout of the same commit, and the pending list in `signoff/`
-is empty. Release 1.5 is not signed off in full, because its own skew check
-failed.
+of the hand-off netlist with `test_mode` free, the own checks and their
+faults, the release and integration notes, and the design review's cases E1
+to E5, G1 to G5, P1 to P5, T1 to T7 and D1 to D4. A memory-test request
+written while `rst_n` is low starts its test after the init sweep, and the
+TAP writes MBIST_RUN and the instruction on the falling edge of `tck`;
+test=bist and test=tap check both. Run 036, one `make signoff` from a clean
+checkout, gave `SIGNOFF PASS` on all six releases with every own check and
+fault target passing, and exited 0. The pending list in `signoff/` is empty.
+Further sign-off draws in run 037 checked DRC in every window of each
+layout with no violation; for 1.4 these are the windows that hold a net of
+the metal fix, and 1.3's draws cover the rest.
 
 Open, and not part of the sign-off:
 
@@ -107,25 +110,16 @@ All releases
   abstract was not available to confirm it (design review, case S4).
 - At `LANES` = 4 the layouts hold 56,700 to 57,500 (50,127 in 1.3 and 1.4) placed cells where the plan named
   about 47,000 (runs/001).
-- DRC covers 40 of the 198 windows of 1.0's die (36 of 160 for 1.5) in each
-  sign-off run. The extra draws that covered every window were made on the
-  earlier layouts (runs/011, 018, 022, 026 and 031) and were not repeated on
-  these (runs/034).
-- `make signoff` did not reach the end of 1.5 in run 035; 1.5 was signed off
-  by `make signoff_2lane` on a second clean checkout (runs/035).
 
 Releases 1.0 and 1.1
 - Mutant survivors and their proofs were studied on the RTL before the
-  memory-test and TAP mend (runs/014); run 035 again catches 29 of 30 and 18
+  memory-test and TAP mend (runs/014); run 036 again catches 29 of 30 and 18
   of 20 (1.0). A high-half toggle mutant of revision 2 is killed only by the
   counter proof (runs/012).
 - The closure changes took the synthesized area to 53.0% of the frozen core
   (runs/009); the core was sized from the frozen netlist at 51.9%.
 - The ECO's goals were written after development trials of the stage
   (runs/012).
-- The fault of 1.1's test-mode reset test could not be planted in the new
-  ECO netlist, whose cone of one count bit reads the reset inverted; the test
-  itself passes on the RTL and the netlist (runs/035).
 
 Releases 1.2 and 1.3
 - Sign-off's extraction gave ingress hold paths at FF up to 13.4 ps less
@@ -150,23 +144,15 @@ Release 1.4
 - The fix changes twelve masks, M2 to M7 and V1 to V6 (runs/035).
 
 Release 1.5
-- The own skew check with the SRAM clock pins gave 104.2 ps at SS against
-  80 ps (57.8 ps at FF): the earliest pin is an SRAM clock at 152.8 ps and the
-  latest the spare flip-flop `spare_r2c0_ff1` at 257.0 ps, against a mean of
-  230.4 ps. The earlier layout had 67.8 ps (runs/032). This layout's tree came
-  from the planner after commit f003311, and the cause was not traced
-  (runs/035).
 - Mutant survivors at two lanes (93 to 96) were studied on the RTL before the
   mend (runs/028).
-- Global route left 8 tracks of overflow on 8 gcell edges; detailed routing
-  closed clean (runs/035).
+- Global route left one gcell edge one track over its adjusted capacity, with
+  free tracks; detailed routing closed clean (runs/036).
 - The cell area goal came from an estimate that counted the SRAMs, so it is
   looser than meant (specification, The two-lane derivative, Outcome).
-- Hold cells came out at 826 against an estimate of about 660; runs/033
-  traced the 974 of the earlier layout, most of them at input ports and
+- Hold cells came out at 896 against an estimate of about 660; runs/033
+  traced the 974 of an earlier layout, most of them at input ports and
   between ingress clock leaves.
-- The fault of the test-mode reset test was not reached on the new netlist:
-  the planted copy already failed before the pulse; not traced (runs/035).
 - There is no insertion-delay check, since 1.5 is not a drop-in.
 
 ## Tools
@@ -187,9 +173,8 @@ for `make readme_picture`.
 `make ci` is the test command, and `.ci/run` installs what it uses and runs
 it (832 s on a clean clone of commit 8dc7b0c with an empty home folder).
 `make signoff` rebuilds all six releases from a clean checkout and signs them
-off. In run 035 it took 146 minutes for releases 1.0 to 1.4 at the default 8
-threads, and `make signoff_2lane` 27 minutes for 1.5, and the build folder
-grew to 17.0 GB, so leave at least 25 GB free (runs/035). The layouts repeat exactly at a fixed thread count
+off. In run 036 it took 165 minutes at the default 8 threads, and the build
+folder grew to 19.5 GB, so leave at least 25 GB free (runs/036). The layouts repeat exactly at a fixed thread count
 (`NUM_CORES`, 8 by default). `build/` holds every result and is never
 committed; make it a link to a scratch folder if you like.
 
