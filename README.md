@@ -22,9 +22,10 @@ off from one checkout:
 
 ![Routed layout of release 1.0 at 1.125 GHz, drawn by make readme_picture from the final DEF of runs 035 and 036](doc/images/layout_readme.png)
 
-The routed layout of release 1.0, drawn by `make readme_picture` from the
-final DEF of run 035, which run 036 reproduced byte for byte (`flow/picture.tcl`, reduced to 128 colours). The eight SRAMs
-stand along the north edge, and the stream pins lie along the south edge.
+The routed layout of release 1.0, drawn by `make readme_picture`
+(`flow/picture.tcl`, reduced to 128 colours) from the final DEF of run 035,
+which run 036 reproduced byte for byte. The eight SRAMs stand along the north
+edge, and the stream pins lie along the south edge.
 The other releases' layouts, placements, spare islands and IR maps are in the
 release notes, each with its run.
 
@@ -171,7 +172,7 @@ for `make readme_picture`.
 ## Building and testing
 
 `make ci` is the test command, and `.ci/run` installs what it uses and runs
-it (832 s on a clean clone of commit 8dc7b0c with an empty home folder).
+it (830 s on a clean clone of commit 9a30bdf with an empty home folder).
 `make signoff` rebuilds all six releases from a clean checkout and signs them
 off. In run 036 it took 165 minutes at the default 8 threads, and the build
 folder grew to 19.5 GB, so leave at least 25 GB free (runs/036). The layouts repeat exactly at a fixed thread count
